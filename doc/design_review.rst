@@ -1,0 +1,154 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started,
+and a second review of the plan followed. Each finding below gives the case
+that fails, its severity, the fix now in the specification, and the test or
+run that covers it. Bench runs are named by their ``+case`` plusarg.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Gathers hold port 0, so the last beats of a tile wait in the fill
+       buffer while TLAST is accepted. A tag set on acceptance lets a sample
+       on post (15,15) read the old tile's word.
+     - major
+     - The tag is set in the cycle after the bank write of the TLAST beat.
+     - bench ``fill_during_beam``; cache pipeline model
+   * - R2
+     - A sample hits slot s and is replayed while the first beat of a new
+       tile for s is written on port 0 and the replay reads the same word on
+       port 1.
+     - major
+     - Writes into a cleared slot wait until no group in C1 or C2, replays
+       included, holds a hit on it.
+     - bench ``fill_during_beam`` (and the SRAM model's same-word error);
+       cache message model
+   * - R3
+     - A reset of one domain alone flips the crossing's toggle, so the other
+       domain writes stale data or sees a readback that never happened.
+     - major
+     - Each reset is synchronised into the other domain, blocks that end's
+       strobe ahead of the toggle, drops the transfer with ``ring_drop``,
+       and lasts at least 300 ns.
+     - bench ``reset_ring``, ``reset_core``, ``reset_both``
+   * - R4
+     - core_rst_n in mid-tile shifts the rest of the tile into wrong words;
+       returns resumed mid-beam are taken as a new beam.
+     - major
+     - A tile is valid only with exactly 128 beats; core_rst_n also resets
+       the range processor, terrain DMA and weather processor; out_data marks
+       each beam's first bin.
+     - bench ``reset_core``, ``tile_miss``
+   * - R5
+     - Table writes wait for an idle lane that never comes, and thresholds
+       changed mid-beam land at an unknown sample.
+     - major
+     - Configuration changes only while halted (``hold``, ``idle``); a write
+       while busy is dropped and sets ``cfg_error``.
+     - bench ``config``
+   * - R6
+     - A stall that does not reach the sequencer drops groups or moves the
+       per-bin constants ahead of the samples.
+     - major
+     - The issue stage belongs to the stalled front end, and per-bin
+       constants travel with each group.
+     - bench ``one_bank``, ``workload`` (bit-exact against the model)
+   * - R7
+     - Axis-aligned beams use only two banks with a plain bank select.
+     - minor
+     - Bank is ``{y[0] ^ x[2], x[1] ^ y[1]}``; ``LANES`` chosen on measured
+       beam cycles.
+     - bench ``workload`` at 0, 45 and 90 degrees
+   * - R8
+     - SRAM pin sides were misread, so the gaps were too small.
+     - minor
+     - Pin sides taken from the LEFs, gaps of at least 60 um, margins at the
+       row ends.
+     - floorplan check in CI; global route overflow
+   * - R9
+     - Port-1 read data wrapping round the macro leaves C3 between +0.8 and
+       -1.0 ns.
+     - major
+     - The elevation is registered beside the crossbar and travels to the
+       lane in C4.
+     - placed timing at ss on C3 and C4 paths
+   * - R10
+     - fill_tvalid travels 2.1 mm on a 7.0 ns budget.
+     - major
+     - A 2-entry skid register at the west pins with a registered
+       ``fill_tready``; every ready output from a register.
+     - placed timing at ss on every input port path
+   * - R11
+     - The outline from synthesis area ignores taps and buffers.
+     - major
+     - The outline is derived at RTL freeze from the routed cell and tap
+       area.
+     - floorplan check on the placed design
+   * - R12
+     - SRAM address and mask pins allow 40 ps transitions, which no cell
+       meets at ss.
+     - minor
+     - A run-time Liberty copy without the limit, a max_transition in the
+       SDC and the pins listed as macro pins with the reason.
+     - repair_design at ss; electrical check
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The fill unit dropped beats up to the first TLAST after core_rst_n, so
+       the first complete tile after every reset was lost although the DMA,
+       reset with the block, sent it whole.
+     - major
+     - The first beat accepted after core_rst_n is beat 0 of a tile. A
+       misaligned tile is still caught by the 128-beat rule.
+     - bench ``first_tile``, ``reset_core``
+   * - S2
+     - Two fills of one slot in a row: the second tile's first beat cleared
+       the tag on entry, then the first tile's tag set made the slot valid
+       over the second tile's writes.
+     - major
+     - The tag is cleared when a tile's first beat reaches the head of the
+       fill buffer; a clear wins over a set in the same cycle.
+     - bench ``fill_during_beam``; cache models
+   * - S3
+     - A ring reset alone could corrupt core configuration registers through
+       a glitching or early toggle.
+     - major
+     - The foreign reset's assertion is synchronised and blocks the strobe,
+       the toggle path is two stages longer, and held data has no reset.
+     - bench ``reset_ring``
+   * - S4
+     - No rule chose a fill's slot, so a resent tile could be valid in two
+       slots.
+     - major
+     - A tile that is resident or being filled reuses its slot; any other
+       takes the next slot in round-robin order from slot 0.
+     - bench ``fill_during_beam``, ``tile_miss``; cache models
+   * - S5
+     - A beam could miss a tile whose TLAST was accepted before the beam's
+       descriptor.
+     - major
+     - A beam starts only when every tile whose TLAST was accepted before
+       its descriptor has been written and tagged.
+     - bench ``tile_then_desc``

@@ -1,0 +1,283 @@
+Wattlebird-GCP design plan
+==========================
+
+The ground-clutter predictor sits between the range processor (north) and
+the weather processor (south) of the airborne weather radar processor, once
+per chip. For every beam position it works out where each of the beam's
+4,096 ground samples (512 range bins, eight cross-range samples each) lands
+on the cached terrain, predicts the clutter level of each bin at both antenna
+tilts, and compares it with the measured returns. The ports, registers and
+arithmetic are specified in the interface specification. This plan covers
+the units, the pipeline, the clocks and resets, and the floorplan, with the
+sizes and margins derived.
+
+The block is built flat as one level, ``gcp``, on sky130_fd_sc_hd, and is
+timed at ss_100C_1v60 (setup) and ff_n40C_1v95 (hold) with 5% OCV. core_clk
+runs at 12.8 ns (78 MHz) and ring_clk at 50 ns (20 MHz).
+
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - job
+   * - sequencer
+     - ``gcp_seq``
+     - descriptor register at the west pins, beam start, bin admission,
+       per-bin constants, issue of ``LANES`` samples per cycle
+   * - lane front end (x ``LANES``)
+     - ``gcp_lane_front``
+     - sample position, tile compare, bank and word address
+   * - tile tags
+     - ``gcp_tile_tags``
+     - 16 tags with valid bits, in flops
+   * - tile fill
+     - ``gcp_fill``
+     - AXI4-Stream slave with a 2-entry skid register at the west pins,
+       4-entry fill buffer beside the banks, slot choice, tag clear and set
+   * - bank arbiter
+     - ``gcp_bank_arb``
+     - per-bank grants, conflict stall, replay bookkeeping, fill writes
+   * - gather crossbar
+     - ``gcp_gather_xbar``
+     - address muxes into the eight bank ports, read muxes, hold registers
+   * - terrain banks (x4)
+     - ``gcp_sram_512x32``
+     - sky130_sram_2kbyte_1rw1r_32x512_8
+   * - lane back end (x ``LANES``)
+     - ``gcp_lane``
+     - height, depression angle, pattern gain from its own
+       ``gcp_sram_256x32`` (sky130_sram_1kbyte_1rw1r_32x256_8), backscatter
+       from its own 32-entry flop table, two power products
+   * - bin unit
+     - ``gcp_bin``
+     - lane sums per tilt, bin accumulator, level conversion, range scaling
+   * - decision unit
+     - ``gcp_decide``
+     - return buffer (``gcp_sram_512x32``), match, mask or subtract, output
+       queue
+   * - ring node and registers
+     - ``gcp_ring``, ``gcp_regs``
+     - ring node on ring_clk, crossing into core_clk, register file
+   * - wrappers
+     - ``gcp_clock_gate``, ``gcp_sync``, ``gcp_reset_sync``
+     - clock gate, synchroniser and reset synchroniser
+
+With four lanes the block holds nine SRAMs: four terrain banks, four pattern
+tables and the return buffer.
+
+
+Pipeline
+--------
+
+A group of ``LANES`` consecutive samples moves through the pipeline as one
+unit. The sample address register (C0) is the output of the front end's
+position step, and the bound of 11 cycles runs from it to the bin
+accumulator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - work
+   * - C0
+     - sample address register, written by the issue stage
+   * - C1
+     - tile compare against 16 tags, bank decode, register
+   * - C2
+     - arbitration, conflict stall to the front-end clock-gate enables,
+       address mux to the bank pins
+   * - C3
+     - bank read (data after the falling edge), read mux and hold, register
+       beside the crossbar
+   * - C4
+     - route to the lane back end, height above terrain
+   * - C5
+     - height times 1/R with the curvature term, depression angle
+   * - C6
+     - offsets from both tilts, pattern address to the lane's SRAM,
+       backscatter index
+   * - C7
+     - pattern read at both tilts (data after the falling edge), backscatter
+       mux
+   * - C8, C9
+     - the two power products, two-stage 16x16 multipliers
+   * - C10
+     - lane sum per tilt, split by bin
+   * - C11
+     - bin accumulator
+
+Range scaling, level conversion, the decision and the output queue follow
+and are outside the bound. A stage added in C1 to C11 must be paid for by
+merging two others.
+
+The conflict stall is decided in C2 and gates the clocks of C0, C1, C2 and
+the issue stage in the same cycle, through the enables of their clock gates.
+Served lanes keep their data in a hold register, and a group leaves C3 only
+when every lane that hit has its data, so the back ends see a bubble and
+never stall. The front ends of all lanes sit with the arbiter in the channel
+between the banks, so the stall travels a few hundred microns.
+
+Both SRAM reads are half-cycle reads: the address is captured on a rising
+edge and the data is valid 3 ns after the next falling edge. C3 therefore has
+6.4 ns less 3 ns for the read mux and the trip round the macro, which is why
+the elevation is registered beside the crossbar and travels to the lane in
+C4.
+
+
+Throughput and lane count
+-------------------------
+
+A beam takes ``ceil(4096 / LANES)`` cycles plus conflict stalls, provided
+the returns arrive ahead of need and the output is not held. The output
+queue has 16 entries. Between admission and the queue a bin spends about 20
+cycles (issue, C1 to C11, four cycles of level conversion and two of
+decision), which is at most 10 bins at four lanes and 13 at five, so the
+queue never limits the sustained rate.
+
+``LANES`` is chosen from the synthesised cell count and the measured beam
+cycles, recorded in the run records.
+
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source
+     - loads
+   * - core_clk
+     - 12.8 ns
+     - port ``core_clk``
+     - everything but the ring transport, through clock gates on the lane
+       front ends, the lane back-end stages and the cache pipelines
+   * - ring_clk
+     - 50 ns
+     - port ``ring_clk``
+     - ring node input, delay line, frame decode and the ring end of the
+       crossing
+
+The two clocks are asynchronous. Setup uncertainty is 0.4 ns and hold
+uncertainty 50 ps in both modes. There are two modes: ``func``, and
+``shift``, in which both clocks run at 50 ns with ``scan_en`` and
+``scan_mode`` high.
+
+Each domain's reset is asserted asynchronously and released through a
+``gcp_reset_sync``, which ``scan_mode`` bypasses. A ring write crosses into
+core_clk by a toggle synchroniser with its address and data held stable, and
+the readback crosses back the same way. Each reset is brought into the other
+domain through its own synchroniser, where it blocks the strobe of that end
+of the crossing. The toggle path is two stages longer than the reset path,
+so the block always arrives before a toggle that the reset changed, and
+while blocked the receiving end follows the toggle so that no edge is left
+pending. Every crossing and asynchronous input is bounded by a
+``set_max_delay`` of 12.8 ns.
+
+Scan is full scan with four chains, balanced by flop count and stitched by
+location. The ring_clk flops sit at the end of one chain behind a lockup
+latch.
+
+
+Port budgets
+------------
+
+Each interface's budget applies to both directions. Every input goes to a
+register beside its pins, and every ready output comes straight from a
+register, because a path from an input to a ready output would need both
+budgets in one cycle (7.0 + 7.0 + 0.4 ns on the fill interface is already
+more than 12.8 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - side
+     - budget
+     - left inside the block
+   * - measured returns
+     - north
+     - 5.1 ns
+     - 7.3 ns
+   * - output
+     - south
+     - 5.8 ns
+     - 6.6 ns
+   * - descriptor
+     - west
+     - 5.8 ns
+     - 6.6 ns
+   * - tile fill
+     - west
+     - 7.0 ns
+     - 5.4 ns
+   * - ring
+     - east
+     - 20 ns of 50 ns
+     - 29.6 ns
+   * - scan
+     - east
+     - 20 ns of 50 ns
+     - 29.6 ns
+
+The figure left is the period less the budget and the setup uncertainty.
+The tile fill has the least, and its first register is the skid register at
+the west pins. The 2 mm trip to the fill buffer in the centre channel gets a
+cycle of its own.
+
+
+Floorplan
+---------
+
+The outline has a 3:1 aspect, with the long edges against the two
+neighbours. The macros take 2.19 mm\ :sup:`2` (five 683.1 x 416.54 um and
+four 479.78 x 397.5 um). With about 0.45 mm\ :sup:`2` of synthesised cells,
+0.06 mm\ :sup:`2` of taps and 10 to 20% more for scan, clock tree and repair
+buffers, 46% utilisation gives a core of about 6.0 mm\ :sup:`2`, or about
+4.26 by 1.42 mm. Sign-off counts utilisation as placed cells, taps and
+macros over the core, so the outline is fixed at RTL freeze from the routed
+design's own cell and tap area.
+
+::
+
+    north edge: ret_* pins over the return buffer
+    +----------------------------------------------------------------------------+
+    | edge channel, about 100 um                                                   |
+    | [PAT0 R0]  [BANK0 R0] [BANK1 R0]  [PAT2 R0]                 [RETBUF MX]      |
+    |  lanes 0, 1  fronts, tags, arbiter,  lanes 2, 3   bin unit   decision unit   |
+    |  back ends   crossbar, fill buffer   back ends                               |
+    | [PAT1 MX]  [BANK2 MX] [BANK3 MX]  [PAT3 MX]                                  |
+    | edge channel, about 100 um                                                   |
+    +----------------------------------------------------------------------------+
+    west: desc_*, fill_*     south: out_*, core_clk, core_rst_n    east: ring_*, scan_*
+
+The terrain cache sits near the middle of the long axis with two lanes on
+each side, so the crossbar and the stall run at most about 1.5 mm. Macros in
+the north row are placed R0 so that port 0 faces the centre channel, and
+those in the south row MX for the same reason. The return buffer is placed
+MX in the north row, so its write port faces the measured-return pins and
+its read port faces the decision logic.
+
+Each SRAM has port 0's address and control pins on its west short edge and
+port 1's on its east short edge, so every gap between two macros carries
+the short-edge pins of both neighbours (about 16) and up to 64 read-data bits
+that wrap round. Every gap is therefore at least 60 um, and each row keeps a
+margin at both ends. Gaps are widened where global routing shows overflow.
+
+The height is 100 um of edge channel, a 416.5 um macro row, the centre
+channel, a second macro row and the second edge channel, which leaves a
+centre channel of about 387 um in a 1.42 mm core.
+
+Signals route on met1 to met4. The grid has met4 vertical straps over the
+standard-cell areas and met5 horizontal straps everywhere, reaches each
+SRAM's vccd1 and vssd1 from met5, and has its supply pins on the met5
+straps.
+
+Static IR drop must stay under 3% of 1.8 V per rail with each SRAM counted
+at 6 mW. The block is flat, so the whole 3% belongs to this level.
