@@ -180,7 +180,10 @@ at the ground position, in 1/128 post and modulo 2\ :sup:`15`::
 
 so the eight cross-range samples of a bin are spaced by one range step,
 across the beam, centred on the beam axis. Samples are processed in the order
-``s = 8b + c``, and ``LANES`` consecutive samples form one group.
+``s = 8b + c``, and ``LANES`` consecutive samples form one group. Groups
+start again at sample 0 of every beam, so the last group of a beam holds
+``4096 mod LANES`` samples when that is not zero (one sample at three and at
+five lanes) and never takes samples of the next beam.
 
 A beam starts only when all of these hold:
 
@@ -247,11 +250,12 @@ Bin sum. ``S_t(b)`` is the sum of ``p_t`` over the eight samples of bin ``b``
 
 Level conversion. For an unsigned ``x`` of up to 32 bits::
 
-    Lg(x) = 0                                   if x = 0
-    Lg(x) = 2048 * m + ((x << (31 - m)) >> 20) & 2047    otherwise,
+    Lg(x) = 0                                           if x = 0
+    Lg(x) = 2048 * m + (((x << (31 - m)) >> 20) & 2047)  otherwise,
             where m is the index of the leading one of x
 
-which is the leading-one position with the next eleven bits as the fraction.
+which is the leading-one position with the next eleven bits as the fraction
+(the shift is taken in 32 bits).
 
 Prediction, for each tilt::
 
@@ -276,7 +280,7 @@ A clutter bin is masked, and its output values are zero. Otherwise the
 predicted power is subtracted from the measured power at each tilt, through a
 linear value of each level::
 
-    Ax(L)   = ((2048 + L[10:0]) << L[15:11]) >> 11        (32 bits)
+    Ax(L)   = ((2048 + L[10:0]) << L[15:11]) >> 11   (shifted in 43 bits, fits 32)
     out_t   = Lg(max(Ax(meas_t) - Ax(pred_t), 0))
 
 The output word of bin ``b`` is::
@@ -324,9 +328,10 @@ of slot ``s`` is held in bank ``{y[0] ^ x[2], x[1] ^ y[1]}`` at word
 Slot choice. When the first beat of a tile reaches the head of the fill
 buffer, its slot is chosen: a tile whose tag is valid in a slot, or is being
 filled into one, reuses that slot; any other takes the next slot in
-round-robin order, which starts at slot 0 after reset. At that moment the
-slot's tag is cleared. A clear and a set of the same slot in one cycle leave
-it clear.
+round-robin order, which starts at slot 0 after reset and moves on by one
+each time it supplies a slot. At that moment the slot's tag is cleared. A clear and a set of
+the same slot in one cycle leave it clear. A tile is being filled from its
+slot choice until its tag is set or it fails the 128-beat rule.
 
 Writes. The beats are written in order, through each bank's read-write port.
 Writes into a slot start only once no sample group in the tag compare or
@@ -365,15 +370,21 @@ Outcome of requests that meet:
      - the write is dropped and ``cfg_error`` is set
 
 Arbitration. In each cycle that holds a valid group, the lanes whose samples
-hit and are not yet served ask their bank. Each bank grants the first such
-lane in priority order its read-only port and the second its read-write port.
+hit and are not yet served ask their bank for their word. Each bank reads at
+most two different words a cycle: the word of the first asking lane in
+priority order on its read-only port, and the word of the next asking lane
+that wants a different word on its read-write port. Every asking lane whose
+word is one of the two is served, so lanes on the same word share one read.
 The priority order starts at lane ``rr`` and goes up modulo ``LANES``, where
 ``rr`` is 0 after reset and advances by one after every cycle that holds a
 valid group, stalled or not. If any lane is refused, the conflict stall is
 raised in that cycle, the issue of new groups stops, and the refused lanes
 ask again in the next cycle. The group moves on once every hit lane is
-served. With all lanes on one bank a group takes ``ceil(LANES / 2)`` cycles.
-A beam's stall count is the number of extra cycles over its groups.
+served. A group therefore takes ``max(1, ceil(w / 2))`` cycles, where ``w``
+is the largest number of different words that its hit lanes want from one
+bank, and the order only decides which lanes wait. A beam's stall count is
+the number of extra cycles over its groups. With every lane on a different
+word of one bank a group takes ``ceil(LANES / 2)`` cycles.
 
 
 Register ring
@@ -406,14 +417,24 @@ a new frame follows. Every byte passes the node with a fixed delay of 8
      -
      - data, high byte first
 
-A node takes a pending frame whose hop count is zero and passes on every
-other pending frame with its hop count decreased by one. A taken frame leaves
+A node takes a pending write or read frame whose hop count is zero and
+passes on every other pending write or read frame with its hop count
+decreased by one. Frames with another command or status pass untouched. A taken frame leaves
 with status done. A write is carried out in the core, and a read frame leaves
 with the register's value in bytes 3 to 6. A frame for this node leaves with
 status refused, and nothing else changed, when the core is in reset, the
 previous write has not yet been taken by the core, or the read value has not
-crossed back in time. A frame of fewer than seven bytes passes unchanged and
-is not acted on. While ``ring_rst_n`` is low the node passes nothing.
+crossed back in time. A read that follows a write to this node is refused
+unless at least three idle ring cycles separate the two frames, since the
+write is still crossing. The read is started when byte 2 arrives, so a frame
+of fewer than seven bytes passes unchanged and is not acted on, except that a
+read cut short has read its register (reads have no side effects). While
+``ring_rst_n`` is low the node passes nothing, and framing restarts at the
+first valid byte after it ends. The full 16-bit address is decoded, so no
+register appears at a second address.
+
+A counter cleared by a write still counts the events of the same cycle, and
+a sticky status event wins over a clearing write in the same cycle.
 
 Register map
 ------------
@@ -520,7 +541,15 @@ When ``hold`` is set the running beam finishes, and no further beam starts.
 ``idle`` is set when ``hold`` is in effect, no beam is running and no sample
 or bin is in flight before the output queue. Table and backscatter writes go
 to every lane's copy. ``MISS_COUNT`` and ``STALL_COUNT`` count every sample
-and stall cycle, so a test can compare them with the reference model.
+and stall cycle. They equal the reference model's counts when no tile fill
+meets the samples of a running beam, since which samples see a tile during
+its fill is left to the timing.
+
+Configuration registers hold 16 bits, read back zero-extended, and ignore
+bits ``[31:16]`` of a write. ``TAG[s]`` holds the tag of the last tile whose
+tag was set in slot s (zero after reset) with its valid bit; a clear changes
+only the valid bit, and a tile that fails the 128-beat rule does not change
+the tag bits.
 
 
 Resets
@@ -542,11 +571,20 @@ and no register of the domain that stays out of reset changes because of the
 other domain's reset.
 
 The minimum assertion length of each reset is 300 ns (six ``ring_clk``
-cycles). The longest chain that a reset must clear is in the ring domain:
-two ``ring_clk`` cycles to bring the core reset across, and four more for
-the readback toggle's synchroniser to settle at its cleared value, so the
-ring end stays blocked until the toggle has passed. A shorter reset leaves
-the crossing's two ends undefined. After release, ports accept transfers
+cycles), and both clocks must run while either reset is asserted, because
+the crossing's ends are cleared synchronously. The longest chain is the core
+reset's: up to four ``ring_clk`` cycles for the node to see the core reset
+and clear its request toggle (two synchroniser stages, one cycle of
+metastability and one to clear), plus one crossing delay of 12.8 ns each
+way, less the two ``core_clk`` cycles of the core's own reset synchroniser.
+That is about 200 ns, and 300 ns leaves two ``ring_clk`` cycles of margin. A
+shorter reset can let a write be carried out twice.
+
+A transfer cut by a ring reset is either carried out, when it reached the
+core before the block, or dropped with ``ring_drop`` set, never carried out
+later. A transfer cut by a core reset sets ``ring_drop`` once the core is out
+of reset. When both resets overlap, the whole block returns to its reset
+state and ``ring_drop`` stays clear. After release, ports accept transfers
 from the third ``core_clk`` edge on, and the ring node takes frames from the
 third ``ring_clk`` edge on.
 

@@ -174,10 +174,13 @@ Each domain's reset is asserted asynchronously and released through a
 core_clk by a toggle synchroniser with its address and data held stable, and
 the readback crosses back the same way. Each reset is brought into the other
 domain through its own synchroniser, where it blocks the strobe of that end
-of the crossing. The toggle path is two stages longer than the reset path,
-so the block always arrives before a toggle that the reset changed, and
-while blocked the receiving end follows the toggle so that no edge is left
-pending. Every crossing and asynchronous input is bounded by a
+of the crossing. Each toggle is cleared only by the other domain's reset as
+brought across, so neither reset alone makes a false edge at the far end. At
+the core end the toggle path is two stages longer than the reset path, so
+the block always arrives before a toggle that changed at a ring reset, and
+while blocked the core end follows the toggle so that no edge is left
+pending. The readback toggle has two stages at the ring end, because a read
+frame must have its data before its byte 3 leaves the node. Every crossing and asynchronous input is bounded by a
 ``set_max_delay`` of 12.8 ns.
 
 Scan is full scan with four chains, balanced by flop count and stitched by

@@ -1,0 +1,64 @@
+Wattlebird-GCP integration notes
+================================
+
+The block is delivered as a hard macro with its GDS, LEF, Liberty (slow and
+fast), gate-level netlist, SPEF and SDC. It is placed once per chip, between
+the range processor on its north edge and the weather processor on its south
+edge, with the long edges against those neighbours.
+
+
+Ports and sides
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - side
+     - ports
+   * - north
+     - ``ret_valid``, ``ret_ready``, ``ret_data[31:0]``
+   * - south
+     - ``out_valid``, ``out_ready``, ``out_data[33:0]``, ``core_clk``,
+       ``core_rst_n``
+   * - west
+     - ``desc_valid``, ``desc_ready``, ``desc_data[63:0]``, ``fill_tvalid``,
+       ``fill_tready``, ``fill_tdata[31:0]``, ``fill_tuser[7:0]``,
+       ``fill_tlast``
+   * - east
+     - ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``, ``ring_in_data[7:0]``,
+       ``ring_out_valid``, ``ring_out_data[7:0]``, ``scan_en``,
+       ``scan_mode``, ``scan_in[3:0]``, ``scan_out[3:0]``
+
+All signal pins are on met2 or met3 at the die edge. The budgets that the
+neighbours must meet are those of the plan's port budget table, counted from
+the mean clock arrival at the block's port registers.
+
+
+Resets
+------
+
+``core_rst_n`` must also reset the range processor, the terrain DMA and the
+weather processor, because the measured returns and the output carry no beam
+counter and the fill stream no beat counter. After the reset the range
+processor restarts at bin 0 of a beam, the terrain DMA at beat 0 of a tile,
+and the weather processor expects bin 0 of a beam, which the output marks
+with ``out_data[33]``. Both resets must be held low for at least 300 ns.
+``ring_rst_n`` can be shared with the other nodes of the register ring.
+
+
+Register ring
+-------------
+
+The node adds eight ``ring_clk`` cycles of delay to every byte. A master
+addresses this node with a hop count equal to the number of nodes before it
+on the ring. Configuration is written while ``CTRL.hold`` is set and
+``STATUS.idle`` reads 1, and the hold bit is cleared to start the beams.
+
+
+Power
+-----
+
+The supply nets are ``VPWR`` and ``VGND``, brought out as the horizontal met5
+straps of the block's grid, which the chip grid must reach from above or at
+the short edges. The SRAMs' ``vccd1`` and ``vssd1`` are tied to them inside
+the block. The drop analysis counts 6 mW for each SRAM.
