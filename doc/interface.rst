@@ -585,7 +585,8 @@ core before the block, or dropped with ``ring_drop`` set, never carried out
 later. A transfer cut by a core reset sets ``ring_drop`` once the core is out
 of reset. When both resets overlap, the whole block returns to its reset
 state and ``ring_drop`` stays clear. After release, ports accept transfers
-from the third ``core_clk`` edge on, and the ring node takes frames from the
+from the fourth ``core_clk`` edge on (two edges of reset synchroniser and one
+to set the registered ready outputs), and the ring node takes frames from the
 third ``ring_clk`` edge on.
 
 The measured returns and the output carry no beam counter, so after
