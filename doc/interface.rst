@@ -384,7 +384,9 @@ served. A group therefore takes ``max(1, ceil(w / 2))`` cycles, where ``w``
 is the largest number of different words that its hit lanes want from one
 bank, and the order only decides which lanes wait. A beam's stall count is
 the number of extra cycles over its groups. With every lane on a different
-word of one bank a group takes ``ceil(LANES / 2)`` cycles.
+word of one bank a group would take ``ceil(LANES / 2)`` cycles, but samples
+less than one post apart reach at most three different words of one bank in
+a group, so no lane is refused twice.
 
 
 Register ring
