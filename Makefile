@@ -1,0 +1,51 @@
+# Wattlebird-GCP build and checks
+
+SHELL   := /bin/bash
+PYTHON  ?= python3
+THREADS ?= 4
+LANES   ?= 4
+SIGNOFF := signoff run signoff/gcp.toml
+
+.PHONY: all ci check model-test cases cases-check model bench-fast mutants early signoff clean help
+
+all: ci
+
+help:
+	@echo "make ci          checks that CI runs: model self-test, cases, signoff lock/design/bench, own RTL checks, flow to placement, early signoff, floorplan check"
+	@echo "make model       Murphi models of the cache protocol (outside CI)"
+	@echo "make place       flow through detailed placement"
+	@echo "make signoff     every level from a clean checkout to GDS, then the whole sign-off"
+
+# reference model
+model-test:
+	$(PYTHON) model/test_model.py
+
+cases:
+	$(PYTHON) model/gen_cases.py tests/cases
+
+# the committed cases must be what the generator writes
+cases-check:
+	rm -rf build/cases-check
+	mkdir -p build/cases-check
+	$(PYTHON) model/gen_cases.py build/cases-check
+	diff -r tests/cases build/cases-check
+
+# Murphi models of the fill, gather and replay protocol
+model:
+	bash model/run_models.sh
+
+# sign-off groups that need only the sources
+bench-fast:
+	$(SIGNOFF) --only lock,design,bench --out build/signoff-bench
+
+mutants:
+	$(SIGNOFF) --only mutants --out build/signoff-mutants
+
+check: model-test cases-check bench-fast
+
+ci: check
+
+-include flow.mk
+
+clean:
+	rm -rf build/*
