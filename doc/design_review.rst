@@ -152,3 +152,86 @@ Second review
      - A beam starts only when every tile whose TLAST was accepted before
        its descriptor has been written and tagged.
      - bench ``tile_then_desc``
+
+Review of the shared word read
+------------------------------
+
+Measured on the reference model, the plan's arbitration stalled 80 to 100%
+of the ideal beam time at four lanes for beams whose tiles fit the cache
+(steps of 0.11 to 0.25 post), because neighbouring samples of a group fall on
+the same post. Lanes that want the same word now share one read, which
+removes nearly all of these stalls (905 stalls per beam fell to none at a
+step of 0.125 post). The change was reviewed with only the requirements, the
+plan and the specification in hand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - W1
+     - At five lanes a group that straddles two bins asks one bank for four
+       different words, against the specification's bound of three.
+     - minor
+     - The bound is three words at three and four lanes and four at five. A
+       group still takes at most two cycles.
+     - reference model stall counts at five lanes (own lane runs)
+   * - W2
+     - Under the ECO rule a lane can be refused twice while a fill holds the
+       read-write port over two beats, and STALL_COUNT then exceeds the
+       model.
+     - minor
+     - Left to the ECO's own specification, which must state the bound and
+       what STALL_COUNT counts.
+     - the ECO's bench (not built yet)
+   * - W3
+     - "Tag set in the cycle after the bank write" had two readings, and under
+       one a finished tile's late set re-validates a slot that the next tile
+       has already claimed.
+     - minor
+     - The tag is set in the cycle after the TLAST beat is presented to its
+       port, which is the cycle of the next slot choice, where the clear
+       wins.
+     - cache pipeline model; bench ``fill_during_beam``
+   * - W4
+     - Built literally, the word compare, two picks and the stall fan-out come
+       to about 12.5 ns of C2 at ss.
+     - major
+     - Judged on placed timing. If C2 misses, the pair equalities move into
+       C1 beside the tag compare.
+     - placed timing at ss on C2 paths
+
+Findings of the protocol models
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - In the base rule, two lanes on the fill's bank in every cycle keep a
+       fill waiting without bound, so the last beats of a tile and its tag set
+       can wait into the next beam. It is a wait bounded by traffic, not a
+       deadlock. The ECO rule shortens it only once three entries are
+       buffered.
+     - minor
+     - None in the base design, which the requirements fix (fills yield to
+       gathers). The beam-start rule ends the wait before the next beam that
+       follows the TLAST. Listed as a known limit.
+     - cache pipeline model (bounded-drain runs)
+   * - M2
+     - A resend of a tile arriving one cycle after the previous copy's last
+       write took another slot, and both slots became valid for one tile.
+     - major
+     - A tile counts as being filled until its tag set, so the resend takes
+       the same slot.
+     - cache pipeline model; bench ``fill_during_beam``

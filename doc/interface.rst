@@ -337,7 +337,9 @@ Writes. The beats are written in order, through each bank's read-write port.
 Writes into a slot start only once no sample group in the tag compare or
 arbitration stage, replays included, holds a hit on that slot. A write takes
 the port only in a cycle in which no gather is granted it. The tag is set,
-with the new tag, in the cycle after the bank write of the ``TLAST`` beat. A
+with the new tag, in the cycle after the one in which the ``TLAST`` beat is
+presented to its bank's port, and samples hit it from the next cycle on. No
+beat is written in the cycle in which its slot is chosen. A
 tile whose ``TLAST`` is not its 128th beat, or which has more than 128 beats,
 leaves its slot invalid and sets ``tile_error``; beats after the 128th are not
 written.
@@ -384,9 +386,11 @@ served. A group therefore takes ``max(1, ceil(w / 2))`` cycles, where ``w``
 is the largest number of different words that its hit lanes want from one
 bank, and the order only decides which lanes wait. A beam's stall count is
 the number of extra cycles over its groups. With every lane on a different
-word of one bank a group would take ``ceil(LANES / 2)`` cycles, but samples
-less than one post apart reach at most three different words of one bank in
-a group, so no lane is refused twice.
+word of one bank a group would take ``ceil(LANES / 2)`` cycles, but the
+sample geometry lets a group ask one bank for at most three different words
+at three and four lanes and four at five lanes (where a group straddles two
+bins), so a group takes at most two cycles and no lane is refused twice.
+Which lanes wait is free, and the bench does not judge it.
 
 
 Register ring

@@ -139,8 +139,15 @@ cycles (issue, C1 to C11, four cycles of level conversion and two of
 decision), which is at most 10 bins at four lanes and 13 at five, so the
 queue never limits the sustained rate.
 
-``LANES`` is chosen from the synthesised cell count and the measured beam
-cycles, recorded in the run records.
+Lanes that want the same word of a bank share its read, so conflicts come
+only from different words on one bank. Averaged over every step code, the
+reference model gives 2.8, 7.2 and 55 stall cycles per beam at three, four
+and five lanes, and beams whose tiles fit the cache (steps under about 0.25
+post) have none.
+
+``LANES`` is 4. The first synthesis gave 29,651, 35,560 and 42,798 cells
+(logic, registers and clock gates) at three, four and five lanes, and four
+lanes come nearest the planned 36,000 with a beam time of 1,024 cycles.
 
 
 Clocks, resets and modes
