@@ -298,6 +298,8 @@ module gcp #(
   logic             advance;
   logic [LANES-1:0] grant_ro;
   logic [LANES-1:0] grant_rw;
+  logic [LANES-1:0] port_ro_lane;
+  logic [LANES-1:0] port_rw_lane;
 
   gcp_bank_arb #(
     .LANES (LANES)
@@ -317,6 +319,8 @@ module gcp #(
     .advance         (advance),
     .grant_ro        (grant_ro),
     .grant_rw        (grant_rw),
+    .port_ro_lane    (port_ro_lane),
+    .port_rw_lane    (port_rw_lane),
     .write_grant     (write_grant),
     .miss_add        (miss_add),
     .stall_add       (stall_add)
@@ -370,6 +374,8 @@ module gcp #(
     .advance            (advance),
     .grant_ro           (grant_ro),
     .grant_rw           (grant_rw),
+    .port_ro_lane       (port_ro_lane),
+    .port_rw_lane       (port_rw_lane),
     .c1_hit             (c1_hit),
     .c1_bank            (c1_bank),
     .c1_word            (c1_word),

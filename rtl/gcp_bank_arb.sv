@@ -2,9 +2,10 @@
 // In C2 every lane that hit and is not yet served asks its bank for its word. In priority order from lane
 // rr upwards, the first asking lane of a bank sets the word of its read-only port and the first asking
 // lane with another word sets the word of its read-write port. Every lane on one of those two words is
-// served, and any other lane is refused, which raises the stall, and asks again next cycle. Two lanes
-// want the same word exactly when their post pairs match, which is registered in C1. A fill write gets
-// a bank's read-write port only when no gather holds it.
+// served, and any other lane is refused and asks again next cycle. Two lanes want the same word exactly
+// when their post pairs match, which is registered in C1. The stall (three words on a bank) and the
+// read-write port taken by a gather (two words) do not depend on the order, so they are counted
+// directly to keep them off the grant logic.
 module gcp_bank_arb #(
   parameter int LANES = 4
 ) (
@@ -27,6 +28,8 @@ module gcp_bank_arb #(
   output logic                advance,
   output logic [LANES-1:0]    grant_ro,
   output logic [LANES-1:0]    grant_rw,
+  output logic [LANES-1:0]    port_ro_lane,
+  output logic [LANES-1:0]    port_rw_lane,
   output logic                write_grant,
 
   output logic [2:0]          miss_add,
@@ -117,20 +120,43 @@ module gcp_bank_arb #(
     end
   end
 
+  assign port_ro_lane = first_lane;
+  assign port_rw_lane = second_lane;
+
+  // Different words asked of each bank: one lane stands for each word
+  logic [LANES-1:0] word_lane;
+  logic [3:0]       two_words;
+  logic [3:0]       three_words;
+
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      word_lane[i] = request[i];
+      for (int j = 0; j < i; j++) begin
+        word_lane[i] = word_lane[i] & !(request[j] & shared[LANES*i + j]);
+      end
+    end
+    for (int bank = 0; bank < 4; bank++) begin
+      two_words[bank] = 1'b0;
+      three_words[bank] = 1'b0;
+      for (int i = 0; i < LANES; i++) begin
+        for (int j = i + 1; j < LANES; j++) begin
+          two_words[bank] = two_words[bank] | (word_lane[i] & c1_bank[4*i + bank] & word_lane[j] & c1_bank[4*j + bank]);
+          for (int k = j + 1; k < LANES; k++) begin
+            three_words[bank] = three_words[bank] | (word_lane[i] & c1_bank[4*i + bank] & word_lane[j] & c1_bank[4*j + bank] & word_lane[k] & c1_bank[4*k + bank]);
+          end
+        end
+      end
+    end
+  end
+
   // Stall
-  assign stall = |(rest & ~grant_rw);
+  assign stall = |three_words;
   assign advance = c1_valid & !stall;
 
   // Fill write on a read-write port that no gather holds
   logic [3:0] gather_rw;
 
-  always_comb begin
-    gather_rw = 4'd0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      gather_rw = gather_rw | ({4{grant_rw[lane]}} & c1_bank[4*lane +: 4]);
-    end
-  end
-
+  assign gather_rw = two_words;
   assign write_grant = write_request & !(|(gather_rw & write_bank));
 
   // Priority rotation and served lanes

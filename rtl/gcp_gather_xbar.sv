@@ -13,6 +13,8 @@ module gcp_gather_xbar #(
   input  logic                advance,
   input  logic [LANES-1:0]    grant_ro,
   input  logic [LANES-1:0]    grant_rw,
+  input  logic [LANES-1:0]    port_ro_lane,
+  input  logic [LANES-1:0]    port_rw_lane,
   input  logic [LANES-1:0]    c1_hit,
   input  logic [4*LANES-1:0]  c1_bank,
   input  logic [9*LANES-1:0]  c1_word,
@@ -62,8 +64,8 @@ module gcp_gather_xbar #(
 );
 
   // Bank port addresses
-  // The read-write port shows the fill address whenever no gather holds it, so the fill's grant
-  // reaches only the enable and write pins.
+  // Each port takes the word of the lane that set it, one per bank. The read-write port shows the fill
+  // address whenever no gather holds it, so the fill's grant reaches only the enable and write pins.
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
       logic       fill_here;
@@ -79,10 +81,10 @@ module gcp_gather_xbar #(
       for (int lane = 0; lane < LANES; lane++) begin
         logic on_bank;
         on_bank = c1_bank[4*lane + bank];
-        ro_any = ro_any | (grant_ro[lane] & on_bank);
-        rw_any = rw_any | (grant_rw[lane] & on_bank);
-        ro_word = ro_word | ({9{grant_ro[lane] & on_bank}} & c1_word[9*lane +: 9]);
-        rw_word = rw_word | ({9{grant_rw[lane] & on_bank}} & c1_word[9*lane +: 9]);
+        ro_any = ro_any | (port_ro_lane[lane] & on_bank);
+        rw_any = rw_any | (port_rw_lane[lane] & on_bank);
+        ro_word = ro_word | ({9{port_ro_lane[lane] & on_bank}} & c1_word[9*lane +: 9]);
+        rw_word = rw_word | ({9{port_rw_lane[lane] & on_bank}} & c1_word[9*lane +: 9]);
       end
       bank_ro_enable[bank] = ro_any;
       bank_ro_address[9*bank +: 9] = ro_word;

@@ -189,10 +189,15 @@ module gcp_seq #(
   logic [9:0] returns_available;
   logic [4:0] output_credits;
   logic [4:0] bins_admitted;
+  logic [4:0] bins_kept;
+  logic [4:0] bins_taken;
   logic       admit;
   logic       opens_bin;
 
+  // Both counts are formed ahead of the issue decision, which arrives late with the stall.
   assign admit = (returns_available != 10'd0) & (output_credits != 5'd0);
+  assign bins_kept = bins_admitted + {4'd0, admit};
+  assign bins_taken = bins_kept - 5'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -202,7 +207,7 @@ module gcp_seq #(
     end else begin
       returns_available <= returns_available + {9'd0, ret_written} - {9'd0, admit};
       output_credits    <= output_credits + {4'd0, out_taken} - {4'd0, admit};
-      bins_admitted     <= bins_admitted + {4'd0, admit} - {4'd0, opens_bin};
+      bins_admitted     <= opens_bin ? bins_taken : bins_kept;
     end
   end
 
