@@ -69,7 +69,8 @@
       "+case=reset_core",
       "+case=reset_ring",
       "+case=reset_both",
-      "+case=first_tile"
+      "+case=first_tile",
+      "+case=config +core_period_ns=18.5"
     ]
   },
   "spec": "doc/interface.rst",

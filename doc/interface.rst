@@ -554,8 +554,8 @@ its fill is left to the timing.
 Configuration registers hold 16 bits, read back zero-extended, and ignore
 bits ``[31:16]`` of a write. ``TAG[s]`` holds the tag of the last tile whose
 tag was set in slot s (zero after reset) with its valid bit; a clear changes
-only the valid bit, and a tile that fails the 128-beat rule does not change
-the tag bits.
+only the valid bit, a set that meets a clear in the same cycle still writes
+the tag bits, and a tile that fails the 128-beat rule does not change them.
 
 
 Resets
@@ -585,6 +585,11 @@ metastability and one to clear), plus one crossing delay of 12.8 ns each
 way, less the two ``core_clk`` cycles of the core's own reset synchroniser.
 That is about 200 ns, and 300 ns leaves two ``ring_clk`` cycles of margin. A
 shorter reset can let a write be carried out twice.
+
+Reads count as transfers here: a read cut by either reset sets ``ring_drop``
+too. A read frame for this node comes back done, when nothing else refuses
+it, at any ``core_clk`` period up to 18.5 ns, and the bench runs the
+configuration case at that period.
 
 A transfer cut by a ring reset is either carried out, when it reached the
 core before the block, or dropped with ``ring_drop`` set, never carried out
