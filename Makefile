@@ -11,7 +11,7 @@ SIGNOFF := signoff run signoff/gcp.toml
 all: ci
 
 help:
-	@echo "make ci          checks that CI runs: model self-test, cases, signoff lock/design/bench, own RTL checks, flow to placement, early signoff, floorplan check"
+	@echo "make ci          what CI runs: model self-test, cases, signoff lock/design/bench/coverage/mutants, own RTL checks, flow to placement, flow gate, early signoff, floorplan check"
 	@echo "make model       Murphi models of the cache protocol (outside CI)"
 	@echo "make place       flow through detailed placement"
 	@echo "make signoff     every level from a clean checkout to GDS, then the whole sign-off"
@@ -36,16 +36,18 @@ model:
 
 # sign-off groups that need only the sources
 bench-fast:
-	$(SIGNOFF) --only lock,design,bench --out build/signoff-bench
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff-bench -j $(THREADS)
 
-mutants:
-	$(SIGNOFF) --only mutants --out build/signoff-mutants
+# constraints and taps on the placed design
+early: place
+	$(SIGNOFF) --early build/gcp/place.odb --out build/signoff-early -j $(THREADS)
 
-check: model-test cases-check bench-fast
+check: model-test cases-check bench-fast own-checks
 
-ci: check
+ci: check place flow-gate check-floorplan early
 
--include flow.mk
+include tests/checks.mk
+include flow.mk
 
 clean:
 	rm -rf build/*

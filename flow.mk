@@ -1,0 +1,100 @@
+# gcp flow: synthesis, floorplan and placement, with the flow's own checks
+#
+# Each stage reruns only when the content of its inputs changes: a stage's
+# stamp file holds the checksums of its inputs and settings, and is rewritten
+# only when they differ from the last run.
+
+GCP_BUILD   ?= build/gcp
+GCP_LANES   ?= $(or $(LANES),4)
+GCP_THREADS ?= $(or $(THREADS),4)
+GCP_RTL     ?= $(sort $(wildcard rtl/*.sv))
+YOSYS       ?= yosys
+OPENROAD    ?= openroad
+KLAYOUT     ?= klayout
+PDK_ROOT    ?= /opt/pdk
+export GCP_BUILD GCP_LANES GCP_THREADS GCP_RTL
+export GCP_UTILISATION GCP_CELL_GROWTH GCP_CORE_WIDTH GCP_CORE_HEIGHT GCP_PLACE_DENSITY
+
+GCP_SRAMS     := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+GCP_SRAM_LIBS := $(foreach sram,$(GCP_SRAMS),$(GCP_BUILD)/lib/$(sram)_TT_1p8V_25C.lib)
+GCP_SETUP     := flow/gcp/setup.tcl flow/common.tcl
+GCP_SYNTH_IN  := $(GCP_RTL) flow/synth.tcl flow/abc.script flow/gcp/setup.tcl
+GCP_FLOOR_IN  := $(GCP_BUILD)/synth.v $(GCP_SRAM_LIBS) $(GCP_SETUP) flow/gcp/floorplan.tcl flow/gcp/grid.tcl
+GCP_PLACE_IN  := $(GCP_BUILD)/floorplan.odb $(GCP_SETUP) flow/gcp/place.tcl constraints/gcp_func.sdc
+
+.PHONY: synth floorplan place synth-lanes flow-gate check-floorplan gcp-clean
+.PHONY: gcp-force
+
+synth: $(GCP_BUILD)/synth.v
+floorplan: $(GCP_BUILD)/floorplan.odb
+place: $(GCP_BUILD)/place.odb $(GCP_BUILD)/place.png
+
+# $(call gcp_stamp,STAMP,FILES,SETTINGS)
+define gcp_stamp
+	@mkdir -p $(dir $1)
+	@{ md5sum $2 && echo '$3'; } > $1.$$$$ && \
+	if cmp -s $1.$$$$ $1; then rm $1.$$$$; else mv $1.$$$$ $1; echo "$1: inputs changed"; fi
+endef
+
+# $(call gcp_run,STAGE,COMMAND): run a stage with its log and its run time
+define gcp_run
+	@echo "$1: $(GCP_BUILD)/$1.log"
+	@start=$$(date +%s); \
+	if ! $2 > $(GCP_BUILD)/$1.log 2>&1; then tail -30 $(GCP_BUILD)/$1.log; echo "$1 failed, see $(GCP_BUILD)/$1.log"; exit 1; fi; \
+	echo "$1 $$(( $$(date +%s) - start )) s" | tee $(GCP_BUILD)/$1.runtime
+endef
+
+# Synthesis
+$(GCP_BUILD)/synth.stamp: gcp-force
+	$(call gcp_stamp,$@,$(GCP_SYNTH_IN),LANES=$(GCP_LANES))
+
+$(GCP_BUILD)/synth.v: $(GCP_BUILD)/synth.stamp
+	$(call gcp_run,synth,env TMPDIR=/tmp GCP_NETLIST=$@ $(YOSYS) -c flow/synth.tcl)
+	@cat $(GCP_BUILD)/synth_cells.rpt
+
+# SRAM Liberty without the 0.04 ns pin limit
+$(GCP_BUILD)/lib/%_TT_1p8V_25C.lib: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/%_TT_1p8V_25C.lib flow/sram_lib.tcl
+	tclsh flow/sram_lib.tcl $< $@
+
+# Floorplan
+$(GCP_BUILD)/floorplan.stamp: $(GCP_FLOOR_IN) gcp-force
+	$(call gcp_stamp,$@,$(GCP_FLOOR_IN),$(GCP_UTILISATION) $(GCP_CELL_GROWTH) $(GCP_CORE_WIDTH) $(GCP_CORE_HEIGHT))
+
+$(GCP_BUILD)/floorplan.odb: $(GCP_BUILD)/floorplan.stamp
+	$(call gcp_run,floorplan,$(OPENROAD) -exit -no_init flow/gcp/floorplan.tcl)
+
+# Placement
+$(GCP_BUILD)/place.stamp: $(GCP_PLACE_IN) gcp-force
+	$(call gcp_stamp,$@,$(GCP_PLACE_IN),$(GCP_PLACE_DENSITY))
+
+$(GCP_BUILD)/place.odb: $(GCP_BUILD)/place.stamp
+	$(call gcp_run,place,$(OPENROAD) -exit -no_init flow/gcp/place.tcl)
+	@head -1 $(GCP_BUILD)/place_timing.rpt
+
+$(GCP_BUILD)/place.png: $(GCP_BUILD)/place.odb flow/image.py
+	$(KLAYOUT) -zz -r flow/image.py -rd boxes=$(GCP_BUILD)/place.boxes -rd png=$@
+
+# Cell count at each legal lane count, by parameter override at synthesis
+GCP_LANE_COUNTS := 3 4 5
+
+define gcp_lanes_rules
+$(GCP_BUILD)/lanes$1/synth.stamp: gcp-force
+	$$(call gcp_stamp,$$@,$$(GCP_SYNTH_IN),LANES=$1)
+
+$(GCP_BUILD)/lanes$1/synth.v: $(GCP_BUILD)/lanes$1/synth.stamp
+	$$(call gcp_run,lanes$1/synth,env TMPDIR=/tmp GCP_LANES=$1 GCP_NETLIST=$$@ $$(YOSYS) -c flow/synth.tcl)
+endef
+$(foreach lanes,$(GCP_LANE_COUNTS),$(eval $(call gcp_lanes_rules,$(lanes))))
+
+synth-lanes: $(foreach lanes,$(GCP_LANE_COUNTS),$(GCP_BUILD)/lanes$(lanes)/synth.v)
+	@for lanes in $(GCP_LANE_COUNTS); do grep -E "^(LANES|cells|standard)" $(GCP_BUILD)/lanes$$lanes/synth_cells.rpt; done | tee $(GCP_BUILD)/lanes.rpt
+
+# Checks on the placed design
+flow-gate: $(GCP_BUILD)/place.odb constraints/gcp_shift.sdc
+	$(OPENROAD) -exit -no_init scripts/flow_gate.tcl
+
+check-floorplan: $(GCP_BUILD)/place.odb
+	$(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
+
+gcp-clean:
+	rm -rf $(GCP_BUILD)

@@ -1,0 +1,82 @@
+# Placement of gcp: scan insertion, global placement, repair and legalisation
+
+source flow/gcp/setup.tcl
+source flow/common.tcl
+
+open_stage $build_dir/floorplan.odb
+read_sdc $sdc(func)
+set block [ord::get_db_block]
+
+# Scan flops
+# Four chains on the existing scan ports, stitched by location after global
+# placement. execute_dft_plan inserts no lockup latch, so the chains mix
+# core_clk and ring_clk registers (see the scan report).
+set_dft_config -max_chains $scan_chains -clock_mixing clock_mix \
+    -scan_enable_name_pattern scan_en \
+    -scan_in_name_pattern "scan_in\[{}\]" \
+    -scan_out_name_pattern "scan_out\[{}\]"
+scan_replace
+step scan_replace
+
+# Global placement
+set density [setting GCP_PLACE_DENSITY 0.55]
+global_placement -timing_driven -density $density
+step global_placement
+
+# Scan chains
+# The RTL ties scan_out low until the chains exist. The tie's buffers go, and
+# the tie too once it drives nothing, so the last register of each chain can
+# drive its port.
+set ties {}
+foreach term [$block getBTerms] {
+    if {![string match {scan_out*} [$term getName]]} continue
+    foreach iterm [[$term getNet] getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set driver [$iterm getInst]
+        $iterm disconnect
+        if {[string match {*__buf_*} [[$driver getMaster] getName]]} {
+            set input [[$driver findITerm A] getNet]
+            foreach tie [$input getITerms] { if {[$tie isOutputSignal]} { lappend ties [$tie getInst] } }
+            odb::dbInst_destroy $driver
+        }
+    }
+}
+foreach tie [lsort -unique $ties] {
+    set used 0
+    foreach iterm [$tie getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} { set used 1 }
+    }
+    if {!$used} { odb::dbInst_destroy $tie }
+}
+execute_dft_plan
+tee -file $build_dir/scan_chains.rpt -quiet {report_dft_plan -verbose}
+step scan_chains
+
+# Electrical repair
+# The functional SDC holds scan_en and scan_mode constant, and the repair
+# skips constant nets, so both are freed while ports and nets are buffered:
+# scan_en alone drives every scan register.
+estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en scan_mode}]
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+repair_design
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+step repair_design
+
+# Legalisation
+# conb_1 beside some cells breaks npc.2, so it keeps one site clear each side.
+set_placement_padding -masters $tie_cell -left 1 -right 1
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+step detailed_placement
+
+# Supplies of the cells added since the floorplan
+global_connect
+
+# Reports
+estimate_parasitics -placement
+report_stage_timing place $build_dir
+report_design_area
+write_db $build_dir/place.odb
+write_layout_boxes $build_dir/place.boxes
