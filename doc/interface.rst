@@ -190,7 +190,8 @@ A beam starts only when all of these hold:
 - the descriptor register is full and the control register's ``hold`` bit is
   clear;
 - every tile whose ``TLAST`` beat was accepted before the descriptor was
-  accepted has been written and tagged (or marked invalid);
+  accepted, or on the same clock edge, has been written and tagged (or marked
+  invalid);
 - bin 0 is admitted (see Flow control).
 
 Beams follow each other without idle cycles: when these hold, the first group
@@ -331,7 +332,10 @@ filled into one, reuses that slot; any other takes the next slot in
 round-robin order, which starts at slot 0 after reset and moves on by one
 each time it supplies a slot. At that moment the slot's tag is cleared. A clear and a set of
 the same slot in one cycle leave it clear. A tile is being filled from its
-slot choice until its tag is set or it fails the 128-beat rule.
+slot choice until its tag is set or it fails the 128-beat rule. A tile that
+directly follows a failed tile of the same tag may take that tile's slot or
+the next round-robin slot; which one is left to the timing, and either leaves
+one valid copy.
 
 Writes. The beats are written in order, through each bank's read-write port.
 Writes into a slot start only once no sample group in the tag compare or
