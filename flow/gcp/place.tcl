@@ -19,8 +19,16 @@ scan_replace
 step scan_replace
 
 # Global placement
+# Timing-driven with one net reweighting, at 30% overflow. The stock two
+# rounds took 835 s for WNS +0.25 ns here, one round 680 s for +0.63 ns.
+# GCP_PLACE_TIMING_DRIVEN=0 places by wire length alone (about 2 minutes)
+# for quick trials.
 set density [setting GCP_PLACE_DENSITY 0.55]
-global_placement -timing_driven -density $density
+if {[setting GCP_PLACE_TIMING_DRIVEN 1]} {
+    global_placement -timing_driven -timing_driven_net_reweight_overflow {30} -density $density
+} else {
+    global_placement -density $density
+}
 step global_placement
 
 # Scan chains

@@ -19,18 +19,18 @@ Not signed off. The block is at the trial-netlist stage: the specification, RTL,
 model and protocol models are in, and the flow runs through placement. Clock tree, routing, GDS,
 the full `signoff` run and the ECO are still to come, so the layout targets below are open.
 
-Figures are from commit `FIGURE_COMMIT` unless a row says otherwise; the run records in
+Figures are from commit `0872898` unless a row says otherwise; the run records in
 [runs/](runs/) give the commands and report lines.
 
 | target (requirements) | limit | measured | run |
 |---|---|---|---|
-| core_clk setup at ss_100C_1v60, OCV 5%, uncertainty 0.4 ns | WNS >= 0 | PLACE_WNS ns after placement, ideal clocks | r03 |
-| hold at ff_n40C_1v95, 50 ps | >= 0 | PLACE_HOLD ns after placement, ideal clocks | r03 |
+| core_clk setup at ss_100C_1v60, OCV 5%, uncertainty 0.4 ns | WNS >= 0 | +0.163 ns after placement (TNS 0), ideal clocks | r03 |
+| hold at ff_n40C_1v95, 50 ps | >= 0 | +0.096 ns after placement, ideal clocks | r03 |
 | ring_clk 50 ns, port budgets (returns 5.1, descriptor 5.8, fill 7.0, output 5.8, ring 20 ns) | met | in the SDC of both modes; timed with the core paths above | r03 |
 | sample address to bin accumulator, no conflicts | <= 11 cycles | 11 (every group, 4 beams) | `make latency-check` |
 | conflict stall at every lane front end in the cycle it is decided | same cycle | held in all 751 stall cycles of `one_bank` | `make stall-check` |
 | beam time: beam_cycles - conflict_stalls - 4096/LANES | <= 1 | 1024 - 0 - 1024 = 0 | bench `workload` |
-| cells at the first synthesis, about 36,000 | about 36,000 | SYNTH_CELLS | r01, r03 |
+| cells at the first synthesis, about 36,000 | about 36,000 | 35,560 at the first synthesis; 64,123 with the flow's delay mapping | r01, r03 |
 | utilisation 46% at RTL freeze | 46% | open (outline set at RTL freeze) | |
 | static IR drop per rail, SRAMs at 6 mW | <= 3% | open (not yet analysed) | |
 | SRAM pin-access violations and global-route overflow, base and ECO | 0 | open (not yet routed) | |
@@ -40,14 +40,14 @@ Figures are from commit `FIGURE_COMMIT` unless a row says otherwise; the run rec
 
 | check | result | how |
 |---|---|---|
-| `signoff` lock, design, bench (11 runs), coverage, mutants | pass; 4 mutants of 50 survive (see below) | `make bench-fast` |
+| `signoff` lock, design, bench (11 runs), coverage, mutants | pass; 2 of 50 mutants survive, neither reachable by a legal input (run 04) | `make bench-fast` |
 | own: latency bound, stall reach, four-state reset (Icarus) | pass | `make own-checks` |
 | reference model self-checks and committed cases equal to the generator's | pass | `make model-test cases-check` |
 | Murphi models of the fill, gather and replay protocol (base and ECO rule, five faulty rules caught) | pass | `make model` (outside CI, about 10 minutes) |
-| flow gate on the placed design, floorplan check, `signoff --early` | FLOW_GATE | `make flow-gate check-floorplan early` |
+| flow gate on the placed design, floorplan check, `signoff --early` | pass (func mode); floorplan at 47.3% utilisation | `make flow-gate check-floorplan early` |
 
 Open items and known limits are listed in [signoff/pending](signoff/pending) and in the
-specification's review table (doc/design_review.rst).
+review table of the Design review document.
 
 ## Layout of the repository
 
