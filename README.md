@@ -40,7 +40,7 @@ Figures are from commit `0872898` unless a row says otherwise; the run records i
 
 | check | result | how |
 |---|---|---|
-| `signoff` lock, design, bench (11 runs), coverage, mutants | pass; 2 of 50 mutants survive, neither reachable by a legal input (run 04) | `make bench-fast` |
+| `signoff` lock, design, bench (12 runs), coverage, mutants | pass; 2 of 50 mutants survive, neither reachable by a legal input (run 04) | `make bench-fast` |
 | own: latency bound, stall reach, four-state reset (Icarus) | pass | `make own-checks` |
 | reference model self-checks and committed cases equal to the generator's | pass | `make model-test cases-check` |
 | Murphi models of the fill, gather and replay protocol (base and ECO rule, five faulty rules caught) | pass | `make model` (outside CI, about 10 minutes) |
