@@ -6,7 +6,7 @@ THREADS ?= 4
 LANES   ?= 4
 SIGNOFF := signoff run signoff/gcp.toml
 
-.PHONY: all ci check model-test cases cases-check model bench-fast mutants early signoff clean help
+.PHONY: pin-order all ci check model-test cases cases-check model bench-fast mutants early signoff clean help
 
 all: ci
 
@@ -45,6 +45,10 @@ early: place
 check: model-test cases-check bench-fast own-checks
 
 ci: check place flow-gate check-floorplan early
+
+# pin order for the integration notes, from the placed database
+pin-order: place
+	openroad -exit -no_init scripts/pin_order.tcl
 
 include tests/checks.mk
 include flow.mk

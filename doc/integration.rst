@@ -29,7 +29,9 @@ Ports and sides
        ``ring_out_valid``, ``ring_out_data[7:0]``, ``scan_en``,
        ``scan_mode``, ``scan_in[3:0]``, ``scan_out[3:0]``
 
-All signal pins are on met2 or met3 at the die edge. The budgets that the
+All signal pins are on met2 or met3 at the die edge. Their order and
+positions are listed in the Pin order document, which is generated from the
+placed database and changes until the outline is frozen. The budgets that the
 neighbours must meet are those of the plan's port budget table, counted from
 the mean clock arrival at the block's port registers.
 
@@ -43,7 +45,7 @@ counter and the fill stream no beat counter. After the reset the range
 processor restarts at bin 0 of a beam, the terrain DMA at beat 0 of a tile,
 and the weather processor expects bin 0 of a beam, which the output marks
 with ``out_data[33]``. Both resets must be held low for at least 300 ns.
-``ring_rst_n`` can be shared with the other nodes of the register ring.
+Both clocks must run while either reset is asserted.
 
 
 Register ring
@@ -51,7 +53,12 @@ Register ring
 
 The node adds eight ``ring_clk`` cycles of delay to every byte. A master
 addresses this node with a hop count equal to the number of nodes before it
-on the ring. Configuration is written while ``CTRL.hold`` is set and
+on the ring. A read frame that follows a write to this node needs at least
+three idle ring cycles between the two, or it comes back refused.
+``ring_rst_n`` should be shared by every node of the ring and its master, so
+that framing restarts everywhere at once; a node released while its upstream
+neighbour is in the middle of a frame can take the rest of that frame as a new
+one. Configuration is written while ``CTRL.hold`` is set and
 ``STATUS.idle`` reads 1, and the hold bit is cleared to start the beams.
 
 

@@ -36,3 +36,25 @@ Four lanes come nearest the planned 36,000 cells. With the shared word read
 (run 02) the reference model gives 7.2 stall cycles per beam at four lanes
 averaged over every step code, so a beam takes about 1,031 cycles, against
 about 874 at five lanes for 20% more cells. ``LANES`` stays at 4.
+
+The flow's own synthesis script, which maps for delay and sizes with the
+Liberty (run 03), gives more and smaller cells at every lane count
+(build/gcp/lanes.rpt from ``make synth-lanes``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - cells
+     - cell area (um2)
+   * - 3
+     - 51,751
+     - 355,981
+   * - 4
+     - 64,123
+     - 432,255
+   * - 5
+     - 78,134
+     - 520,179
+
+The ratio between lane counts is the same, so the choice stands.
