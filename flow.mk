@@ -7,7 +7,8 @@
 GCP_BUILD   ?= build/gcp
 GCP_LANES   ?= $(or $(LANES),4)
 GCP_THREADS ?= $(or $(THREADS),4)
-GCP_RTL     ?= $(sort $(wildcard rtl/*.sv))
+# RTL in the order that design.json lists it
+GCP_RTL     ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 YOSYS       ?= yosys
 OPENROAD    ?= openroad
 KLAYOUT     ?= klayout

@@ -291,3 +291,49 @@ straps.
 
 Static IR drop must stay under 3% of 1.8 V per rail with each SRAM counted
 at 6 mW. The block is flat, so the whole 3% belongs to this level.
+
+
+Protocol models
+---------------
+
+The fill, gather and replay rules of the terrain cache were model-checked in
+Murphi before the cache RTL was written (``make model``, outside CI, about
+ten minutes). Two models run, each for the base rule and for the ECO rule:
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - size
+     - what it checks
+   * - messages
+     - 2 lanes, 2 banks, 2 slots, 2 words a tile, 4 fills, 3 groups
+     - the fill unit, tag table, lanes and banks as agents that take
+       messages in any order; any message a state does not expect is an
+       error; deadlock by stuck-state detection
+   * - pipeline
+     - 3 lanes (2 for the beam-start rule), 2 banks, 2 slots, 2 words a
+       tile, 4-entry fill buffer, ECO threshold at three entries
+     - one rule firing per core_clk cycle, with the tags, fill buffer, tag
+       set stage, C1, C2 with replay and hold, the rotating priority and
+       the beam-start rule
+
+Both check that a gather returns the data of the tile its hit named and never
+an unwritten word, that a write never meets a read of the same word, that a
+valid tag always covers a fully written tile held in one slot, that a tile's
+writes land in beat order before its tag set, and that everything drains
+within ten cycles once input stops. Five faulty rules are kept behind a
+constant and each is caught: the tag set on TLAST acceptance, the set sent
+with the last write, writes without waiting for held hits, the clear on
+entry instead of at the buffer head, and a set that wins over a clear.
+
+The models leave out the 2-entry skid register at the west pins (so the
+beam-start rule must also count TLAST beats still in the skid, which the RTL
+does), resets and the status bits, and the shared word read, which came
+later; in the models each lane's gather is served on its own. To stay under
+five minutes the pipeline model issues groups in sorted lane order and its
+samples ask for two of three tiles, and the message model runs one group at
+a time. The models found that in the base rule a fill can wait without bound
+while gathers keep port 0 busy (listed as M1 in the design review), and that
+a tile counts as being filled until its tag set, or a resend one cycle after
+the last write takes a second slot (M2).
