@@ -18,6 +18,13 @@ set_dft_config -max_chains $scan_chains -clock_mixing clock_mix \
 scan_replace
 step scan_replace
 
+# Ties
+# Synthesis leaves one tie cell for each constant, wired across the block;
+# each load gets its own, so global placement puts it beside that load.
+repair_tie_fanout $tie_cell/HI
+repair_tie_fanout $tie_cell/LO
+step repair_tie_fanout
+
 # Global placement
 # Timing-driven with one net reweighting, at 30% overflow. The stock two
 # rounds took 835 s for WNS +0.25 ns here, one round 680 s for +0.63 ns.
@@ -67,7 +74,8 @@ step scan_chains
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en scan_mode}]
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
-repair_design
+# A margin of 20% keeps the limits met after legalisation moves the cells.
+repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 step repair_design
 

@@ -78,4 +78,4 @@ and the sky130A PDK with sky130_fd_sc_hd and sky130_sram_macros under `$PDK_ROOT
 This runs the model self-checks, the cases check, `signoff run signoff/gcp.toml --only
 lock,design,bench,coverage,mutants`, the own checks, the flow through placement, the flow gate,
 the floorplan check and `signoff run --early` on the placed database. `.ci/run` installs what it
-uses and calls it.
+uses and calls it. From a clean checkout it took 26 minutes at eight threads (commit `0872898` plus documents).
