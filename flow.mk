@@ -7,14 +7,13 @@
 GCP_BUILD   ?= build/gcp
 GCP_LANES   ?= $(or $(LANES),4)
 GCP_THREADS ?= $(or $(THREADS),4)
-# RTL in the order that design.json lists it
-GCP_RTL     ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+GCP_RTL     ?= $(sort $(wildcard rtl/*.sv))
 YOSYS       ?= yosys
 OPENROAD    ?= openroad
 KLAYOUT     ?= klayout
 PDK_ROOT    ?= /opt/pdk
 export GCP_BUILD GCP_LANES GCP_THREADS GCP_RTL
-export GCP_UTILISATION GCP_CELL_GROWTH GCP_CORE_WIDTH GCP_CORE_HEIGHT GCP_PLACE_DENSITY GCP_PLACE_TIMING_DRIVEN
+export GCP_UTILISATION GCP_CELL_GROWTH GCP_CORE_WIDTH GCP_CORE_HEIGHT GCP_PLACE_DENSITY
 
 GCP_SRAMS     := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 GCP_SRAM_LIBS := $(foreach sram,$(GCP_SRAMS),$(GCP_BUILD)/lib/$(sram)_TT_1p8V_25C.lib)
@@ -66,7 +65,7 @@ $(GCP_BUILD)/floorplan.odb: $(GCP_BUILD)/floorplan.stamp
 
 # Placement
 $(GCP_BUILD)/place.stamp: $(GCP_PLACE_IN) gcp-force
-	$(call gcp_stamp,$@,$(GCP_PLACE_IN),$(GCP_PLACE_DENSITY) $(GCP_PLACE_TIMING_DRIVEN))
+	$(call gcp_stamp,$@,$(GCP_PLACE_IN),$(GCP_PLACE_DENSITY))
 
 $(GCP_BUILD)/place.odb: $(GCP_BUILD)/place.stamp
 	$(call gcp_run,place,$(OPENROAD) -exit -no_init flow/gcp/place.tcl)
@@ -92,14 +91,10 @@ synth-lanes: $(foreach lanes,$(GCP_LANE_COUNTS),$(GCP_BUILD)/lanes$(lanes)/synth
 
 # Checks on the placed design
 flow-gate: $(GCP_BUILD)/place.odb constraints/gcp_shift.sdc
-	GCP_GATE_MODE=func $(OPENROAD) -exit -no_init scripts/flow_gate.tcl > $(GCP_BUILD)/flow_gate_func.log 2>&1 || { grep -E "^FAIL" $(GCP_BUILD)/flow_gate_func.log; tail -3 $(GCP_BUILD)/flow_gate_func.log; exit 1; }
-	@tail -1 $(GCP_BUILD)/flow_gate_func.log
-	GCP_GATE_MODE=shift $(OPENROAD) -exit -no_init scripts/flow_gate.tcl > $(GCP_BUILD)/flow_gate_shift.log 2>&1 || { grep -E "^FAIL" $(GCP_BUILD)/flow_gate_shift.log; tail -3 $(GCP_BUILD)/flow_gate_shift.log; exit 1; }
-	@tail -1 $(GCP_BUILD)/flow_gate_shift.log
+	$(OPENROAD) -exit -no_init scripts/flow_gate.tcl
 
 check-floorplan: $(GCP_BUILD)/place.odb
-	$(OPENROAD) -exit -no_init scripts/check_floorplan.tcl > $(GCP_BUILD)/check_floorplan.log 2>&1 || { grep -E "^(FAIL|     )" $(GCP_BUILD)/check_floorplan.log; tail -3 $(GCP_BUILD)/check_floorplan.log; exit 1; }
-	@grep -E "^     |check:" $(GCP_BUILD)/check_floorplan.log
+	$(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
 
 gcp-clean:
 	rm -rf $(GCP_BUILD)

@@ -18,24 +18,9 @@ set_dft_config -max_chains $scan_chains -clock_mixing clock_mix \
 scan_replace
 step scan_replace
 
-# Ties
-# Synthesis leaves one tie cell for each constant, wired across the block;
-# each load gets its own, so global placement puts it beside that load.
-repair_tie_fanout $tie_cell/HI
-repair_tie_fanout $tie_cell/LO
-step repair_tie_fanout
-
 # Global placement
-# Timing-driven with one net reweighting, at 30% overflow. The stock two
-# rounds took 835 s for WNS +0.25 ns here, one round 680 s for +0.63 ns.
-# GCP_PLACE_TIMING_DRIVEN=0 places by wire length alone (about 2 minutes)
-# for quick trials.
 set density [setting GCP_PLACE_DENSITY 0.55]
-if {[setting GCP_PLACE_TIMING_DRIVEN 1]} {
-    global_placement -timing_driven -timing_driven_net_reweight_overflow {30} -density $density
-} else {
-    global_placement -density $density
-}
+global_placement -timing_driven -density $density
 step global_placement
 
 # Scan chains
@@ -74,8 +59,7 @@ step scan_chains
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en scan_mode}]
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
-# A margin of 20% keeps the limits met after legalisation moves the cells.
-repair_design -slew_margin 20 -cap_margin 20
+repair_design
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 step repair_design
 
