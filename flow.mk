@@ -14,20 +14,25 @@ KLAYOUT     ?= klayout
 PDK_ROOT    ?= /opt/pdk
 export GCP_BUILD GCP_LANES GCP_THREADS GCP_RTL
 export GCP_UTILISATION GCP_CELL_GROWTH GCP_CORE_WIDTH GCP_CORE_HEIGHT GCP_PLACE_DENSITY
+export GCP_SETUP_MARGIN GCP_HOLD_MARGIN
 
 GCP_SRAMS     := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 GCP_SRAM_LIBS := $(foreach sram,$(GCP_SRAMS),$(GCP_BUILD)/lib/$(sram)_TT_1p8V_25C.lib)
+GCP_SRAM_LEFS := $(foreach sram,$(GCP_SRAMS),$(GCP_BUILD)/lef/$(sram).lef)
 GCP_SETUP     := flow/gcp/setup.tcl flow/common.tcl
 GCP_SYNTH_IN  := $(GCP_RTL) flow/synth.tcl flow/abc.script flow/gcp/setup.tcl
-GCP_FLOOR_IN  := $(GCP_BUILD)/synth.v $(GCP_SRAM_LIBS) $(GCP_SETUP) flow/gcp/floorplan.tcl flow/gcp/grid.tcl
+GCP_FLOOR_IN  := $(GCP_BUILD)/synth.v $(GCP_SRAM_LIBS) $(GCP_SRAM_LEFS) $(GCP_SETUP) flow/gcp/floorplan.tcl flow/gcp/grid.tcl
 GCP_PLACE_IN  := $(GCP_BUILD)/floorplan.odb $(GCP_SETUP) flow/gcp/place.tcl constraints/gcp_func.sdc
 
-.PHONY: synth floorplan place synth-lanes flow-gate check-floorplan gcp-clean
+.PHONY: synth floorplan place clock global-route route synth-lanes flow-gate check-floorplan gcp-clean
 .PHONY: gcp-force
 
 synth: $(GCP_BUILD)/synth.v
 floorplan: $(GCP_BUILD)/floorplan.odb
 place: $(GCP_BUILD)/place.odb $(GCP_BUILD)/place.png
+clock: $(GCP_BUILD)/clock.odb
+global-route: $(GCP_BUILD)/global_route.odb
+route: $(GCP_BUILD)/route.odb
 
 # $(call gcp_stamp,STAMP,FILES,SETTINGS)
 define gcp_stamp
@@ -56,6 +61,10 @@ $(GCP_BUILD)/synth.v: $(GCP_BUILD)/synth.stamp
 $(GCP_BUILD)/lib/%_TT_1p8V_25C.lib: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/%_TT_1p8V_25C.lib flow/sram_lib.tcl
 	tclsh flow/sram_lib.tcl $< $@
 
+# SRAM LEF with a gate area on each input, for antenna repair
+$(GCP_BUILD)/lef/%.lef: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/%.lef flow/sram_lef.tcl
+	tclsh flow/sram_lef.tcl $< $@
+
 # Floorplan
 $(GCP_BUILD)/floorplan.stamp: $(GCP_FLOOR_IN) gcp-force
 	$(call gcp_stamp,$@,$(GCP_FLOOR_IN),$(GCP_UTILISATION) $(GCP_CELL_GROWTH) $(GCP_CORE_WIDTH) $(GCP_CORE_HEIGHT))
@@ -73,6 +82,35 @@ $(GCP_BUILD)/place.odb: $(GCP_BUILD)/place.stamp
 
 $(GCP_BUILD)/place.png: $(GCP_BUILD)/place.odb flow/image.py
 	$(KLAYOUT) -zz -r flow/image.py -rd boxes=$(GCP_BUILD)/place.boxes -rd png=$@
+
+# Clock trees and repair
+GCP_CLOCK_IN := $(GCP_BUILD)/place.odb $(GCP_SETUP) flow/gcp/clock.tcl constraints/gcp_func.sdc
+
+$(GCP_BUILD)/clock.stamp: $(GCP_CLOCK_IN) gcp-force
+	$(call gcp_stamp,$@,$(GCP_CLOCK_IN),$(GCP_SETUP_MARGIN) $(GCP_HOLD_MARGIN))
+
+$(GCP_BUILD)/clock.odb: $(GCP_BUILD)/clock.stamp
+	$(call gcp_run,clock,$(OPENROAD) -exit -no_init flow/gcp/clock.tcl)
+	@head -1 $(GCP_BUILD)/clock_timing.rpt
+
+# Global routing
+GCP_GROUTE_IN := $(GCP_BUILD)/clock.odb $(GCP_SETUP) flow/gcp/global_route.tcl constraints/gcp_func.sdc
+
+$(GCP_BUILD)/global_route.stamp: $(GCP_GROUTE_IN) gcp-force
+	$(call gcp_stamp,$@,$(GCP_GROUTE_IN),$(GCP_SETUP_MARGIN) $(GCP_HOLD_MARGIN))
+
+$(GCP_BUILD)/global_route.odb: $(GCP_BUILD)/global_route.stamp
+	$(call gcp_run,global_route,$(OPENROAD) -exit -no_init flow/gcp/global_route.tcl)
+	@head -1 $(GCP_BUILD)/global_route_timing.rpt
+
+# Detailed routing
+GCP_DROUTE_IN := $(GCP_BUILD)/global_route.odb $(GCP_SETUP) flow/gcp/detail_route.tcl
+
+$(GCP_BUILD)/route.stamp: $(GCP_DROUTE_IN) gcp-force
+	$(call gcp_stamp,$@,$(GCP_DROUTE_IN),)
+
+$(GCP_BUILD)/route.odb: $(GCP_BUILD)/route.stamp
+	$(call gcp_run,route,$(OPENROAD) -exit -no_init flow/gcp/detail_route.tcl)
 
 # Cell count at each legal lane count, by parameter override at synthesis
 GCP_LANE_COUNTS := 3 4 5

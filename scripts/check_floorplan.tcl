@@ -116,8 +116,11 @@ foreach inst $macros {
     if {[$inst getOrient] ne $wanted} {
         failure "$name is [$inst getOrient] in the $row row, not $wanted"
     }
-    if {abs($channel - $edge_channel) > $row_height} {
-        failure [format "%s leaves a %.2f um edge channel, not %.0f um" $name $channel $edge_channel]
+    # The floorplan moves each macro by up to one global-route cell (6.9 um)
+    # to put its centre-channel edge on that grid, so the edge channel grows
+    # by as much.
+    if {$channel < $edge_channel - $row_height || $channel > $edge_channel + $row_height + 6.9} {
+        failure [format "%s leaves a %.2f um edge channel, not %.0f to %.1f um" $name $channel $edge_channel [expr {$edge_channel + $row_height + 6.9}]]
     }
 }
 if {[lsearch -index 2 [dict get $rows north] $return_buffer] < 0} {

@@ -11,9 +11,12 @@ set block [ord::get_db_block]
 
 # Outline
 # The core holds the macros and the synthesised cells grown by scan, tree
-# and repair buffers and taps, at the target utilisation, with an aspect of 3:1.
+# and repair buffers and taps, at the target utilisation, with an aspect of
+# 3:1. The growth is measured on the built layout: cells and taps after the
+# clock tree and repair came to 1.53 times the synthesised area (r05), and
+# global and detailed routing add hold buffers and diodes.
 set utilisation [setting GCP_UTILISATION 0.46]
-set cell_growth [setting GCP_CELL_GROWTH 1.25]
+set cell_growth [setting GCP_CELL_GROWTH 1.60]
 set aspect 3.0
 set row_height 2.72
 set site_width 0.46
@@ -76,6 +79,7 @@ set edge_channel [expr {round([setting GCP_EDGE_CHANNEL 100.0] / $row_height) * 
 set min_gap 60.0
 set min_margin 60.0
 set macro_halo [setting GCP_MACRO_HALO 10.0]
+set gcell 6.9
 
 set widths {}
 foreach column $columns {
@@ -94,6 +98,15 @@ foreach column $columns width $widths {
     set height [microns [[[ord::get_db] findMaster $master] getHeight]]
     set north_y [expr {$core_top - $edge_channel - $height}]
     set south_y [expr {$core_bottom + $edge_channel}]
+
+    # The edges that face the centre channel carry the busiest pins (port 0
+    # of every macro). They are put on a line of the global router's 6.9 um
+    # grid, because a grid cell that a macro edge cuts keeps almost none of its
+    # horizontal capacity (capacity 0 to 2 on the first run, r05).
+    set north_y [expr {floor($north_y / $gcell) * $gcell}]
+    set south_y [expr {ceil(($south_y + $height) / $gcell) * $gcell - $height}]
+    set north_y [expr {round($north_y / 0.005) * 0.005}]
+    set south_y [expr {round($south_y / 0.005) * 0.005}]
     foreach pattern [list $north $south] y [list $north_y $south_y] orient [list $north_orient $south_orient] {
         if {$pattern eq ""} continue
         if {$pattern in $flipped} { set orient [expr {$orient eq "R0" ? "MX" : "R0"}] }
@@ -122,6 +135,25 @@ foreach inst [$block getInsts] {
     set right [expr {[microns [$box xMax]] + $macro_halo}]
     set top [expr {[microns [$box yMax]] + $macro_halo}]
     create_blockage -region [list $left $bottom $right $top]
+}
+
+# Beside the port-0 pins of the terrain banks, where the read data leave for
+# the crossbar, cells are held to half density for 40 um beyond the halo. The
+# first run overflowed there (r05), with the crossbar logic packed against
+# the pin rows.
+set pin_strip 40.0
+foreach inst [find_instances $sram_bank {gen_bank*}] {
+    set box [$inst getBBox]
+    set left [microns [$box xMin]]
+    set right [microns [$box xMax]]
+    if {[$inst getOrient] eq "R0"} {
+        set top [expr {[microns [$box yMin]] - $macro_halo}]
+        set bottom [expr {$top - $pin_strip}]
+    } else {
+        set bottom [expr {[microns [$box yMax]] + $macro_halo}]
+        set top [expr {$bottom + $pin_strip}]
+    }
+    create_blockage -region [list $left $bottom $right $top] -max_density 50
 }
 
 # Rows and taps

@@ -18,10 +18,19 @@ set_dft_config -max_chains $scan_chains -clock_mixing clock_mix \
 scan_replace
 step scan_replace
 
+# Ties
+# Synthesis leaves one tie cell for each value, wired across the block to
+# the SRAM masks and every other constant input. Each load gets its own tie,
+# which global placement then puts beside it.
+repair_tie_fanout $tie_cell/HI
+repair_tie_fanout $tie_cell/LO
+step repair_tie_fanout
+
 # Global placement
 set density [setting GCP_PLACE_DENSITY 0.55]
 global_placement -timing_driven -density $density
 step global_placement
+write_db $build_dir/global_place.odb
 
 # Scan chains
 # The RTL ties scan_out low until the chains exist. The tie's buffers go, and

@@ -37,7 +37,7 @@ set tie_cell    sky130_fd_sc_hd__conb_1
 set tap_cell    sky130_fd_sc_hd__tapvpwrvgnd_1
 set port_buffer sky130_fd_sc_hd__buf_2
 
-# SRAM macros: typical view only, with a run-time copy of the Liberty
+# SRAM macros: typical view only, with run-time copies of the Liberty and LEF
 set sram_dir $pdk_root/sky130A/libs.ref/sky130_sram_macros
 set sram_bank    sky130_sram_2kbyte_1rw1r_32x512_8
 set sram_pattern sky130_sram_1kbyte_1rw1r_32x256_8
@@ -46,7 +46,7 @@ set sram_lefs {}
 set sram_kit_libs {}
 set sram_libs {}
 foreach master $sram_masters {
-    lappend sram_lefs $sram_dir/lef/$master.lef
+    lappend sram_lefs $build_dir/lef/$master.lef
     lappend sram_kit_libs $sram_dir/lib/${master}_TT_1p8V_25C.lib
     lappend sram_libs $build_dir/lib/${master}_TT_1p8V_25C.lib
 }
