@@ -190,9 +190,37 @@ pending. The readback toggle has two stages at the ring end, because a read
 frame must have its data before its byte 3 leaves the node. Every crossing and asynchronous input is bounded by a
 ``set_max_delay`` of 12.8 ns.
 
-Scan is full scan with four chains, balanced by flop count and stitched by
-location. The ring_clk flops sit at the end of one chain behind a lockup
-latch.
+Scan is full scan with four chains from ``scan_in[3:0]`` to
+``scan_out[3:0]``, with ``scan_en`` as the shift enable. Every register is a
+scan flop. The clock gates take ``scan_en`` on their test enable and are in no
+chain. The chains are stitched after global placement. The core_clk registers
+are cut into four bands along the long axis, and each band is walked in a
+serpentine of horizontal lanes that starts and ends on its east side, next to
+the scan pins. The ring_clk registers close the east chain behind a lockup
+latch (dlxtn), clocked by the clock of the last core_clk register and open
+while core_clk is low. In shift both clocks come from one source, and the
+latch holds the core bit for the half cycle by which the ring clock may
+arrive late, so it adds no shift cycle. The east chain takes that many fewer
+core_clk registers, so the four chains differ by at most one register. A
+synchroniser's first stage shifts into its own second stage, and no chain
+ends on a first stage, because that stage would then also drive a port. The
+chain report lists each chain's registers in shift order, and the scan shift
+check flushes every chain of the gate-level netlist against it.
+
+Clock trees
+~~~~~~~~~~~
+
+Each clock port drives one buf_16 beside its pin, and the tree builder
+starts from that buffer's net. The registers are clustered by place, at most
+20 to a leaf buffer within 60 um, and the gated branches behind the clock
+gates get trees of their own, which the builder balances against the free
+registers. The SRAM clock pins are built as plain sinks, without the macro
+insertion delay, and then get clock delay cells on their own branch until
+they arrive within 0.3 ns of the mean core_clk register arrival at ss, so
+each SRAM is clocked with the registers that feed it and take its data. Once
+the tree exists, both modes' SDC are read again, so the port budgets count
+from the registers' mean arrival, and setup and hold are repaired with
+``scan_en`` free, which gives the shift paths their hold delay too.
 
 
 Port budgets

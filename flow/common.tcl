@@ -107,7 +107,7 @@ proc write_layout_boxes {file} {
     puts $out "die [microns [$die xMin]] [microns [$die yMin]] [microns [$die xMax]] [microns [$die yMax]]"
     foreach blockage [$block getBlockages] {
         set box [$blockage getBBox]
-        set kind [expr {[$blockage getMaxDensity] > 0 ? "partial" : "blockage"}]
+        set kind [expr {[$blockage isSoft] || [$blockage getMaxDensity] > 0 ? "partial" : "blockage"}]
         puts $out "$kind [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]"
     }
     foreach inst [$block getInsts] {

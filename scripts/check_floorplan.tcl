@@ -42,7 +42,7 @@ set core_middle_y [expr {($core_bottom + $core_top) / 2}]
 
 # Targets
 set target_utilisation [setting GCP_UTILISATION 0.46]
-set utilisation_band {0.06 0.02}
+set utilisation_band [setting GCP_UTILISATION_BAND {0.06 0.02}]
 set edge_channel [setting GCP_EDGE_CHANNEL 100.0]
 set row_height 2.72
 set min_gap 60.0
@@ -152,6 +152,7 @@ dict for {row members} $rows {
 # and no cell sits in it.
 set blockages {}
 foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} continue
     if {[$blockage getMaxDensity] == 0 || [$blockage getMaxDensity] >= 100} { lappend blockages [box_of $blockage] }
 }
 set halos {}
@@ -305,6 +306,10 @@ proc next_in_chain {net} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
                 }
+            } elseif {[string match {*__dlxtn_*} $master] && $pin eq "D"} {
+                incr ::lockups_passed
+                set output [$inst findITerm Q]
+                if {[$output getNet] ne "NULL"} { lappend pending [$output getNet] }
             }
         }
     }
@@ -318,6 +323,8 @@ set plain_registers {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match {*__sdf*} $master]} { dict set scan_registers [$inst getName] 0 }
+    # The lockup latch between the clock domains of a chain is no register.
+    if {[string match {*__dlxtn_*} $master] && [string match {scan_lockup*} [$inst getName]]} continue
     if {[regexp {__(df|dl[xr])} $master]} { lappend plain_registers [plain [$inst getName]] }
 }
 if {[llength $plain_registers]} {
@@ -328,6 +335,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set term [$block findBTerm "scan_in\[$chain\]"]
     if {$term eq "NULL" || [$term getNet] eq "NULL"} { failure "scan_in\[$chain\] is missing"; continue }
     set members {}
+    set ::lockups_passed 0
     set next [next_in_chain [$term getNet]]
     while {[llength $next] == 1 && ![string match {scan_out*} [lindex $next 0]]} {
         set inst [lindex $next 0]
@@ -351,7 +359,14 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         if {$domain ne "" && $now ne $domain} { incr changes }
         set domain $now
     }
-    note "chain $chain: [llength $members] registers, $ring on ring_clk, $changes clock changes, last [lindex $members end]"
+    note "chain $chain: [llength $members] registers, $ring on ring_clk, $changes clock changes, $::lockups_passed lockup latches, last [lindex $members end]"
+    # ring_clk registers only at the end of a chain, behind a lockup latch
+    if {$changes > 1 || ($ring && ![dict exists $ring_registers [lindex $members end]])} {
+        failure "chain $chain has its ring_clk registers elsewhere than at its end ($changes clock changes)"
+    }
+    if {$changes != $::lockups_passed} {
+        failure "chain $chain changes clock $changes times through $::lockups_passed lockup latches"
+    }
     if {[string match {*.meta_reg} [lindex $members end]] || [string match {*.meta_reg*} [lindex $members end]]} {
         failure "chain $chain ends on a synchroniser's first stage"
     }

@@ -1,6 +1,6 @@
-# Own checks of the latency bound, the stall's reach and unknown control outputs (Icarus, one thread each)
+# Own checks of the latency bound, the stall's reach, unknown control outputs and the scan shift (Icarus, one thread each)
 
-.PHONY: own-checks latency-check stall-check xcheck
+.PHONY: own-checks latency-check stall-check xcheck scan-shift
 
 own-checks: latency-check stall-check xcheck
 
@@ -12,3 +12,7 @@ stall-check:
 
 xcheck:
 	tests/xcheck
+
+# netlist of SCAN_DB (default build/gcp/final.odb) against its chain report
+scan-shift:
+	tests/scan_shift

@@ -137,11 +137,20 @@ foreach inst [$block getInsts] {
     create_blockage -region [list $left $bottom $right $top]
 }
 
+# Rows and taps
+# Rows are cut round the macros with the same halo, and any piece narrower
+# than a tap pitch is dropped, since a short row beside a macro gets no tap.
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 30
+tapcell -distance 14 -tapcell_master $tap_cell
+
 # Beside the port-0 pins of the terrain banks, where the read data leave for
-# the crossbar, cells are held to half density for 40 um beyond the halo. The
-# first run overflowed there (r05), with the crossbar logic packed against
-# the pin rows.
-set pin_strip 40.0
+# the crossbar, global placement keeps cells out of a 25 um strip beyond the
+# halo. The first run overflowed there (r05), with the crossbar logic packed
+# against the pin rows. The strips are soft, so legalisation and repair may
+# still use them, and they come after the rows, which would otherwise be cut
+# under them. A partial blockage (half density) took the rows with it, and
+# legalisation failed on every tap inside it.
+set pin_strip 25.0
 foreach inst [find_instances $sram_bank {gen_bank*}] {
     set box [$inst getBBox]
     set left [microns [$box xMin]]
@@ -153,14 +162,8 @@ foreach inst [find_instances $sram_bank {gen_bank*}] {
         set bottom [expr {[microns [$box yMax]] + $macro_halo}]
         set top [expr {$bottom + $pin_strip}]
     }
-    create_blockage -region [list $left $bottom $right $top] -max_density 50
+    create_blockage -region [list $left $bottom $right $top] -soft
 }
-
-# Rows and taps
-# Rows are cut round the macros with the same halo, and any piece narrower
-# than a tap pitch is dropped, since a short row beside a macro gets no tap.
-cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 30
-tapcell -distance 14 -tapcell_master $tap_cell
 
 # Pins
 # Interfaces sit on the side that faces their neighbour: measured returns over

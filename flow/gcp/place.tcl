@@ -8,14 +8,18 @@ read_sdc $sdc(func)
 set block [ord::get_db_block]
 
 # Scan flops
-# Four chains on the existing scan ports, stitched by location after global
-# placement. execute_dft_plan inserts no lockup latch, so the chains mix
-# core_clk and ring_clk registers (see the scan report).
-set_dft_config -max_chains $scan_chains -clock_mixing clock_mix \
-    -scan_enable_name_pattern scan_en \
-    -scan_in_name_pattern "scan_in\[{}\]" \
-    -scan_out_name_pattern "scan_out\[{}\]"
+# Every register becomes a scan flop. The swap takes the two-output reset flop
+# for every reset register, so those go back to the one-output cell wherever
+# the inverted output is unused.
 scan_replace
+set swapped 0
+foreach inst [$block getInsts] {
+    if {![regexp {^sky130_fd_sc_hd__sdfrbp_(\d+)$} [[$inst getMaster] getName] -> drive]} continue
+    if {[[$inst findITerm Q_N] getNet] ne "NULL"} continue
+    $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__sdfrtp_$drive]
+    incr swapped
+}
+puts "$swapped reset scan flops back to sdfrtp"
 step scan_replace
 
 # Ties
@@ -34,8 +38,8 @@ write_db $build_dir/global_place.odb
 
 # Scan chains
 # The RTL ties scan_out low until the chains exist. The tie's buffers go, and
-# the tie too once it drives nothing, so the last register of each chain can
-# drive its port.
+# the tie too once it drives nothing (after the tie repair it may drive the
+# port directly), so the last register of each chain can drive its port.
 set ties {}
 foreach term [$block getBTerms] {
     if {![string match {scan_out*} [$term getName]]} continue
@@ -47,6 +51,8 @@ foreach term [$block getBTerms] {
             set input [[$driver findITerm A] getNet]
             foreach tie [$input getITerms] { if {[$tie isOutputSignal]} { lappend ties [$tie getInst] } }
             odb::dbInst_destroy $driver
+        } elseif {[string match {*__conb_*} [[$driver getMaster] getName]]} {
+            lappend ties $driver
         }
     }
 }
@@ -57,8 +63,9 @@ foreach tie [lsort -unique $ties] {
     }
     if {!$used} { odb::dbInst_destroy $tie }
 }
-execute_dft_plan
-tee -file $build_dir/scan_chains.rpt -quiet {report_dft_plan -verbose}
+# Four chains, stitched by location, with the ring_clk registers at the end
+# of one chain behind a lockup latch
+source flow/gcp/scan.tcl
 step scan_chains
 
 # Electrical repair
