@@ -50,7 +50,20 @@ ci: check place flow-gate check-floorplan early
 pin-order: place
 	openroad -exit -no_init scripts/pin_order.tcl
 
+# Every stage from a clean checkout to GDS and the hand-off views, then the
+# whole sign-off in both modes and the own scripts: the scan shift through
+# every chain, the four-state reset run, the latency and stall checks and the
+# layout targets that the sign-off does not measure. Every check runs even
+# when an earlier one fails, and the target fails if any did.
+signoff:
+	$(MAKE) gds views THREADS=$(THREADS)
+	@status=0; \
+	$(SIGNOFF) --out build/signoff -j $(THREADS) || status=1; \
+	for check in own-checks scan-shift layout-checks; do $(MAKE) $$check THREADS=$(THREADS) || status=1; done; \
+	echo "make signoff: exit $$status"; exit $$status
+
 include tests/checks.mk
+include scripts/checks.mk
 include flow.mk
 
 clean:

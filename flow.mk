@@ -136,3 +136,66 @@ check-floorplan: $(GCP_BUILD)/place.odb
 
 gcp-clean:
 	rm -rf $(GCP_BUILD)
+
+# ---------------------------------------------------------------------------
+# Finishing: filler cells, final database, GDS and the hand-off views
+
+FLOW_HOME     ?= /opt/orfs/flow
+GCP_PLATFORM  := $(FLOW_HOME)/platforms/sky130hd
+GCP_LEFS      := $(GCP_PLATFORM)/lef/sky130_fd_sc_hd.tlef $(GCP_PLATFORM)/lef/sky130_fd_sc_hd_merged.lef $(GCP_SRAM_LEFS)
+GCP_GDS       := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
+                 $(foreach sram,$(GCP_SRAMS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(sram).gds)
+GCP_CORNERS   := ss_100C_1v60 ff_n40C_1v95
+GCP_VIEWS     := $(GCP_BUILD)/views
+GCP_FINISH_IN := $(GCP_BUILD)/route.odb $(GCP_SETUP) flow/gcp/finish.tcl
+GCP_VIEWS_IN  := $(GCP_BUILD)/final.odb $(GCP_SETUP) flow/gcp/views.tcl constraints/gcp_func.sdc
+
+.PHONY: finish gds views
+
+finish: $(GCP_BUILD)/final.odb $(GCP_BUILD)/final.png
+gds: $(GCP_BUILD)/final.gds
+
+# Fill and final database
+$(GCP_BUILD)/finish.stamp: $(GCP_FINISH_IN) gcp-force
+	$(call gcp_stamp,$@,$(GCP_FINISH_IN),)
+
+$(GCP_BUILD)/final.odb: $(GCP_BUILD)/finish.stamp
+	$(call gcp_run,finish,$(OPENROAD) -exit -no_init flow/gcp/finish.tcl)
+
+$(GCP_BUILD)/final.png: $(GCP_BUILD)/final.odb flow/image.py
+	$(KLAYOUT) -zz -r flow/image.py -rd boxes=$(GCP_BUILD)/final.boxes -rd png=$@
+
+# GDS from the final DEF with the cells' and SRAMs' layouts
+GCP_GDS_ARGS  = -rd def_path=$(GCP_BUILD)/final.def -rd lef_paths="$(GCP_LEFS)" -rd gds_paths="$(GCP_GDS)" \
+                -rd layer_tech=$(GCP_PLATFORM)/sky130hd.lyt -rd top=gcp -rd output=$@
+
+$(GCP_BUILD)/final.gds: $(GCP_BUILD)/final.odb flow/gds.py $(GCP_LEFS) $(GCP_GDS)
+	$(call gcp_run,gds,$(KLAYOUT) -zz -r flow/gds.py $(GCP_GDS_ARGS))
+	@grep -E "^(vias|instances):" $(GCP_BUILD)/gds.log
+
+# Hand-off views: one OpenROAD session for each corner's Liberty and SPEF
+$(GCP_VIEWS)/gcp_%.lib: $(GCP_VIEWS_IN)
+	@mkdir -p $(GCP_VIEWS)
+	$(call gcp_run,views_$*,env GCP_CORNER=$* $(OPENROAD) -exit -no_init flow/gcp/views.tcl)
+
+$(GCP_VIEWS)/gcp.lef: $(GCP_BUILD)/final.odb flow/gcp/abstract.tcl
+	@mkdir -p $(GCP_VIEWS)
+	$(call gcp_run,abstract,$(OPENROAD) -exit -no_init flow/gcp/abstract.tcl)
+
+$(GCP_VIEWS)/gcp.gds: $(GCP_BUILD)/final.gds
+	cp $< $@
+
+$(GCP_VIEWS)/gcp.v: $(GCP_BUILD)/final.odb
+	cp $(GCP_BUILD)/final.v $@
+
+$(GCP_VIEWS)/gcp_pg.v: $(GCP_BUILD)/final.odb
+	cp $(GCP_BUILD)/final_pg.v $@
+
+$(GCP_VIEWS)/%.sdc: constraints/%.sdc
+	@mkdir -p $(GCP_VIEWS)
+	cp $< $@
+
+views: $(foreach corner,$(GCP_CORNERS),$(GCP_VIEWS)/gcp_$(corner).lib) $(GCP_VIEWS)/gcp.lef \
+       $(GCP_VIEWS)/gcp.gds $(GCP_VIEWS)/gcp.v $(GCP_VIEWS)/gcp_pg.v \
+       $(GCP_VIEWS)/gcp_func.sdc $(GCP_VIEWS)/gcp_shift.sdc
+	@ls -l $(GCP_VIEWS)

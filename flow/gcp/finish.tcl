@@ -1,0 +1,36 @@
+# Finishing of gcp: filler cells, final database, DEF and netlists
+
+source flow/gcp/setup.tcl
+source flow/common.tcl
+
+open_stage $build_dir/route.odb
+
+# Boxes for the layout picture, before the fill covers the rows
+write_layout_boxes $build_dir/final.boxes
+
+# Filler cells
+# Only plain fill goes in after routing, as in the stock flow. A decap cell
+# has li1 over most of its area, which the router never saw, so decap placed
+# now can break spacing to the wires. It belongs ahead of detailed routing.
+set fill_cells {
+    sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
+}
+filler_placement $fill_cells
+check_placement -verbose
+step filler_placement
+
+# Supplies of the filler cells
+global_connect
+
+# Database and DEF
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+step write_db
+
+# Netlists
+# final.v is the gate netlist, without taps and fill. final_pg.v keeps every
+# cell with its supply pins, for LVS.
+write_verilog -remove_cells [concat $fill_cells $tap_cell] $build_dir/final.v
+write_verilog -include_pwr_gnd $build_dir/final_pg.v
+report_design_area
+step write_verilog
