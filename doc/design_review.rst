@@ -75,33 +75,38 @@ First review
      - minor
      - Pin sides taken from the LEFs, gaps of at least 60 um, margins at the
        row ends.
-     - floorplan check in CI; global route overflow
+     - floorplan check in CI; routing check (global-route overflow and SRAM
+       pin access) on run 06
    * - R9
      - Port-1 read data wrapping round the macro leaves C3 between +0.8 and
        -1.0 ns.
      - major
      - The elevation is registered beside the crossbar and travels to the
        lane in C4.
-     - placed timing at ss on C3 and C4 paths
+     - timing at ss on the C3 and C4 paths after placement, global route
+       and routing (runs 03, 05, 06)
    * - R10
      - fill_tvalid travels 2.1 mm on a 7.0 ns budget.
      - major
      - A 2-entry skid register at the west pins with a registered
        ``fill_tready``; every ready output from a register.
-     - placed timing at ss on every input port path
+     - timing at ss on every input port path after placement (run 03) and
+       in sign-off (run 06)
    * - R11
      - The outline from synthesis area ignores taps and buffers.
      - major
      - The outline is derived at RTL freeze from the routed cell and tap
        area.
-     - floorplan check on the placed design
+     - floorplan check on the placed design in CI and on the final design
+       (run 06), which fixed the outline at RTL freeze
    * - R12
      - SRAM address and mask pins allow 40 ps transitions, which no cell
        meets at ss.
      - minor
      - A run-time Liberty copy without the limit, a max_transition in the
        SDC and the pins listed as macro pins with the reason.
-     - repair_design at ss; electrical check
+     - repair_design at ss (runs 03 to 06); sign-off electrical check
+       (run 06)
 
 Second review
 -------------
