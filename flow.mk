@@ -199,3 +199,25 @@ views: $(foreach corner,$(GCP_CORNERS),$(GCP_VIEWS)/gcp_$(corner).lib) $(GCP_VIE
        $(GCP_VIEWS)/gcp.gds $(GCP_VIEWS)/gcp.v $(GCP_VIEWS)/gcp_pg.v \
        $(GCP_VIEWS)/gcp_func.sdc $(GCP_VIEWS)/gcp_shift.sdc
 	@ls -l $(GCP_VIEWS)
+
+# Pictures of the routed block
+# The databases are named by absolute path, which make takes as plain files
+# outside the stage rules, so a picture never starts a stage.
+GCP_ROUTED_GDS   := $(abspath $(GCP_BUILD)/final.gds)
+GCP_GROUTED_ODB  := $(abspath $(GCP_BUILD)/global_route.odb)
+
+.PHONY: route-image congestion-image
+
+route-image: $(GCP_BUILD)/route.png
+congestion-image: $(GCP_BUILD)/congestion.png
+
+$(GCP_BUILD)/route.png: $(GCP_ROUTED_GDS) flow/route_image.py
+	$(call gcp_run,route_image,$(KLAYOUT) -zz -r flow/route_image.py -rd gds=$< -rd png=$@)
+
+$(GCP_BUILD)/congestion.csv: $(GCP_GROUTED_ODB) $(GCP_SETUP) flow/gcp/congestion.tcl
+	$(call gcp_run,congestion,$(OPENROAD) -exit -no_init flow/gcp/congestion.tcl)
+
+$(GCP_BUILD)/congestion.png: $(GCP_BUILD)/congestion.csv flow/congestion_image.py
+	$(call gcp_run,congestion_image,$(KLAYOUT) -zz -r flow/congestion_image.py -rd cells=$< \
+	    -rd boxes=$(GCP_BUILD)/congestion.boxes -rd png=$@)
+	@grep "cells at 90%" $(GCP_BUILD)/congestion_image.log
