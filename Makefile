@@ -59,7 +59,7 @@ signoff:
 	$(MAKE) gds views THREADS=$(THREADS)
 	@status=0; \
 	$(SIGNOFF) --out build/signoff -j $(THREADS) || status=1; \
-	for check in own-checks scan-shift layout-checks; do $(MAKE) $$check THREADS=$(THREADS) || status=1; done; \
+	for check in own-checks scan-shift layout-checks; do $(MAKE) -k $$check THREADS=$(THREADS) || status=1; done; \
 	echo "make signoff: exit $$status"; exit $$status
 
 include tests/checks.mk

@@ -46,8 +46,11 @@ set ring [at_mean_arrival ring_clk]
 # Scan chains (east)
 set_input_delay {*}$core -max 20.0 [get_ports {scan_in[*]}]
 set_input_delay {*}$core -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core -max 20.0 [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -max 20.0 [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
+set_output_delay {*}$core -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
+# Chain 3 ends on the ring_clk registers, so its output counts from ring_clk.
+set_output_delay {*}$ring -max 20.0 [get_ports {scan_out[3]}]
+set_output_delay {*}$ring -min 0.0 [get_ports {scan_out[3]}]
 
 # Functional ports on core_clk
 set core_inputs [get_ports {ret_valid ret_data[*] out_ready desc_valid desc_data[*] fill_tvalid fill_tdata[*] fill_tuser[*] fill_tlast}]
@@ -62,6 +65,14 @@ set_input_delay {*}$ring -max 20.0 [get_ports {ring_in_valid ring_in_data[*]}]
 set_input_delay {*}$ring -min 0.0 [get_ports {ring_in_valid ring_in_data[*]}]
 set_output_delay {*}$ring -max 20.0 [get_ports {ring_out_valid ring_out_data[*]}]
 set_output_delay {*}$ring -min 0.0 [get_ports {ring_out_valid ring_out_data[*]}]
+
+# Functional paths between the clocks
+# In shift every register takes its scan input, so a ring_clk register's
+# output never reaches the D input of a core_clk register, and the chains
+# never step from ring_clk to core_clk (the ring_clk registers close chain 3).
+# Hold on those paths is therefore not checked in this mode. Setup stays, and
+# the step from core_clk to ring_clk through the lockup latch keeps both.
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 
 # Asynchronous resets
 # Both resets assert asynchronously and reach the registers directly in this

@@ -103,6 +103,12 @@ to = ["u_ring.request_command", "read_address", "u_regs.write_data"]
 reason = "command, address and data of a transfer are held on ring_clk from launch until the answer; the core loads them on the edge of the synchronised request toggle, two core_clk cycles after its synchroniser, and only while the synchronised ring running flag is high"
 
 [[crossing]]
+scheme = "other"
+from = ["u_ring.u_ring_reset.synced_reg"]
+to = ["scan_out"]
+reason = "the last register of scan chain 3 drives scan_out[3], which carries data only in scan shift, where both clocks come from one source and the shift SDC times the port against ring_clk; in functional operation the port is not read"
+
+[[crossing]]
 scheme = "qualified"
 from = ["read_data"]
 to = ["u_ring.line_data"]
