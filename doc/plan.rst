@@ -275,12 +275,29 @@ Floorplan
 
 The outline has a 3:1 aspect, with the long edges against the two
 neighbours. The macros take 2.19 mm\ :sup:`2` (five 683.1 x 416.54 um and
-four 479.78 x 397.5 um). With about 0.45 mm\ :sup:`2` of synthesised cells,
-0.06 mm\ :sup:`2` of taps and 10 to 20% more for scan, clock tree and repair
-buffers, 46% utilisation gives a core of about 6.0 mm\ :sup:`2`, or about
-4.26 by 1.42 mm. Sign-off counts utilisation as placed cells, taps and
-macros over the core, so the outline is fixed at RTL freeze from the routed
-design's own cell and tap area.
+four 479.78 x 397.5 um). Sign-off counts utilisation as placed cells, taps
+and macros over the core, so the outline was fixed at RTL freeze from the
+routed design's own cell and tap area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - routed design (run 06)
+     - area
+   * - macros
+     - 2.186 mm\ :sup:`2`
+   * - standard cells (scan flops, tree, repair buffers and diodes included)
+     - 0.620 mm\ :sup:`2`
+   * - taps
+     - 0.065 mm\ :sup:`2`
+   * - total
+     - 2.870 mm\ :sup:`2`
+
+At 46% this needs a core of 6.24 mm\ :sup:`2`, which at 3:1 is 4,331.8 by
+1,444.3 um on the site and row grid (die 4,371.8 by 1,484.3 um with a 20 um
+margin). The routed design fills it to 46.0%. The cells grew 1.60 times from
+the synthesised 0.432 mm\ :sup:`2`, against the 1.1 to 1.2 first assumed:
+scan flops, 1,300 hold buffers and the clock tree take most of it.
 
 ::
 
@@ -310,7 +327,13 @@ margin at both ends. Gaps are widened where global routing shows overflow.
 
 The height is 100 um of edge channel, a 416.5 um macro row, the centre
 channel, a second macro row and the second edge channel, which leaves a
-centre channel of about 387 um in a 1.42 mm core.
+centre channel of about 400 um. Each macro's edge towards the centre channel
+sits on a line of the global router's 6.9 um grid, because a grid cell that a
+macro edge cuts keeps almost none of its horizontal capacity, and the edge
+channels grow by up to one grid cell to make room. Beside the port-0 pins of
+the four banks a soft blockage keeps global placement out of a 25 um strip,
+so the read data leave the pins before the crossbar logic begins. Every gap
+is 220 um on the frozen outline.
 
 Signals route on met1 to met4. The grid has met4 vertical straps over the
 standard-cell areas and met5 horizontal straps everywhere, reaches each

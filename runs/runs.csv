@@ -4,3 +4,4 @@ r02,7436edb,bench,4,,,,,,,11 of 11 bench runs pass; beam_cycles 1024
 r03,0872898,placement,4,0.163,0.000,0.096,,,432255,64123 cells; utilisation 47.3%; ideal clocks
 r04,0872898,mutants,4,,,,,,,28 of 30 and 20 of 20 caught; 2 survivors unreachable
 r05,1869c50+,global route,4,-1.111,-34.701,-0.222,69,,,clock tree WNS -0.003 after repair; GRT-0232 after repair; utilisation 48.0% after clock tree
+r06,ed017ca,sign-off,4,-0.255,-0.298,0.031,0,0,619543,first full pass to GDS; antenna 4 nets; port skew 1.879 ns; utilisation 46.0%

@@ -10,11 +10,11 @@ link_design $design
 set block [ord::get_db_block]
 
 # Outline
-# The core holds the macros and the synthesised cells grown by scan, tree
-# and repair buffers and taps, at the target utilisation, with an aspect of
-# 3:1. The growth is measured on the built layout: cells and taps after the
-# clock tree and repair came to 1.53 times the synthesised area (r05), and
-# global and detailed routing add hold buffers and diodes.
+# Fixed at RTL freeze. The routed design of run 06 held 2.870 mm2 of macros,
+# cells and taps, 46.0% of this core at an aspect of 3:1 (the derivation is
+# in the plan). Until the freeze the core came from the synthesised cell area
+# grown 1.60 times at 46%, which gave the same outline, and that estimate is
+# still printed for comparison.
 set utilisation [setting GCP_UTILISATION 0.46]
 set cell_growth [setting GCP_CELL_GROWTH 1.60]
 set aspect 3.0
@@ -34,12 +34,14 @@ foreach inst [$block getInsts] {
     }
 }
 set core_area [expr {($macro_area + $cell_area * $cell_growth) / $utilisation}]
-set core_height [setting GCP_CORE_HEIGHT [expr {sqrt($core_area / $aspect)}]]
-set core_width [setting GCP_CORE_WIDTH [expr {$core_height * $aspect}]]
+set estimate_height [expr {sqrt($core_area / $aspect)}]
+puts [format "estimate from synthesis: core %.2f x %.2f um (macros %.0f um2, cells %.0f um2, growth %.2f, utilisation %.2f)" \
+    [expr {$estimate_height * $aspect}] $estimate_height $macro_area $cell_area $cell_growth $utilisation]
+set core_width [setting GCP_CORE_WIDTH 4331.82]
+set core_height [setting GCP_CORE_HEIGHT 1444.32]
 set core_height [expr {round($core_height / $row_height) * $row_height}]
 set core_width [expr {round($core_width / $site_width) * $site_width}]
-puts [format "core %.2f x %.2f um: macros %.0f um2, cells %.0f um2, utilisation %.2f" \
-    $core_width $core_height $macro_area $cell_area $utilisation]
+puts [format "core %.2f x %.2f um" $core_width $core_height]
 
 initialize_floorplan -site $site \
     -die_area [list 0 0 [expr {$core_width + 2 * $die_margin}] [expr {$core_height + 2 * $die_margin}]] \
