@@ -1,0 +1,18 @@
+name,figure,value
+gcp,beam_cycles_over_ideal,0
+gcp,bench_beam_cycles,1024
+gcp,bench_conflict_stalls,0
+gcp,bench_lanes,4
+gcp,cell_area_um2,619543
+gcp,core_area_um2,6.24409e+06
+gcp,die_area_um2,6.48918e+06
+gcp,excepted_endpoints,5734
+gcp,exceptions,13
+gcp,hold_slack_ns,0.030706
+gcp,max_delays_ns,12.8
+gcp,period_ns,12.8
+gcp,power_mw,109.153
+gcp,setup_slack_ns,-0.254929
+gcp,synth_cells,65365
+gcp,timed_endpoints,33607
+gcp,wire_length_um,3.26073e+06
