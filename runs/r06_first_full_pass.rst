@@ -129,8 +129,7 @@ What stays open, each in signoff/pending with its figure:
      - long nets into bank 1's addr1 pins, each already with a diode
    * - rtl
      - 115 registers of lane 0's C4 stage differ
-     - not yet traced; synthesis merged 12 RTL registers, and equiv and
-       gatesim pass
+     - lane 0's sample-valid bit is always 1 (see below)
    * - own clock check
      - SRAM clock pins 0.470 ns from the mean at ss (limit 0.384 ns)
      - two pins at the ends of the tree; within bounds at ff
@@ -145,6 +144,22 @@ the stall reach (751 cycles), the four-state reset run, the scan shift
 through all four chains (1,668, 1,668, 1,667 and 1,667 registers, 2,116
 cycles), the routing check and the final utilisation (46.0%, in a band of
 one point round the target).
+
+The rtl check's difference was traced afterwards. In u_seq a lane's sample
+is valid while ``c0_sample <= 4095 - lane``, which for lane 0 is always true
+of a 12-bit count. Synthesis replaced the three registers that carry that bit
+(u_seq.c1_sample_valid[0], u_xbar.read_sample_valid[0] and
+u_xbar.sample_valid[0]) by the constant 1, as its log says::
+
+    Setting constant 1-bit at position 0 on $driver$u_seq.c1_sample_valid ($dff)
+
+so lane 0's C4 clock gate takes ``in_group`` alone. The check keeps the three
+registers in its RTL model and starts them free, which makes every register
+behind that gate differ. A SAT induction on a model of the chain, from reset,
+proves the bit is 1 whenever its stage is valid, so no reachable state
+differs; equiv and gatesim pass. The run calls for one RTL change, made after
+freeze with this report line as its reason: drive lane 0's bit as the
+constant it is, so the RTL and the netlist agree register for register.
 
 The static drop is taken with every met5 supply pin as an ideal source, as
 a flat block is fed from the chip's grid. It rests on typical-only SRAM views

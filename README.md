@@ -68,8 +68,10 @@ move no layout.
 
 Open items, besides the pending list: the ECO; the two surviving mutants, which no legal input
 reaches (run 04); replay is reached only by the `one_bank` beams; in the base rule a fill can wait
-without bound while gathers hold port 0 (model finding M1); the rtl check's difference in lane 0 is
-not yet traced; decap cells are not inserted and density is not checked.
+without bound while gathers hold port 0 (model finding M1); the rtl check's difference behind lane
+0's C4 clock gate comes from a valid bit that is always 1 and that synthesis made a constant (run
+06), and the RTL change it calls for waits for the next pass; decap cells are not inserted and
+density is not checked.
 
 ## Layout of the repository
 
