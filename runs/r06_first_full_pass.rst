@@ -165,3 +165,13 @@ The static drop is taken with every met5 supply pin as an ideal source, as
 a flat block is fed from the chip's grid. It rests on typical-only SRAM views
 and the 6 mW that the specification assigns to each SRAM, so it is an
 estimate. Decap cells were not inserted, and density was not checked.
+
+A second ``make signoff THREADS=12`` from a clean clone of commit b618603
+(the frozen outline, which places the macros exactly as before) rebuilt every
+stage in 1 h 50 min. Placement (+0.130 ns), the clock stage (-0.078 ns) and
+global routing (-0.115 ns, hold +0.103 ns) gave the same figures; detailed
+routing at twelve threads rather than thirteen came out slightly different
+(634,964 vias against 634,781), with setup at -0.272 ns, port skew 1.874 ns,
+hold +0.033 ns at ff and utilisation 46.0%. The sign-off ended SIGNOFF OPEN
+with 25 checks passed, the record among them, and the same five open, and
+the own scripts gave the same results.
