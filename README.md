@@ -27,13 +27,15 @@ reason from a report, a review or a failing test.
 
 Layout figures are from run 06, built in the working copy from the scripts of commit `ed017ca`,
 stage by stage (placement at 8 threads, clock tree 8, global route 10, detailed route 13), and
-finished by `make signoff THREADS=12`. `make signoff THREADS=12` from a clean clone of commit
+finished by `make signoff THREADS=12`. The recorded sign-off ([runs/signoff.csv](runs/signoff.csv))
+is of that layout with the constraints and sign-off configuration of commit `5efc61b`, whose shift
+SDC and crossing entry move no layout.
+
+`make signoff THREADS=12` from a clean clone of commit
 `b618603` then rebuilt the whole level in 1 h 50 min and ended at the same verdict, SIGNOFF OPEN
 with the same five checks open: placement, clock and global-route figures were identical, and after
 detailed routing at another thread count setup was -0.272 ns (against -0.255 ns) and port skew
-1.874 ns; the own scripts gave the same results, the clock check failing at ss only. The recorded sign-off ([runs/signoff.csv](runs/signoff.csv)) is of that layout with
-the constraints and sign-off configuration of commit `5efc61b`, whose shift SDC and crossing entry
-move no layout.
+1.874 ns; the own scripts gave the same results, the clock check failing at ss only.
 
 | target (requirements) | limit | measured | run |
 |---|---|---|---|
