@@ -63,7 +63,7 @@ signoff:
 	@status=0; \
 	$(SIGNOFF) --out build/signoff -j $(THREADS) || status=1; \
 	for check in own-checks scan-shift layout-checks; do $(MAKE) -k $$check THREADS=$(THREADS) || status=1; done; \
-	$(MAKE) eco-gds THREADS=$(THREADS) || status=1; \
+	$(MAKE) eco-gds handoff-rev1 THREADS=$(THREADS) || status=1; \
 	signoff run signoff/gcp_eco.toml --out build/signoff-eco -j $(THREADS) || status=1; \
 	for check in eco-own-checks eco-checks eco-proof; do $(MAKE) -k $$check THREADS=$(THREADS) || status=1; done; \
 	echo "make signoff: exit $$status"; exit $$status
@@ -73,6 +73,7 @@ include scripts/checks.mk
 include flow.mk
 include eco/eco.mk
 include flow/eco.mk
+include flow/handoff.mk
 include eco/engine/engine.mk
 
 clean:

@@ -113,3 +113,16 @@ scheme = "qualified"
 from = ["read_data"]
 to = ["u_ring.line_data"]
 reason = "the read value is loaded on core_clk one cycle before the answer toggle changes and is held until the next read; the ring puts it into the frame only after it has seen that toggle change through its synchroniser"
+
+# Views that a neighbour reads, committed and rebuilt by make handoff-rev0
+[[rebuilt]]
+committed = "views/rev0/*.lef"
+built = "build/handoff/rev0/*.lef"
+
+[[rebuilt]]
+committed = "views/rev0/*.lib"
+built = "build/handoff/rev0/*.lib"
+
+[[rebuilt]]
+committed = "views/rev0/*.sdc"
+built = "build/handoff/rev0/*.sdc"
