@@ -7,3 +7,4 @@ r05,1869c50+,global route,4,-1.111,-34.701,-0.222,69,,,clock tree WNS -0.003 aft
 r06,ed017ca,sign-off,4,-0.255,-0.298,0.031,0,0,619543,first full pass to GDS; antenna 4 nets; port skew 1.879 ns; utilisation 46.0%
 r07,e491572,sign-off,4,-0.124,-0.246,0.102,0,1,630058,clock tree on local drivers; port skew 0.548 ns; 3437 slew pins; netlist name clash stopped netlist checks; utilisation 46.1%
 r08,e0433fe,sign-off,4,-0.0015,-0.0015,0.076,0,0,642995,1 C3 endpoint; port skew 0.528 ns (1 register); 33 slew pins on one diode net; SRAM clock pins 0.567 ns early at ss (own check); 84 hold buffers; 121.1 mW; utilisation 46.3%
+r10,working tree,fix on routed database,4,-1.700,,,,0,,repairs on run 08 route.odb (make fix): 49 buffers sized without wire load; views session at ss -1.70 ns; not taken, base stays run 08

@@ -19,13 +19,15 @@ sdc = ["constraints/gcp_shift.sdc"]
 
 # Everything but the patch stays as the base layout has it: pins, outline,
 # macros, the clock tree and every base cell's place. The patch adds no
-# register, so the tree gets no new sink. Gates that the patch left without
-# a load are removed, and listed here as they are in the patch log.
+# register, so the tree gets no new sink. Gates that the patch left without a
+# load are removed, and are listed under except as the ECO stage wrote them.
 [frozen]
 start = "build/gcp/final.odb"
 keep = ["pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["met5", "via4"]
-reason = "the ECO patches the routed base database; met5 and its vias carry only the power grid, which the patch does not touch"
+reason = "the ECO patches the routed base database; met5 and its vias carry only the power grid, which the patch does not touch; the gates under except lost every load to the patch and were removed"
+# begin: removed gates, written by scripts/eco_except.py from the ECO stage's removed.txt
+# end: removed gates
 
 # At most 150 cells added or moved by the patch
 [[goal]]
@@ -130,3 +132,16 @@ scheme = "qualified"
 from = ["read_data"]
 to = ["u_ring.line_data"]
 reason = "the read value is loaded on core_clk one cycle before the answer toggle changes and is held until the next read; the ring puts it into the frame only after it has seen that toggle change through its synchroniser"
+
+# Views that a neighbour reads, committed and rebuilt by make handoff-rev1
+[[rebuilt]]
+committed = "views/rev1/*.lef"
+built = "build/handoff/rev1/*.lef"
+
+[[rebuilt]]
+committed = "views/rev1/*.lib"
+built = "build/handoff/rev1/*.lib"
+
+[[rebuilt]]
+committed = "views/rev1/*.sdc"
+built = "build/handoff/rev1/*.sdc"

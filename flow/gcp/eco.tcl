@@ -2,6 +2,7 @@
 
 source flow/gcp/setup.tcl
 source flow/common.tcl
+source flow/reroute.tcl
 package require json
 
 set eco_dir [setting GCP_ECO_BUILD build/eco]
@@ -9,6 +10,11 @@ open_stage $build_dir/final.odb
 set ::clock_tree_built 1
 read_sdc $sdc(func)
 set block [ord::get_db_block]
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.10
+set_global_routing_layer_adjustment met4 0.10
+set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set patch_file $eco_dir/patch.json
 set channel [open $patch_file]
@@ -23,6 +29,7 @@ foreach inst [$block getInsts] {
     dict set base_cells [$inst getName] [list [$inst getMaster] {*}[$inst getLocation]]
 }
 remove_fillers
+global_route -start_incremental
 step start
 
 # New nets and cells
@@ -34,6 +41,7 @@ proc find_net {name} {
 
 set added {}
 set touched {}
+set takeover {}
 foreach net [dict get $patch nets] {
     odb::dbNet_create $block $net
 }
@@ -62,7 +70,13 @@ foreach endpoint [dict get $patch endpoints] {
         set inst [$block findInst [dict get $endpoint instance]]
         if {$inst eq "NULL"} { error "no instance [dict get $endpoint instance]" }
         set iterm [$inst findITerm [dict get $endpoint pin]]
-        if {[$iterm getNet] ne "NULL"} { dict set touched [[$iterm getNet] getName] 1 }
+        set old_net [$iterm getNet]
+        if {$old_net ne "NULL"} {
+            dict set touched [$old_net getName] 1
+            foreach driver [$old_net getITerms] {
+                if {[$driver isOutputSignal]} { dict set takeover [$net getName] [[$driver getInst] getLocation] }
+            }
+        }
         $iterm disconnect
         $iterm connect $net
     }
@@ -72,7 +86,8 @@ step patch
 
 # Dead gates
 # A gate whose outputs drive nothing is removed, and its inputs' drivers are
-# looked at again, until no gate is left dead.
+# looked at again, until no gate is left dead. The clock tree's dummy loads
+# (clkload*) have no loads by design and stay.
 set removed {}
 set sweep 1
 while {$sweep} {
@@ -81,6 +96,11 @@ while {$sweep} {
         set master [$inst getMaster]
         if {[$master isBlock] || [$master getType] ne "CORE"} continue
         if {[regexp {__(s?df|s?dl|dlx|conb)} [$master getName]]} continue
+        set clocked 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { set clocked 1 }
+        }
+        if {$clocked} continue
         set outputs 0
         set loads 0
         foreach iterm [$inst getITerms] {
@@ -101,6 +121,9 @@ while {$sweep} {
         set sweep 1
     }
 }
+set channel [open $eco_dir/removed.txt w]
+puts $channel [join [lsort $removed] \n]
+close $channel
 foreach net [dict keys $touched] {
     set found [$block findNet $net]
     if {$found ne "NULL" && [llength [$found getITerms]] == 0 && [llength [$found getBTerms]] == 0} {
@@ -111,9 +134,15 @@ foreach net [dict keys $touched] {
 step sweep
 
 # Placement of the new cells
-# Each new cell starts at the centre of the placed pins that it connects to,
-# taking new cells placed in an earlier pass as well, and only the new cells
-# move in legalisation.
+# A new cell whose output takes over the loads of a base net starts at that
+# net's old driver, so that the base's buffering of those loads still serves.
+# Every other new cell starts at the median of the placed pins that it
+# connects to, which keeps one far input from pulling it away from the rest.
+# Only the new cells move in legalisation.
+proc median {values} {
+    set values [lsort -integer $values]
+    return [lindex $values [expr {[llength $values] / 2}]]
+}
 set unplaced $added
 while {[llength $unplaced] > 0} {
     set waiting {}
@@ -123,6 +152,12 @@ while {[llength $unplaced] > 0} {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            if {[$iterm isOutputSignal] && [dict exists $takeover [$net getName]]} {
+                lassign [dict get $takeover [$net getName]] x y
+                set xs [list $x]
+                set ys [list $y]
+                break
+            }
             foreach other [$net getITerms] {
                 set peer [$other getInst]
                 if {$peer eq $inst || [lsearch -exact $unplaced $peer] >= 0} continue
@@ -133,11 +168,15 @@ while {[llength $unplaced] > 0} {
             }
         }
         if {[llength $xs] == 0} { lappend waiting $inst; continue }
-        $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+        $inst setLocation [median $xs] [median $ys]
         $inst setPlacementStatus PLACED
     }
     if {[llength $waiting] == [llength $unplaced]} { error "new cells connect to no placed cell: [llength $waiting]" }
     set unplaced $waiting
+}
+foreach inst $added {
+    lassign [$inst getLocation] x y
+    puts [format "ECO place: %-8s %-28s %8.1f %8.1f" [$inst getName] [[$inst getMaster] getName] [microns $x] [microns $y]]
 }
 foreach inst [$block getInsts] {
     if {[lsearch -exact $added $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
@@ -155,35 +194,125 @@ foreach inst [$block getInsts] {
 global_connect
 step placement
 
-# Routing
-# An incremental route of the touched nets stopped the router on a pin that
-# the patch did not touch (DRT-1231 on run 07's layout, again after the wires
-# of every net within 6 um were freed), so the patched design is routed again
-# in full, with the base's global-route settings. Cells, places and the clock
-# tree's cells stay as the base has them.
-foreach net [$block getNets] {
-    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+# Sizing of the patch
+# The correction cells come from the patch at the smallest drive, and two of
+# them take over nets with dozens of loads across the arbiter. Repair sees only
+# the patch: every net that the patch left alone and every base cell that
+# drives a patched net is held dont_touch, so buffers go only on the new and
+# rewired nets. Base cells that such a net loads stay free, because a buffer
+# takes over their pins, and repair_design resizes only drivers.
+estimate_parasitics -placement
+set loads {}
+foreach net [dict keys $touched] {
+    set found [$block findNet $net]
+    if {$found eq "NULL"} continue
+    foreach iterm [$found getITerms] {
+        if {[$iterm isInputSignal]} { dict set loads [[$iterm getInst] getName] 1 }
+    }
 }
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.10
-set_global_routing_layer_adjustment met4 0.10
-set_routing_layers -signal $signal_layers -clock $clock_layers
+set held {}
+foreach inst [$block getInsts] {
+    if {[lsearch -exact $added $inst] >= 0 || [$inst isDoNotTouch]} continue
+    if {[dict exists $loads [$inst getName]]} continue
+    $inst setDoNotTouch 1
+    lappend held $inst
+}
+foreach net [$block getNets] {
+    if {[dict exists $touched [$net getName]] || [$net isDoNotTouch]} continue
+    $net setDoNotTouch 1
+    lappend held $net
+}
+set patch_cells [llength $added]
+repair_design -slew_margin 30 -cap_margin 20
+
+# Repair also resizes some loads of the buffered nets. Those base cells get
+# their own masters back, since a wider cell would not fit its locked place.
+proc restore_base_masters {} {
+    set restored 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![dict exists $::base_cells $name]} continue
+        set master [lindex [dict get $::base_cells $name] 0]
+        if {$master ne [$inst getMaster]} {
+            if {![$inst swapMaster $master]} { error "$name: no swap back to [$master getName]" }
+            incr restored
+        }
+    }
+    return $restored
+}
+puts "ECO repair: [restore_base_masters] base cells given back their masters"
+estimate_parasitics -placement
+
+# Setup repair then works on the new cells alone, with every base cell held.
+# It can stop where a path's only remedy is a base cell.
+foreach inst [$block getInsts] {
+    if {[dict exists $base_cells [$inst getName]] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend held $inst
+    }
+}
+if {[catch {repair_timing -setup -setup_margin [setting GCP_SETUP_MARGIN 0.05] -skip_pin_swap} message]} {
+    puts "ECO repair: setup repair stopped: $message"
+}
+foreach object $held { $object setDoNotTouch 0 }
+if {[restore_base_masters] > 0} { error "setup repair resized a held base cell" }
+
+set repaired {}
+foreach inst [$block getInsts] {
+    if {![dict exists $base_cells [$inst getName]] && [lsearch -exact $added $inst] < 0} {
+        lappend repaired $inst
+    }
+}
+puts "ECO repair: [llength $repaired] buffers"
+foreach inst $repaired {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set touched [$net getName] 1 }
+    }
+}
+lappend added {*}$repaired
+foreach inst $added {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set touched [$net getName] 1 }
+    }
+}
+report_checks -through [get_pins eco_*/*] -path_delay max -format end -group_path_count 5
+report_check_types -max_slew -max_capacitance -violators
+step sizing
+
+# Legalisation of the repair buffers
+foreach inst [$block getInsts] {
+    if {[lsearch -exact $added $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus PLACED
+    }
+}
+global_connect
+step legalisation
+
+# Routing
+# Only the touched nets lose their wires. The rest keep the base's wiring, so
+# antenna repair has only the touched nets to mend and adds few diodes. A full
+# route of the patched design (run 09) needed diodes on about 330 nets, more
+# cells than the patch may add. Access points are computed again, since the
+# base's router stored them before the patch's cells existed.
+foreach net [dict keys $touched] {
+    set found [$block findNet $net]
+    if {$found ne "NULL" && [$found getWire] ne "NULL"} { odb::dbWire_destroy [$found getWire] }
+}
 pin_access
-global_route -congestion_iterations 100 -allow_congestion -verbose \
-    -congestion_report_file $eco_dir/grt_congestion.rpt
+global_route -end_incremental -verbose -congestion_report_file $eco_dir/grt_congestion.rpt
 step global_route
 
 set route_args [list -output_drc $eco_dir/route_drc.rpt -verbose 1]
-detailed_route {*}$route_args
-set rounds 0
-while {[check_antennas] && $rounds < 3} {
-    repair_antennas -iterations 1 -ratio_margin 30
-    detailed_route {*}$route_args
-    incr rounds
-}
-check_antennas -report_file $eco_dir/route_antennas.rpt
+detailed_route_with_retries $route_args [setting GCP_ECO_LOG $eco_dir/eco.log]
+antenna_rounds $route_args $eco_dir/route_antennas.rpt
 step detailed_route
 
 set fill_cells {
@@ -204,7 +333,13 @@ foreach inst [$block getInsts] {
     lassign [$inst getLocation] nx ny
     if {$nx != $x || $ny != $y} { incr moved }
 }
-puts [format "ECO cells: %d added, %d moved, %d resized, %d removed" [llength $added] $moved $resized [llength $removed]]
+set new_cells 0
+foreach inst [$block getInsts] {
+    if {[dict exists $base_cells [$inst getName]] || [string match {*__fill_*} [[$inst getMaster] getName]]} continue
+    incr new_cells
+}
+puts [format "ECO cells: %d added (%d patch, %d repair, %d diodes), %d moved, %d resized, %d removed" \
+    $new_cells $patch_cells [llength $repaired] [expr {$new_cells - [llength $added]}] $moved $resized [llength $removed]]
 
 write_db $eco_dir/final.odb
 write_def $eco_dir/final.def
