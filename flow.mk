@@ -112,6 +112,16 @@ $(GCP_BUILD)/route.stamp: $(GCP_DROUTE_IN) gcp-force
 $(GCP_BUILD)/route.odb: $(GCP_BUILD)/route.stamp
 	$(call gcp_run,route,$(OPENROAD) -exit -no_init flow/gcp/detail_route.tcl)
 
+# Last repairs on the routed database
+GCP_FIX_IN := $(GCP_BUILD)/route.odb $(GCP_SETUP) flow/reroute.tcl flow/gcp/fix.tcl constraints/gcp_func.sdc
+
+$(GCP_BUILD)/fix.stamp: $(GCP_FIX_IN) gcp-force
+	$(call gcp_stamp,$@,$(GCP_FIX_IN),)
+
+$(GCP_BUILD)/fix.odb: $(GCP_BUILD)/fix.stamp
+	$(call gcp_run,fix,env GCP_FIX_LOG=$(GCP_BUILD)/fix.log $(OPENROAD) -exit -no_init flow/gcp/fix.tcl)
+	@grep -E "^(fix cells|port registers)" $(GCP_BUILD)/fix.log
+
 # Cell count at each legal lane count, by parameter override at synthesis
 GCP_LANE_COUNTS := 3 4 5
 
@@ -145,10 +155,7 @@ GCP_PLATFORM  := $(FLOW_HOME)/platforms/sky130hd
 GCP_LEFS      := $(GCP_PLATFORM)/lef/sky130_fd_sc_hd.tlef $(GCP_PLATFORM)/lef/sky130_fd_sc_hd_merged.lef $(GCP_SRAM_LEFS)
 GCP_GDS       := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
                  $(foreach sram,$(GCP_SRAMS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(sram).gds)
-GCP_CORNERS   := ss_100C_1v60 ff_n40C_1v95
-GCP_VIEWS     := $(GCP_BUILD)/views
 GCP_FINISH_IN := $(GCP_BUILD)/route.odb $(GCP_SETUP) flow/gcp/finish.tcl
-GCP_VIEWS_IN  := $(GCP_BUILD)/final.odb $(GCP_SETUP) flow/gcp/views.tcl constraints/gcp_func.sdc
 
 .PHONY: finish gds views
 
@@ -173,32 +180,8 @@ $(GCP_BUILD)/final.gds: $(GCP_BUILD)/final.odb flow/gds.py $(GCP_LEFS) $(GCP_GDS
 	$(call gcp_run,gds,$(KLAYOUT) -zz -r flow/gds.py $(GCP_GDS_ARGS))
 	@grep -E "^(vias|instances):" $(GCP_BUILD)/gds.log
 
-# Hand-off views: one OpenROAD session for each corner's Liberty and SPEF
-$(GCP_VIEWS)/gcp_%.lib: $(GCP_VIEWS_IN)
-	@mkdir -p $(GCP_VIEWS)
-	$(call gcp_run,views_$*,env GCP_CORNER=$* $(OPENROAD) -exit -no_init flow/gcp/views.tcl)
-
-$(GCP_VIEWS)/gcp.lef: $(GCP_BUILD)/final.odb flow/gcp/abstract.tcl
-	@mkdir -p $(GCP_VIEWS)
-	$(call gcp_run,abstract,$(OPENROAD) -exit -no_init flow/gcp/abstract.tcl)
-
-$(GCP_VIEWS)/gcp.gds: $(GCP_BUILD)/final.gds
-	cp $< $@
-
-$(GCP_VIEWS)/gcp.v: $(GCP_BUILD)/final.odb
-	cp $(GCP_BUILD)/final.v $@
-
-$(GCP_VIEWS)/gcp_pg.v: $(GCP_BUILD)/final.odb
-	cp $(GCP_BUILD)/final_pg.v $@
-
-$(GCP_VIEWS)/%.sdc: constraints/%.sdc
-	@mkdir -p $(GCP_VIEWS)
-	cp $< $@
-
-views: $(foreach corner,$(GCP_CORNERS),$(GCP_VIEWS)/gcp_$(corner).lib) $(GCP_VIEWS)/gcp.lef \
-       $(GCP_VIEWS)/gcp.gds $(GCP_VIEWS)/gcp.v $(GCP_VIEWS)/gcp_pg.v \
-       $(GCP_VIEWS)/gcp_func.sdc $(GCP_VIEWS)/gcp_shift.sdc
-	@ls -l $(GCP_VIEWS)
+# Hand-off views of the base revision, in the hand-off folder of flow/handoff.mk
+views: handoff-rev0
 
 # Pictures of the routed block
 # The databases are named by absolute path, which make takes as plain files
