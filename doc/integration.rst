@@ -1,8 +1,11 @@
 Wattlebird-GCP integration notes
 ================================
 
-The block is delivered as a hard macro with its GDS, LEF, Liberty (slow and
-fast), gate-level netlist, SPEF and SDC. It is placed once per chip, between
+The block is delivered as a hard macro with its GDS, DEF, LEF, Liberty at
+ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, gate-level netlists with and
+without physical cells, SPEF at the same corners and the SDC of both modes,
+in one folder for each revision (``make handoff``) with a manifest that gives
+each file's checksum, the commit and the stage that made it. It is placed once per chip, between
 the range processor on its north edge and the weather processor on its south
 edge, with the long edges against those neighbours.
 
@@ -99,8 +102,23 @@ arbitration rule and in the revision field of ``ID``:
      - 0x4743_0104
    * - layout
      - the base database
-     - the base database with 24 cells added and their nets rerouted
+     - the base database with the patch's 24 cells and 13 buffers added,
+       5 gates without loads removed and the touched nets rerouted
 
 Software tells the revisions apart by ``ID[15:8]``. The terrain DMA of the
 next stepping, with its faster bursts, needs revision 1 to keep its bursts
 from waiting behind gathers.
+
+Views
+-----
+
+Each corner's Liberty model is written in an OpenROAD session of its own,
+because with several corners loaded the fast model takes the slow
+clock-to-output and hides hold misses at the top. The SDC's driving cells are
+left out while the models are written, so that the top's own drivers are not
+counted twice. The SRAMs have only a typical timing view, which every corner
+uses, so arcs through the SRAMs are estimates at ss and ff. The Liberty
+models cover functional mode only and carry no power pins. The LEF abstract
+covers the whole outline with obstructions on met1 to met5, and the supply
+pins are the met5 straps inside it. The SDCs source the sign-off's helper
+procedures (``/opt/signoff/sdc.tcl``), which the top needs to read them.

@@ -30,7 +30,24 @@ it. Run 08 was built stage by stage from the scripts of commit `e0433fe` (clock 
 global and detailed route at 9) and signed off with `signoff run signoff/gcp.toml -j 8`; the
 own scripts ran on the same layout.
 
-Revision 1 is made by `make eco-layout` on run 08's final database. Run 09 (scripts of commit `2408c75`) added the patch's 24 cells and removed 205 gates left without loads; `make eco-proof` proves the two revisions equal wherever preemption cannot fire, and signoff's equiv, bench, coverage and structure pass on the patched layout, but its timing fails, because the patch's cells are not sized for the loads that they take over ([runs/r09_eco_first.rst](runs/r09_eco_first.rst)). `signoff run signoff/gcp_eco.toml` ends SIGNOFF FAIL.
+Revision 1 is made by `make eco-layout` on run 08's final database. Run 09 (scripts of commit
+`2408c75`) added the patch's 24 cells without sizing them and failed timing; the stage now sizes
+the patch with every base cell held (13 buffers), keeps the clock tree's dummy loads, which run 09
+had removed with 200 more cells, and routes only the touched nets ([runs/r10_routed_repairs.rst](runs/r10_routed_repairs.rst)).
+`make eco-proof` proves the two revisions equal wherever preemption cannot fire. The sign-off of
+revision 1 on the current stage has not been run, so revision 1 is open in every timing and
+layout row below.
+
+A fourth attempt at the base's misses, repairs on run 08's routed database (`make fix`, run 10),
+broke setup by -1.70 ns with repeaters sized before their wires existed and was not taken; the
+base stays at run 08.
+
+The hand-off folders of both revisions (`make handoff`, build/handoff/rev0 and rev1) hold GDS,
+DEF, netlists, LEF, Liberty and SPEF at ss, tt and ff, the SDCs and a manifest with checksums.
+The LEF, Liberty and SDC are committed under views/ and `signoff` compares them with the built
+ones ([[rebuilt]], 6 of 6 pass on run 08's layout). views/rev1 holds run 09's views. Run 08's
+timing excerpt is [runs/timing_rev0.txt](runs/timing_rev0.txt); the release notes of 1.0 are in
+[doc/release_notes.rst](doc/release_notes.rst).
 
 RTL freeze stands at the outline of run 06: a core of 4,331.8 x 1,444.3 um (die 4,371.8 x
 1,484.3 um). One RTL change was made after freeze, with run 06's rtl report as its reason: lane
@@ -38,7 +55,7 @@ RTL freeze stands at the outline of run 06: a core of 4,331.8 x 1,444.3 um (die 
 
 | target (requirements) | limit | base, run 08 | revision 1 |
 |---|---|---|---|
-| core_clk setup at ss_100C_1v60, OCV 5%, uncertainty 0.4 ns, extracted | WNS >= 0 | -0.0015 ns, 1 endpoint (C3 read path) | -7.100 ns, 278 endpoints (run 09) |
+| core_clk setup at ss_100C_1v60, OCV 5%, uncertainty 0.4 ns, extracted | WNS >= 0 | -0.0015 ns, 1 endpoint (C3 read path) | -7.100 ns, 278 endpoints (run 09); +0.05 ns at placement estimates after sizing (run 10), not signed off |
 | hold at ss, tt and ff, 50 ps, both modes | >= 0 | +0.334, +0.148 and +0.076 ns at ss, tt and ff, both modes | not judged while setup fails |
 | shift mode, 20 MHz, setup and hold at every corner | >= 0 | setup +6.528 ns, hold +0.076 ns | not judged |
 | ring_clk 50 ns and the port budgets | met | met in both modes (sdc and slack checks) | not judged |
@@ -52,7 +69,7 @@ RTL freeze stands at the outline of run 06: a core of 4,331.8 x 1,444.3 um (die 
 | utilisation 46% at RTL freeze (outline fixed) | die 6,480,000 to 6,490,000 um2 | 46.3%, die 6,489,180 um2 | outline unchanged ([frozen] outline passes) |
 | sample address to bin accumulator, no conflicts | <= 11 cycles | 11 | 11 |
 | conflict stall at every lane front end in the cycle it is decided | same cycle | held in all 751 stall cycles of `one_bank` | held in 161 cycles of `preempt` |
-| ECO: at most 150 cells added or moved, on the base layout | 150 | | 24 added, 0 moved; 205 removed (run 09) |
+| ECO: at most 150 cells added or moved, on the base layout | 150 | | 37 added before routing (24 patch, 13 buffers), 5 removed (run 10 stage); run 09: 24 added, 205 removed |
 
 The IR figure takes every met5 supply pin as an ideal source, as the chip's grid feeds a flat block,
 with the SRAMs' typical-only views at 6 mW each, so it is an estimate; 850 pF of decap cells sit
@@ -76,14 +93,21 @@ where the static analysis shows most drop (the plan, Floorplan).
 | revision 1: bench, coverage and mutants on the patched sources; its cases, latency and stall reach | pass; nine hand-made faults of the ECO logic caught | `make eco-check eco-own-checks` |
 | revision 1: own proof that the revisions agree wherever preemption cannot fire | pass on run 08 (66.1 s against the base synthesis, 67.9 s against the layout netlist); the two-entry fault fails it | `make eco-proof` (and `eco-proof-fault`, `eco-proof-undecided`, which must fail inside) |
 | flow gate on the placed design, floorplan check, `signoff --early` | pass | `make flow-gate check-floorplan early` |
+| hand-off folders and manifests; committed LEF, Liberty and SDC equal to the built ones | pass on run 08 (`signoff --only rebuilt`, 6 of 6) | `make handoff`, then `signoff` |
 
 Known limits and open items, besides the pending list: the two surviving mutants, which no legal
 input reaches (run 04); in the base rule a fill can wait without bound while gathers hold port 0
 (model finding M1), which revision 1 bounds; the bench's `fill_wait` figure is the longest wait at
 the fill port (2 cycles in both revisions), since the bench sees only the ports; the Murphi
 models do not reach a lane refused twice in one group (finding E1), which rests on the reference
-model and the bench; the hand-off folders per revision with their manifests, the timing report
-excerpts, the integration notes on revision 1 and the release notes of 1.0 are not written yet.
+model and the bench; the timing excerpt of revision 1 is not written, because its sign-off has
+not been run on the current stage; the views in views/rev1 are run 09's and will differ from a
+new revision 1 layout; `signoff run --release` has not been run for either configuration, since
+both have open items; the Liberty models cover functional mode only and their SDCs source the
+sign-off's `/opt/signoff/sdc.tcl`.
+
+The figures of this README come from run 08 (base, commit `e0433fe`), run 09 (revision 1, commit
+`2408c75`) and the run 10 stages of the commits after `cd84faf`.
 
 ## Layout of the repository
 
@@ -121,7 +145,7 @@ commit `7f51da6` it took 17 minutes.
 
     make signoff THREADS=12
 
-builds every stage from a clean checkout to GDS and the hand-off views in build/gcp/views, runs
+builds every stage from a clean checkout to GDS and the hand-off folder build/handoff/rev0, runs
 `signoff run signoff/gcp.toml` and every own script, then builds revision 1 on that layout
-(`make eco-gds`), runs `signoff run signoff/gcp_eco.toml`, its own checks and the ECO proof, and
+and its hand-off folder (`make eco-gds handoff-rev1`), runs `signoff run signoff/gcp_eco.toml`, its own checks and the ECO proof, and
 fails if any fails. It takes about three hours at twelve threads.
