@@ -82,3 +82,13 @@ the kept wires).
 
 Not run in this record: the sign-off of revision 1 on this stage's layout,
 and its timing excerpt.
+
+The stage was started on run 08's final database (scripts of commit
+``c701a03``, 8 threads). It removed 5 gates, added the 24 patch cells and 13
+buffers, and its detailed router again took up nearly every net in the first
+pass (22,172 violations at the end of iteration 0, then iteration 3 after 18
+minutes); it was stopped unfinished, so the number of antenna diodes and the
+cells added in all are not known.
+
+CI (``make -j3 -O ci THREADS=2``) passed from a clean clone of commit
+``45d6539`` in 17 minutes.
