@@ -24,7 +24,7 @@ GCP_SYNTH_IN  := $(GCP_RTL) flow/synth.tcl flow/abc.script flow/gcp/setup.tcl
 GCP_FLOOR_IN  := $(GCP_BUILD)/synth.v $(GCP_SRAM_LIBS) $(GCP_SRAM_LEFS) $(GCP_SETUP) flow/gcp/floorplan.tcl flow/gcp/grid.tcl
 GCP_PLACE_IN  := $(GCP_BUILD)/floorplan.odb $(GCP_SETUP) flow/gcp/place.tcl flow/gcp/scan.tcl constraints/gcp_func.sdc
 
-.PHONY: synth floorplan place clock global-route route synth-lanes flow-gate check-floorplan gcp-clean
+.PHONY: synth floorplan place clock global-route route fix synth-lanes flow-gate check-floorplan gcp-clean
 .PHONY: gcp-force
 
 synth: $(GCP_BUILD)/synth.v
@@ -33,6 +33,7 @@ place: $(GCP_BUILD)/place.odb $(GCP_BUILD)/place.png
 clock: $(GCP_BUILD)/clock.odb
 global-route: $(GCP_BUILD)/global_route.odb
 route: $(GCP_BUILD)/route.odb
+fix: $(GCP_BUILD)/fix.odb
 
 # $(call gcp_stamp,STAMP,FILES,SETTINGS)
 define gcp_stamp
@@ -112,7 +113,9 @@ $(GCP_BUILD)/route.stamp: $(GCP_DROUTE_IN) gcp-force
 $(GCP_BUILD)/route.odb: $(GCP_BUILD)/route.stamp
 	$(call gcp_run,route,$(OPENROAD) -exit -no_init flow/gcp/detail_route.tcl)
 
-# Last repairs on the routed database
+# Last repairs on the routed database, with extracted parasitics: slew drivers
+# and setup by sizing alone, the early port register padded. Finishing reads
+# its database.
 GCP_FIX_IN := $(GCP_BUILD)/route.odb $(GCP_SETUP) flow/reroute.tcl flow/gcp/fix.tcl constraints/gcp_func.sdc
 
 $(GCP_BUILD)/fix.stamp: $(GCP_FIX_IN) gcp-force
@@ -155,7 +158,7 @@ GCP_PLATFORM  := $(FLOW_HOME)/platforms/sky130hd
 GCP_LEFS      := $(GCP_PLATFORM)/lef/sky130_fd_sc_hd.tlef $(GCP_PLATFORM)/lef/sky130_fd_sc_hd_merged.lef $(GCP_SRAM_LEFS)
 GCP_GDS       := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
                  $(foreach sram,$(GCP_SRAMS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(sram).gds)
-GCP_FINISH_IN := $(GCP_BUILD)/route.odb $(GCP_SETUP) flow/gcp/finish.tcl
+GCP_FINISH_IN := $(GCP_BUILD)/fix.odb $(GCP_SETUP) flow/gcp/finish.tcl
 
 .PHONY: finish gds views
 

@@ -54,8 +54,9 @@ if missing:
     fail(f"{len(missing)} cells of the DEF have no GDS")
 
 # Vias of the DEF against the vias streamed
-# A via is the name after a point of a route, whether or not any LEF defines
-# it, so the count holds even when a LEF is missing.
+# A via is the name after a point of a route, or after another via at that
+# point, whether or not any LEF defines it, so the count holds even when a
+# LEF is missing.
 expected = 0
 section = None
 after_point = False
@@ -77,7 +78,10 @@ with open(def_path) as design:
                 if words[index + 1:index + 2] == ["DO"]:
                     expected += int(words[index + 2]) * int(words[index + 4])
                 else:
+                    # A via may follow a via at the same point (a stack,
+                    # as "( x y ) L1M1_PR_MR M1M2_PR").
                     expected += 1
+                    continue
             if word != "MASK" and not word.isdigit():
                 after_point = False
 

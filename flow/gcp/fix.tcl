@@ -83,14 +83,75 @@ puts "port registers padded: $padded"
 step port_registers
 
 # Design and timing repair
-# The same margins as at global routing. scan_en is free for slew and hold,
-# so that the shift paths are repaired too, and held for setup.
+# Sizing only: a buffer or a moved connection makes a net that the extracted
+# parasitics do not hold, and the resizer then sees it without wire (EST-0027).
+# In run 10 repair_design so sized a clkbuf_1 for a 0.18 pF wire (-1.70 ns
+# at ss once extracted). Drivers of pins over 90% of the slew limit at ss
+# take the next drive strength of their own function, at most four rounds;
+# clock tree drivers stay as the tree built them. Setup is repaired by sizing
+# alone.
+proc slew_violators {} {
+    set pins {}
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -scenes ss
+    set text [sta::redirect_string_end]
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        } elseif {[regexp {VIOLATED} $line]} {
+            error "slew report: unparsed line: $line"
+        }
+    }
+    return $pins
+}
+proc stronger_master {master} {
+    if {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_([0-9]+)$} $master -> function drive]} { return "" }
+    foreach next {1 2 4 6 8 12 16} {
+        if {$next <= $drive} continue
+        set cell [get_lib_cells -quiet */${function}_$next]
+        if {[llength $cell] > 0 && ![get_property [lindex $cell 0] dont_use]} { return [get_name [lindex $cell 0]] }
+    }
+    return ""
+}
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 30 -cap_margin 20
+set_max_transition [expr {0.9 * 0.75}] [current_design]
+set upsized 0
+for {set round 1} {$round <= 4} {incr round} {
+    set drivers {}
+    foreach pin [slew_violators] {
+        set net [get_nets -quiet -of_objects [get_pins $pin]]
+        if {[llength $net] == 0} continue
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+            dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+        }
+    }
+    puts "slew round $round: [dict size $drivers] drivers"
+    if {[dict size $drivers] == 0} break
+    foreach name [dict keys $drivers] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} continue
+        set clock_driver 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { set clock_driver 1 }
+        }
+        if {$clock_driver} { puts "slew: $name drives a clock net, left to the clock tree"; continue }
+        set master [stronger_master [[$inst getMaster] getName]]
+        if {$master eq ""} { puts "slew: no stronger cell for $name"; continue }
+        puts "slew: $name [[$inst getMaster] getName] -> $master"
+        replace_cell $name $master
+        incr upsized
+    }
+}
+set_max_transition 0.75 [current_design]
+puts "slew drivers upsized: $upsized"
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin [setting GCP_FIX_SETUP_MARGIN 0.03] -skip_pin_swap
+repair_timing -setup -setup_margin [setting GCP_FIX_SETUP_MARGIN 0.03] -skip_pin_swap \
+    -skip_buffering -skip_gate_cloning -skip_buffer_removal
+report_stage_timing fix_sized $build_dir
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin [setting GCP_FIX_HOLD_MARGIN 0.05] -max_buffer_percent 1
+if {[sta::worst_slack -min -scene ff] < 0} {
+    repair_timing -hold -hold_margin [setting GCP_FIX_HOLD_MARGIN 0.05] -max_buffer_percent 1
+}
 set_case_analysis 0 [get_ports scan_en]
 step repair
 
@@ -144,5 +205,16 @@ detailed_route_with_retries [list -output_drc $build_dir/fix_route_drc.rpt -verb
     [setting GCP_FIX_LOG $build_dir/fix.log]
 antenna_rounds [list -output_drc $build_dir/fix_route_drc.rpt -verbose 1] $build_dir/fix_antennas.rpt
 step detailed_route
+
+# The routed result read again with its own extraction, as before the repair
+foreach {corner rules} {ss max ff min} {
+    define_process_corner -ext_model_index 0 $rules
+    extract_parasitics -ext_model_file $pdk_root/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
+    write_spef $build_dir/fix_after_$corner.spef
+}
+read_spef -corner ss $build_dir/fix_after_ss.spef
+read_spef -corner ff $build_dir/fix_after_ff.spef
+report_stage_timing fix_after $build_dir
+step extract_after
 
 write_db $build_dir/fix.odb
