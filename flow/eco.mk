@@ -3,7 +3,7 @@
 
 ECO_BUILD    ?= build/eco
 ECO_SYNTH_IN := eco/gcp_eco.patch $(GCP_SYNTH_IN)
-ECO_LAYOUT_IN := $(GCP_BUILD)/final.odb $(ECO_BUILD)/patch.json $(GCP_SETUP) flow/reroute.tcl flow/gcp/eco.tcl
+ECO_LAYOUT_IN := $(GCP_BUILD)/final.odb $(ECO_BUILD)/patch.json $(GCP_SETUP) flow/reroute.tcl flow/spef_filter.py flow/gcp/eco.tcl
 
 .PHONY: eco-synth eco-layout eco-gds eco-signoff
 
@@ -37,7 +37,7 @@ $(ECO_BUILD)/final.odb: $(ECO_BUILD)/layout.stamp
 	    tail -30 $(ECO_BUILD)/eco.log; exit 1; fi; \
 	echo "eco $$(( $$(date +%s) - start )) s" | tee $(ECO_BUILD)/eco.runtime
 	@grep "^ECO cells" $(ECO_BUILD)/eco.log
-	$(PYTHON) scripts/eco_except.py $(ECO_BUILD)/removed.txt signoff/gcp_eco.toml
+	$(PYTHON) scripts/eco_except.py $(ECO_BUILD)/removed.txt signoff/gcp_eco.toml $(ECO_BUILD)/moved.txt
 
 ECO_GDS_ARGS = -rd def_path=$(ECO_BUILD)/final.def -rd lef_paths="$(GCP_LEFS)" -rd gds_paths="$(GCP_GDS)" \
                -rd layer_tech=$(GCP_PLATFORM)/sky130hd.lyt -rd top=gcp -rd output=$@

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Writes the gates that the ECO stage removed into [frozen].except of the
-revision 1 sign-off configuration, between its generated-block markers."""
+"""Writes the gates that the ECO stage removed, and the base cells that it
+resized and moved, into [frozen].except of the revision 1 sign-off
+configuration, between its generated-block markers."""
 
 import re
 import sys
@@ -9,14 +10,21 @@ BEGIN = "# begin: removed gates, written by scripts/eco_except.py from the ECO s
 END = "# end: removed gates"
 
 
-def main(removed_path, config_path):
-    with open(removed_path) as handle:
+def read_names(path):
+    with open(path) as handle:
         names = [line.strip() for line in handle if line.strip()]
-    if not names:
-        sys.exit(f"{removed_path}: no removed gates listed")
     for name in names:
         if not re.fullmatch(r"[\w.\[\]\\$]+", name):
-            sys.exit(f"{removed_path}: unexpected name {name!r}")
+            sys.exit(f"{path}: unexpected name {name!r}")
+    return names
+
+
+def main(removed_path, config_path, moved_path=None):
+    names = read_names(removed_path)
+    if not names:
+        sys.exit(f"{removed_path}: no removed gates listed")
+    moved = read_names(moved_path) if moved_path else []
+    names += moved
 
     with open(config_path) as handle:
         text = handle.read()
@@ -32,10 +40,11 @@ def main(removed_path, config_path):
     _, tail = rest.split(END, 1)
     with open(config_path, "w") as handle:
         handle.write(head + block + tail)
-    print(f"{config_path}: {len(names)} removed gates under [frozen].except")
+    print(f"{config_path}: {len(names) - len(moved)} removed gates and {len(moved)} moved cells "
+          "under [frozen].except")
 
 
 if __name__ == "__main__":
-    if len(sys.argv) != 3:
-        sys.exit("usage: eco_except.py REMOVED_TXT CONFIG_TOML")
-    main(sys.argv[1], sys.argv[2])
+    if len(sys.argv) not in (3, 4):
+        sys.exit("usage: eco_except.py REMOVED_TXT CONFIG_TOML [MOVED_TXT]")
+    main(*sys.argv[1:])

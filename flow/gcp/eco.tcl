@@ -28,6 +28,20 @@ foreach inst [$block getInsts] {
     if {[string match {*__fill_*} [[$inst getMaster] getName]]} continue
     dict set base_cells [$inst getName] [list [$inst getMaster] {*}[$inst getLocation]]
 }
+
+# Extraction of the base layout
+# The patch is sized on the base's extracted parasitics for every net that it
+# leaves alone, and on placement estimates for the nets that it adds or
+# changes (patch_parasitics). Placement estimates alone read the path from
+# beam_count through the stall logic 0.9 ns better than sign-off (1.63 and
+# 0.76 ns of slack on run 08), and a patch sized on them came out at -0.73 ns
+# once routed and extracted (first pass of run 11). The kit's rules at max
+# for ss and min for ff, as the hand-off views use them.
+foreach {corner rules} {ss max ff min} {
+    define_process_corner -ext_model_index 0 $rules
+    extract_parasitics -ext_model_file $pdk_root/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
+    write_spef $eco_dir/base_$corner.spef
+}
 remove_fillers
 global_route -start_incremental
 step start
@@ -194,6 +208,27 @@ foreach inst [$block getInsts] {
 global_connect
 step placement
 
+# Parasitics for sizing: placement estimates for every net, then the base's
+# extraction for the nets that the patch has not touched
+proc patch_parasitics {} {
+    global eco_dir patch_nets added
+    estimate_parasitics -placement
+    set drop $patch_nets
+    foreach inst $added {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL"} { dict set drop [[$iterm getNet] getName] 1 }
+        }
+    }
+    set names [open $eco_dir/patch_nets.txt w]
+    puts $names [join [dict keys $drop] \n]
+    close $names
+    foreach corner {ss ff} {
+        exec python3 flow/spef_filter.py $eco_dir/base_$corner.spef $eco_dir/patch_nets.txt \
+            $eco_dir/untouched_$corner.spef >@ stdout
+        read_spef -corner $corner $eco_dir/untouched_$corner.spef
+    }
+}
+
 # Sizing of the patch
 # The correction cells come from the patch at the smallest drive, and two of
 # them take over nets with dozens of loads across the arbiter. Repair sees only
@@ -201,7 +236,8 @@ step placement
 # drives a patched net is held dont_touch, so buffers go only on the new and
 # rewired nets. Base cells that such a net loads stay free, because a buffer
 # takes over their pins, and repair_design resizes only drivers.
-estimate_parasitics -placement
+set patch_nets $touched
+patch_parasitics
 set loads {}
 foreach net [dict keys $touched] {
     set found [$block findNet $net]
@@ -241,7 +277,7 @@ proc restore_base_masters {} {
     return $restored
 }
 puts "ECO repair: [restore_base_masters] base cells given back their masters"
-estimate_parasitics -placement
+patch_parasitics
 
 # Setup repair then works on the new cells alone, with every base cell held.
 # It can stop where a path's only remedy is a base cell.
@@ -277,7 +313,164 @@ foreach inst $added {
         if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set touched [$net getName] 1 }
     }
 }
-report_checks -through [get_pins eco_*/*] -path_delay max -format end -group_path_count 5
+
+# Timing of the patch with base cells freed
+# While a path through the new cells is under the margin at ss, at most four
+# times, setup repair works on the new cells and on the base's combinational
+# cells of the worst such paths; the rest of the base is held. Buffers are
+# capped at 0.01% of the cells, since the antenna diodes take most of the
+# cell budget. A base cell that repair resizes may move, up to
+# GCP_ECO_MOVE_LIMIT cells (12); past that it gets its own master and place
+# back. Moved base cells are written to moved.txt for [frozen].except. The
+# margin is wide because the placement estimates of the patch's own nets
+# still read short: the first pass of run 11 read the stall takeover net at
+# 0.011 pF before routing and 0.069 pF after.
+proc patch_pins {cells} {
+    set pins {}
+    foreach inst $cells {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+                lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+            }
+        }
+    }
+    return $pins
+}
+proc patch_slack {cells tag} {
+    global eco_dir
+    set pins [patch_pins $cells]
+    set paths [find_timing_paths -through $pins -path_delay max -group_path_count 1 -sort_by_slack -scenes ss]
+    if {[llength $paths] == 0} { error "no timing path through the patch" }
+    set slack [get_property [lindex $paths 0] slack]
+    set file $eco_dir/${tag}_patch_timing.rpt
+    set out [open $file w]
+    puts $out [format "%s: worst setup slack through the patch %.3f ns at ss" $tag $slack]
+    close $out
+    tee -file $file -append -quiet [list report_checks -through $pins -path_delay max -group_path_count 5 \
+        -format full_clock_expanded -fields {slew cap fanout} -digits 3 -scenes ss]
+    tee -file $file -append -quiet [list report_checks -through $pins -path_delay min -group_path_count 2 \
+        -digits 3 -scenes ff]
+    puts [format "ECO timing %s: worst setup slack through the patch %.3f ns at ss" $tag $slack]
+    return $slack
+}
+# Base combinational cells on the paths through the patch under the margin
+proc patch_path_cells {cells margin} {
+    set found {}
+    set paths [find_timing_paths -through [patch_pins $cells] -path_delay max -group_path_count 50 \
+        -endpoint_path_count 1 -slack_max $margin -sort_by_slack -scenes ss]
+    foreach path $paths {
+        foreach point [get_property $path points] {
+            set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects [get_property $point pin]]]]
+            if {$inst eq "NULL" || ![dict exists $::base_cells [$inst getName]]} continue
+            set master [$inst getMaster]
+            if {[$master isBlock] || [$master isSequential] || [regexp {__(s?df|s?dl|dlx|clkbuf|conb)} [$master getName]]} continue
+            set clocked 0
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { set clocked 1 }
+            }
+            if {!$clocked} { dict set found [$inst getName] $inst }
+        }
+    }
+    return [dict values $found]
+}
+# One round of setup repair on the new cells and the given base cells
+proc patch_repair {free margin {buffering 1}} {
+    global block base_cells added touched resized_base
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $base_cells [$inst getName]] && [lsearch -exact $free $inst] < 0 && ![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            lappend held $inst
+        }
+    }
+    set moves [expr {$buffering ? [list -max_buffer_percent 0.01] : [list -skip_buffering]}]
+    if {[catch {repair_timing -setup -setup_margin $margin -skip_pin_swap -skip_gate_cloning \
+            -skip_buffer_removal {*}$moves} message]} {
+        puts "ECO repair: setup repair stopped: $message"
+    }
+    foreach object $held { $object setDoNotTouch 0 }
+    set new_cells 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $base_cells $name]} {
+            if {[lindex [dict get $base_cells $name] 0] ne [$inst getMaster]} { dict set resized_base $name $inst }
+        } elseif {[lsearch -exact $added $inst] < 0 && ![string match {*__diode_*} [[$inst getMaster] getName]]} {
+            lappend added $inst
+            incr new_cells
+        }
+    }
+    foreach inst [concat $added [dict values $resized_base]] {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set touched [$net getName] 1 }
+        }
+    }
+    puts "ECO repair: $new_cells cells added, [dict size $resized_base] base cells resized so far"
+}
+# Legalisation of the new and resized cells with the rest locked. A resized
+# base cell that does not fit
+# in its place gets its own master and place back, and is held in later
+# rounds, so that no base cell moves.
+proc lock_all_but {movable} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[lsearch -exact $movable $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+}
+proc unlock_all {} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+}
+proc patch_legalise {{movable_new all}} {
+    global block base_cells added resized_base pinned_base moved_base
+    if {$movable_new eq "all"} { set movable_new $added }
+    lock_all_but [concat $movable_new [dict values $resized_base]]
+    detailed_placement
+    unlock_all
+    set reverted 0
+    dict for {name inst} $resized_base {
+        lassign [dict get $base_cells $name] master x y
+        lassign [$inst getLocation] nx ny
+        if {$nx == $x && $ny == $y} continue
+        if {[dict exists $moved_base $name] || [dict size $moved_base] < $::move_limit} {
+            dict set moved_base $name 1
+            continue
+        }
+        if {![$inst swapMaster $master]} { error "$name: no swap back to [$master getName]" }
+        $inst setLocation $x $y
+        dict unset resized_base $name
+        dict set pinned_base $name 1
+        incr reverted
+    }
+    if {$reverted > 0} {
+        lock_all_but $movable_new
+        detailed_placement
+        unlock_all
+    }
+    puts "ECO legalisation: [dict size $resized_base] base cells resized, [dict size $moved_base] of them moved, $reverted given back their masters"
+    global_connect
+}
+
+set resized_base {}
+set pinned_base {}
+set moved_base {}
+set move_limit [setting GCP_ECO_MOVE_LIMIT 12]
+set patch_margin [setting GCP_ECO_PATCH_MARGIN 0.50]
+for {set round 0} {1} {incr round} {
+    patch_parasitics
+    if {[patch_slack $added sizing$round] >= $patch_margin || $round >= 4} break
+    set free {}
+    foreach inst [patch_path_cells $added $patch_margin] {
+        if {![dict exists $pinned_base [$inst getName]]} { lappend free $inst }
+    }
+    puts "ECO repair: round [expr {$round + 1}] frees [llength $free] base cells on the patch's paths"
+    patch_repair $free $patch_margin
+    patch_legalise
+}
 report_check_types -max_slew -max_capacitance -violators
 step sizing
 
@@ -297,11 +490,12 @@ global_connect
 step legalisation
 
 # Routing
-# Only the touched nets lose their wires. The rest keep the base's wiring, so
-# antenna repair has only the touched nets to mend and adds few diodes. A full
-# route of the patched design (run 09) needed diodes on about 330 nets, more
-# cells than the patch may add. Access points are computed again, since the
-# base's router stored them before the patch's cells existed.
+# The touched nets lose their wires and the global router routes them again.
+# The detailed router's first pass takes up nearly every net nonetheless
+# (first pass of run 11: 41,047 violations after iteration 0, 32 minutes at 8
+# threads to none), and the antenna rounds then add about 100 diodes. Access
+# points are computed again, since the base's router stored them before the
+# patch's cells existed.
 foreach net [dict keys $touched] {
     set found [$block findNet $net]
     if {$found ne "NULL" && [$found getWire] ne "NULL"} { odb::dbWire_destroy [$found getWire] }
@@ -310,10 +504,71 @@ pin_access
 global_route -end_incremental -verbose -congestion_report_file $eco_dir/grt_congestion.rpt
 step global_route
 
+
 set route_args [list -output_drc $eco_dir/route_drc.rpt -verbose 1]
 detailed_route_with_retries $route_args [setting GCP_ECO_LOG $eco_dir/eco.log]
 antenna_rounds $route_args $eco_dir/route_antennas.rpt
 step detailed_route
+
+# The routed patch, extracted as the hand-off views are
+foreach {corner rules} {ss max ff min} {
+    define_process_corner -ext_model_index 0 $rules
+    extract_parasitics -ext_model_file $pdk_root/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
+    write_spef $eco_dir/routed_$corner.spef
+}
+read_spef -corner ss $eco_dir/routed_ss.spef
+read_spef -corner ff $eco_dir/routed_ff.spef
+report_stage_timing eco_routed $eco_dir
+
+# One more round on the extracted layout where a path through the patch is
+# still negative: sizing alone, since a new net would have no parasitics, and
+# only the resized cells' nets are routed again.
+if {[patch_slack $added routed] < 0} {
+    set before [dict keys $resized_base]
+    set free {}
+    foreach inst [patch_path_cells $added 0.05] {
+        if {![dict exists $pinned_base [$inst getName]]} { lappend free $inst }
+    }
+    global_route -start_incremental
+    set masters {}
+    foreach inst $added { dict set masters [$inst getName] [$inst getMaster] }
+    patch_repair $free 0.05 0
+    set changed_new {}
+    foreach inst $added {
+        if {![dict exists $masters [$inst getName]] || [dict get $masters [$inst getName]] ne [$inst getMaster]} {
+            lappend changed_new $inst
+        }
+    }
+    patch_legalise $changed_new
+    set rerouted {}
+    foreach inst [concat $added [dict values $resized_base]] {
+        set name [$inst getName]
+        if {[dict exists $masters $name] && [dict get $masters $name] eq [$inst getMaster]} continue
+        if {[lsearch -exact $before $name] >= 0} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set rerouted [$net getName] 1 }
+        }
+    }
+    foreach net [dict keys $rerouted] {
+        set found [$block findNet $net]
+        if {[$found getWire] ne "NULL"} { odb::dbWire_destroy [$found getWire] }
+    }
+    puts "ECO repair: routed round, [dict size $rerouted] nets routed again"
+    global_route -end_incremental
+    detailed_route_with_retries $route_args [setting GCP_ECO_LOG $eco_dir/eco.log]
+    antenna_rounds $route_args $eco_dir/route_antennas.rpt
+    foreach {corner rules} {ss max ff min} {
+        define_process_corner -ext_model_index 0 $rules
+        extract_parasitics -ext_model_file $pdk_root/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
+        write_spef $eco_dir/routed_$corner.spef
+    }
+    read_spef -corner ss $eco_dir/routed_ss.spef
+    read_spef -corner ff $eco_dir/routed_ff.spef
+    report_stage_timing eco_routed1 $eco_dir
+    patch_slack $added routed1
+}
+step routed_timing
 
 set fill_cells {
     sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
@@ -324,6 +579,7 @@ step fill
 
 # Cells added, moved, resized and removed against the base
 set moved 0
+set moved_cells {}
 set resized 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -331,7 +587,10 @@ foreach inst [$block getInsts] {
     lassign [dict get $base_cells $name] master x y
     if {$master ne [$inst getMaster]} { incr resized }
     lassign [$inst getLocation] nx ny
-    if {$nx != $x || $ny != $y} { incr moved }
+    if {$nx != $x || $ny != $y} {
+        incr moved
+        lappend moved_cells $name
+    }
 }
 set new_cells 0
 foreach inst [$block getInsts] {
@@ -339,7 +598,11 @@ foreach inst [$block getInsts] {
     incr new_cells
 }
 puts [format "ECO cells: %d added (%d patch, %d repair, %d diodes), %d moved, %d resized, %d removed" \
-    $new_cells $patch_cells [llength $repaired] [expr {$new_cells - [llength $added]}] $moved $resized [llength $removed]]
+    $new_cells $patch_cells [expr {[llength $added] - $patch_cells}] [expr {$new_cells - [llength $added]}] \
+    $moved $resized [llength $removed]]
+set channel [open $eco_dir/moved.txt w]
+puts -nonewline $channel [join [lsort $moved_cells] \n]
+close $channel
 
 write_db $eco_dir/final.odb
 write_def $eco_dir/final.def
