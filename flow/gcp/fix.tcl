@@ -206,7 +206,12 @@ detailed_route_with_retries [list -output_drc $build_dir/fix_route_drc.rpt -verb
 antenna_rounds [list -output_drc $build_dir/fix_route_drc.rpt -verbose 1] $build_dir/fix_antennas.rpt
 step detailed_route
 
-# The routed result read again with its own extraction, as before the repair
+write_db $build_dir/fix.odb
+
+# The routed result read again with its own extraction, as before the repair.
+# It comes after the database is written, because extract_parasitics drops
+# the router's patches (1,561 met3 minimum-area markers at sign-off in the
+# first pass of run 11, which extracted before writing).
 foreach {corner rules} {ss max ff min} {
     define_process_corner -ext_model_index 0 $rules
     extract_parasitics -ext_model_file $pdk_root/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
@@ -216,5 +221,3 @@ read_spef -corner ss $build_dir/fix_after_ss.spef
 read_spef -corner ff $build_dir/fix_after_ff.spef
 report_stage_timing fix_after $build_dir
 step extract_after
-
-write_db $build_dir/fix.odb
