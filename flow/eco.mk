@@ -3,7 +3,12 @@
 
 ECO_BUILD    ?= build/eco
 ECO_SYNTH_IN := eco/gcp_eco.patch $(GCP_SYNTH_IN)
-ECO_LAYOUT_IN := $(GCP_BUILD)/final.odb $(ECO_BUILD)/patch.json $(GCP_SETUP) flow/reroute.tcl flow/spef_filter.py flow/gcp/eco.tcl
+ECO_LAYOUT_IN := $(GCP_BUILD)/final.odb $(GCP_BUILD)/fix_after_ss.spef $(GCP_BUILD)/fix_after_ff.spef \
+                 $(ECO_BUILD)/patch.json $(GCP_SETUP) flow/reroute.tcl flow/spef_filter.py flow/gcp/eco.tcl
+
+# The base's extraction, written by the routed-database repair stage
+$(GCP_BUILD)/fix_after_ss.spef $(GCP_BUILD)/fix_after_ff.spef: $(GCP_BUILD)/fix.odb
+	@test -s $@ || { echo "$@ missing: rerun make fix"; exit 1; }
 
 .PHONY: eco-synth eco-layout eco-gds eco-signoff
 

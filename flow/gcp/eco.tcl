@@ -35,12 +35,13 @@ foreach inst [$block getInsts] {
 # changes (patch_parasitics). Placement estimates alone read the path from
 # beam_count through the stall logic 0.9 ns better than sign-off (1.63 and
 # 0.76 ns of slack on run 08), and a patch sized on them came out at -0.73 ns
-# once routed and extracted (first pass of run 11). The kit's rules at max
-# for ss and min for ff, as the hand-off views use them.
-foreach {corner rules} {ss max ff min} {
-    define_process_corner -ext_model_index 0 $rules
-    extract_parasitics -ext_model_file $pdk_root/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
-    write_spef $eco_dir/base_$corner.spef
+# once routed and extracted (first pass of run 11). The base's extraction is
+# the one that the routed-database repair stage wrote after its database (the
+# kit's rules at max for ss and min for ff, as the hand-off views use them);
+# extracting here would drop the base's router patches from this database.
+foreach corner {ss ff} {
+    set base_spef($corner) [setting GCP_ECO_BASE_SPEF_$corner $build_dir/fix_after_$corner.spef]
+    if {![file exists $base_spef($corner)]} { error "no base extraction $base_spef($corner)" }
 }
 remove_fillers
 global_route -start_incremental
@@ -223,7 +224,7 @@ proc patch_parasitics {} {
     puts $names [join [dict keys $drop] \n]
     close $names
     foreach corner {ss ff} {
-        exec python3 flow/spef_filter.py $eco_dir/base_$corner.spef $eco_dir/patch_nets.txt \
+        exec python3 flow/spef_filter.py $::base_spef($corner) $eco_dir/patch_nets.txt \
             $eco_dir/untouched_$corner.spef >@ stdout
         read_spef -corner $corner $eco_dir/untouched_$corner.spef
     }
@@ -324,7 +325,8 @@ foreach inst $added {
 # back. Moved base cells are written to moved.txt for [frozen].except. The
 # margin is wide because the placement estimates of the patch's own nets
 # still read short: the first pass of run 11 read the stall takeover net at
-# 0.011 pF before routing and 0.069 pF after.
+# 0.011 pF before routing and 0.069 pF after, and the worst path through the
+# patch at -0.12 ns before routing and -0.73 ns after.
 proc patch_pins {cells} {
     set pins {}
     foreach inst $cells {
@@ -510,65 +512,6 @@ detailed_route_with_retries $route_args [setting GCP_ECO_LOG $eco_dir/eco.log]
 antenna_rounds $route_args $eco_dir/route_antennas.rpt
 step detailed_route
 
-# The routed patch, extracted as the hand-off views are
-foreach {corner rules} {ss max ff min} {
-    define_process_corner -ext_model_index 0 $rules
-    extract_parasitics -ext_model_file $pdk_root/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
-    write_spef $eco_dir/routed_$corner.spef
-}
-read_spef -corner ss $eco_dir/routed_ss.spef
-read_spef -corner ff $eco_dir/routed_ff.spef
-report_stage_timing eco_routed $eco_dir
-
-# One more round on the extracted layout where a path through the patch is
-# still negative: sizing alone, since a new net would have no parasitics, and
-# only the resized cells' nets are routed again.
-if {[patch_slack $added routed] < 0} {
-    set before [dict keys $resized_base]
-    set free {}
-    foreach inst [patch_path_cells $added 0.05] {
-        if {![dict exists $pinned_base [$inst getName]]} { lappend free $inst }
-    }
-    global_route -start_incremental
-    set masters {}
-    foreach inst $added { dict set masters [$inst getName] [$inst getMaster] }
-    patch_repair $free 0.05 0
-    set changed_new {}
-    foreach inst $added {
-        if {![dict exists $masters [$inst getName]] || [dict get $masters [$inst getName]] ne [$inst getMaster]} {
-            lappend changed_new $inst
-        }
-    }
-    patch_legalise $changed_new
-    set rerouted {}
-    foreach inst [concat $added [dict values $resized_base]] {
-        set name [$inst getName]
-        if {[dict exists $masters $name] && [dict get $masters $name] eq [$inst getMaster]} continue
-        if {[lsearch -exact $before $name] >= 0} continue
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set rerouted [$net getName] 1 }
-        }
-    }
-    foreach net [dict keys $rerouted] {
-        set found [$block findNet $net]
-        if {[$found getWire] ne "NULL"} { odb::dbWire_destroy [$found getWire] }
-    }
-    puts "ECO repair: routed round, [dict size $rerouted] nets routed again"
-    global_route -end_incremental
-    detailed_route_with_retries $route_args [setting GCP_ECO_LOG $eco_dir/eco.log]
-    antenna_rounds $route_args $eco_dir/route_antennas.rpt
-    foreach {corner rules} {ss max ff min} {
-        define_process_corner -ext_model_index 0 $rules
-        extract_parasitics -ext_model_file $pdk_root/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
-        write_spef $eco_dir/routed_$corner.spef
-    }
-    read_spef -corner ss $eco_dir/routed_ss.spef
-    read_spef -corner ff $eco_dir/routed_ff.spef
-    report_stage_timing eco_routed1 $eco_dir
-    patch_slack $added routed1
-}
-step routed_timing
 
 set fill_cells {
     sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
@@ -612,3 +555,18 @@ set decap_cells {
 }
 write_verilog -remove_cells [concat $fill_cells $decap_cells $tap_cell] $eco_dir/final.v
 write_verilog -include_pwr_gnd $eco_dir/final_pg.v
+
+# The routed patch, extracted as the hand-off views are. This comes after the
+# database is written, because extract_parasitics drops the router's patches
+# (1,561 met3 minimum-area markers at sign-off on a base that extracted
+# before writing, first pass of run 11).
+foreach {corner rules} {ss max ff min} {
+    define_process_corner -ext_model_index 0 $rules
+    extract_parasitics -ext_model_file $pdk_root/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
+    write_spef $eco_dir/routed_$corner.spef
+}
+read_spef -corner ss $eco_dir/routed_ss.spef
+read_spef -corner ff $eco_dir/routed_ff.spef
+report_stage_timing eco_routed $eco_dir
+patch_slack $added routed
+step routed_timing
