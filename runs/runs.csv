@@ -8,3 +8,5 @@ r06,ed017ca,sign-off,4,-0.255,-0.298,0.031,0,0,619543,first full pass to GDS; an
 r07,e491572,sign-off,4,-0.124,-0.246,0.102,0,1,630058,clock tree on local drivers; port skew 0.548 ns; 3437 slew pins; netlist name clash stopped netlist checks; utilisation 46.1%
 r08,e0433fe,sign-off,4,-0.0015,-0.0015,0.076,0,0,642995,1 C3 endpoint; port skew 0.528 ns (1 register); 33 slew pins on one diode net; SRAM clock pins 0.567 ns early at ss (own check); 84 hold buffers; 121.1 mW; utilisation 46.3%
 r10,working tree,fix on routed database,4,-1.700,,,,0,,repairs on run 08 route.odb (make fix): 49 buffers sized without wire load; views session at ss -1.70 ns; not taken, base stays run 08
+r11,d2298f4,sign-off,4,0.165,0.000,0.084,0,0,643370,base: run 08 route.odb through make fix (sizing only; 16 slew drivers and 1 setup cell resized; port register padded); port skew 0.393 ns; 2 slew pins at 0.825 ns (pending); SRAM clock pins 0.566 ns early at ss (own check); first pass extracted before write_db and lost 1561 met3 min-area patches
+r11-eco,6e55b6c,sign-off,4,-0.266,-0.475,0.088,,0,,revision 1: patch sized on the base's extraction; 11 base cells resized and 10 moved; 36 added by sign-off's count (134 with 98 diodes); frozen passes; 1 congested global-route tile (own check); first pass on run 08 (c701a03) routed at -0.728 ns
