@@ -5,7 +5,11 @@ Release 1.0 contains two revisions of the ground-clutter predictor ``gcp``
 on one outline (4,371.8 x 1,484.3 um die), with the same pins, pin order,
 supplies, clocks, port budgets and register map. 1.0 is not released yet:
 neither revision passes ``signoff run --release``, and the items that stop it
-are listed below with their best figures.
+are listed below with their best figures. ``signoff run --release`` on run
+11 failed for the base on electrical alone (30 checks pass) and for revision
+1 on slack and electrical, and on routing, whose rule check was killed
+(openroad exit -9) while another job ran beside it; routing passed in
+revision 1's sign-off run.
 
 Revision 0 (base)
 -----------------

@@ -104,7 +104,7 @@ routing check fails, though the detailed route ends with no violation; the ECO s
 estimate of the patch's own nets reads short (0.011 pF estimated against 0.069 pF routed on the
 stall takeover net), which is what leaves revision 1's setup negative; the detailed router takes
 up nearly every net on any routed-database change (30 to 50 minutes and about 100 antenna diodes
-each time); `signoff run --release` fails for both configurations, since both have open items;
+each time); `signoff run --release` (run 11) fails for both configurations on their open items: the base on electrical (30 checks pass), revision 1 on slack and electrical, and on routing, whose rule check was killed (openroad exit -9) while the CI run went on beside it, though it passed in revision 1's sign-off run;
 the Liberty models cover functional mode only and their SDCs source the sign-off's
 `/opt/signoff/sdc.tcl`.
 
@@ -143,7 +143,7 @@ This runs the model self-checks, the cases check, `signoff run --only
 lock,design,bench,coverage,mutants` on both revisions, the own checks, the flow through
 placement, the flow gate, the floorplan check and `signoff run --early` on the placed database,
 three jobs side by side. `.ci/run` installs what it uses and calls it. From a clean clone of
-commit `45d6539` it took 17 minutes.
+commit `b86117d`, with THREADS=2, it took 14 minutes.
 
     make signoff THREADS=12
 
