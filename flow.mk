@@ -24,7 +24,7 @@ GCP_SYNTH_IN  := $(GCP_RTL) flow/synth.tcl flow/abc.script flow/gcp/setup.tcl
 GCP_FLOOR_IN  := $(GCP_BUILD)/synth.v $(GCP_SRAM_LIBS) $(GCP_SRAM_LEFS) $(GCP_SETUP) flow/gcp/floorplan.tcl flow/gcp/grid.tcl
 GCP_PLACE_IN  := $(GCP_BUILD)/floorplan.odb $(GCP_SETUP) flow/gcp/place.tcl flow/gcp/scan.tcl constraints/gcp_func.sdc
 
-.PHONY: synth floorplan place clock global-route route fix synth-lanes flow-gate check-floorplan gcp-clean
+.PHONY: synth floorplan place clock global-route route fix fix2 synth-lanes flow-gate check-floorplan gcp-clean
 .PHONY: gcp-force
 
 synth: $(GCP_BUILD)/synth.v
@@ -125,6 +125,29 @@ $(GCP_BUILD)/fix.odb: $(GCP_BUILD)/fix.stamp
 	$(call gcp_run,fix,env GCP_FIX_LOG=$(GCP_BUILD)/fix.log $(OPENROAD) -exit -no_init flow/gcp/fix.tcl)
 	@grep -E "^(fix cells|port registers)" $(GCP_BUILD)/fix.log
 
+# A second round of the same repair on the first round's result, in a folder
+# of its own (the script reads its build folder's route.odb and SRAM views,
+# which are links to the first round's database and the block's views). The
+# first round's own extraction after routing showed 2 slew pins at 0.83 ns
+# (run 11), where the router took a longer way to a cell that the round had
+# upsized; this round upsizes their driver and the others over 90% of the
+# limit. Finishing, the own layout checks and the ECO read its result.
+GCP_FIX2    := $(GCP_BUILD)/fix2
+GCP_FIX2_IN := $(GCP_BUILD)/fix.odb $(GCP_SETUP) flow/reroute.tcl flow/gcp/fix.tcl constraints/gcp_func.sdc
+GCP_FIXED   := $(GCP_FIX2)/fix.odb
+
+fix2: $(GCP_FIXED)
+
+$(GCP_FIX2)/fix.stamp: $(GCP_FIX2_IN) gcp-force
+	$(call gcp_stamp,$@,$(GCP_FIX2_IN),)
+
+$(GCP_FIXED): $(GCP_FIX2)/fix.stamp $(GCP_SRAM_LIBS) $(GCP_SRAM_LEFS)
+	ln -sfn ../fix.odb $(GCP_FIX2)/route.odb
+	ln -sfn ../lib $(GCP_FIX2)/lib
+	ln -sfn ../lef $(GCP_FIX2)/lef
+	$(call gcp_run,fix2/fix,env GCP_BUILD=$(GCP_FIX2) GCP_FIX_LOG=$(GCP_FIX2)/fix.log $(OPENROAD) -exit -no_init flow/gcp/fix.tcl)
+	@grep -E "^(fix cells|port registers|slew drivers)" $(GCP_FIX2)/fix.log
+
 # Cell count at each legal lane count, by parameter override at synthesis
 GCP_LANE_COUNTS := 3 4 5
 
@@ -158,7 +181,7 @@ GCP_PLATFORM  := $(FLOW_HOME)/platforms/sky130hd
 GCP_LEFS      := $(GCP_PLATFORM)/lef/sky130_fd_sc_hd.tlef $(GCP_PLATFORM)/lef/sky130_fd_sc_hd_merged.lef $(GCP_SRAM_LEFS)
 GCP_GDS       := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
                  $(foreach sram,$(GCP_SRAMS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(sram).gds)
-GCP_FINISH_IN := $(GCP_BUILD)/fix.odb $(GCP_SETUP) flow/gcp/finish.tcl
+GCP_FINISH_IN := $(GCP_FIXED) $(GCP_SETUP) flow/gcp/finish.tcl
 
 .PHONY: finish gds views
 
@@ -170,7 +193,7 @@ $(GCP_BUILD)/finish.stamp: $(GCP_FINISH_IN) gcp-force
 	$(call gcp_stamp,$@,$(GCP_FINISH_IN),)
 
 $(GCP_BUILD)/final.odb: $(GCP_BUILD)/finish.stamp
-	$(call gcp_run,finish,$(OPENROAD) -exit -no_init flow/gcp/finish.tcl)
+	$(call gcp_run,finish,env GCP_FINISH_DB=$(GCP_FIXED) $(OPENROAD) -exit -no_init flow/gcp/finish.tcl)
 
 $(GCP_BUILD)/final.png: $(GCP_BUILD)/final.odb flow/image.py
 	$(KLAYOUT) -zz -r flow/image.py -rd boxes=$(GCP_BUILD)/final.boxes -rd png=$@

@@ -3,12 +3,14 @@
 
 ECO_BUILD    ?= build/eco
 ECO_SYNTH_IN := eco/gcp_eco.patch $(GCP_SYNTH_IN)
-ECO_LAYOUT_IN := $(GCP_BUILD)/final.odb $(GCP_BUILD)/fix_after_ss.spef $(GCP_BUILD)/fix_after_ff.spef \
+ECO_BASE_SPEF := $(GCP_BUILD)/fix2/fix_after_ss.spef $(GCP_BUILD)/fix2/fix_after_ff.spef
+ECO_LAYOUT_IN := $(GCP_BUILD)/final.odb $(ECO_BASE_SPEF) \
                  $(ECO_BUILD)/patch.json $(GCP_SETUP) flow/reroute.tcl flow/spef_filter.py flow/gcp/eco.tcl
 
-# The base's extraction, written by the routed-database repair stage
-$(GCP_BUILD)/fix_after_ss.spef $(GCP_BUILD)/fix_after_ff.spef: $(GCP_BUILD)/fix.odb
-	@test -s $@ || { echo "$@ missing: rerun make fix"; exit 1; }
+# The base's extraction, written by the second round of the routed-database
+# repair stage
+$(ECO_BASE_SPEF): $(GCP_BUILD)/fix2/fix.odb
+	@test -s $@ || { echo "$@ missing: rerun make fix2"; exit 1; }
 
 .PHONY: eco-synth eco-layout eco-gds eco-signoff
 
@@ -38,7 +40,8 @@ $(ECO_BUILD)/layout.stamp: $(ECO_BUILD)/patch.json gcp-force
 $(ECO_BUILD)/final.odb: $(ECO_BUILD)/layout.stamp
 	@echo "eco: $(ECO_BUILD)/eco.log"
 	@start=$$(date +%s); \
-	if ! env GCP_ECO_BUILD=$(ECO_BUILD) GCP_ECO_LOG=$(ECO_BUILD)/eco.log $(OPENROAD) -exit -no_init flow/gcp/eco.tcl > $(ECO_BUILD)/eco.log 2>&1; then \
+	if ! env GCP_ECO_BUILD=$(ECO_BUILD) GCP_ECO_LOG=$(ECO_BUILD)/eco.log \
+	    GCP_ECO_BASE_SPEF_ss=$(word 1,$(ECO_BASE_SPEF)) GCP_ECO_BASE_SPEF_ff=$(word 2,$(ECO_BASE_SPEF)) $(OPENROAD) -exit -no_init flow/gcp/eco.tcl > $(ECO_BUILD)/eco.log 2>&1; then \
 	    tail -30 $(ECO_BUILD)/eco.log; exit 1; fi; \
 	echo "eco $$(( $$(date +%s) - start )) s" | tee $(ECO_BUILD)/eco.runtime
 	@grep "^ECO cells" $(ECO_BUILD)/eco.log

@@ -8,13 +8,13 @@ OPENROAD  ?= openroad
 
 layout-checks: check-routing check-clocks check-utilisation
 
-check-routing: $(GCP_BUILD)/fix.odb
-	GCP_ROUTE_DB=$(GCP_BUILD)/fix.odb $(OPENROAD) -exit -no_init scripts/check_routing.tcl
+check-routing: $(GCP_BUILD)/fix2/fix.odb
+	GCP_ROUTE_DB=$(GCP_BUILD)/fix2/fix.odb $(OPENROAD) -exit -no_init scripts/check_routing.tcl
 
 # One session a corner, and both corners run even when the first fails
-check-clocks: $(GCP_BUILD)/fix.odb
+check-clocks: $(GCP_BUILD)/fix2/fix.odb
 	@status=0; for corner in ss ff; do \
-	    GCP_CLOCKS_DB=$(GCP_BUILD)/fix.odb GCP_CLOCKS_CORNER=$$corner $(OPENROAD) -exit -no_init scripts/check_clocks.tcl || status=1; \
+	    GCP_CLOCKS_DB=$(GCP_BUILD)/fix2/fix.odb GCP_CLOCKS_CORNER=$$corner $(OPENROAD) -exit -no_init scripts/check_clocks.tcl || status=1; \
 	done; exit $$status
 
 # The routed design sits at the utilisation that fixed the outline, so the

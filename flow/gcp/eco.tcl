@@ -209,24 +209,37 @@ foreach inst [$block getInsts] {
 global_connect
 step placement
 
-# Parasitics for sizing: placement estimates for every net, then the base's
-# extraction for the nets that the patch has not touched
+# Parasitics for sizing: the base's extraction for the nets that the patch has
+# not touched, and placement estimates for the rest, in one SPEF a corner.
+# One read_spef replaces every net's parasitics, so a net that the file leaves
+# out is timed with its pins' capacitance alone: in run 11 the patch's nets
+# were so sized without wire (the stall takeover read 0.011 pF, 0.069 pF once
+# routed, and the worst path through the patch +0.548 ns, -0.266 ns once
+# routed). flow/spef_filter.py puts the estimates of the touched nets in
+# place of the base's sections.
 proc patch_parasitics {} {
-    global eco_dir patch_nets added
-    estimate_parasitics -placement
+    global eco_dir patch_nets added block
+    estimate_parasitics -placement -spef_file $eco_dir/estimate.spef
     set drop $patch_nets
     foreach inst $added {
         foreach iterm [$inst getITerms] {
             if {[$iterm getNet] ne "NULL"} { dict set drop [[$iterm getNet] getName] 1 }
         }
     }
+    set present {}
+    foreach name [dict keys $drop] {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        lappend present $name
+    }
     set names [open $eco_dir/patch_nets.txt w]
-    puts $names [join [dict keys $drop] \n]
+    puts $names [join $present \n]
     close $names
     foreach corner {ss ff} {
         exec python3 flow/spef_filter.py $::base_spef($corner) $eco_dir/patch_nets.txt \
-            $eco_dir/untouched_$corner.spef >@ stdout
-        read_spef -corner $corner $eco_dir/untouched_$corner.spef
+            $eco_dir/sizing_$corner.spef $eco_dir/estimate_$corner.spef >@ stdout
+        read_spef -corner $corner $eco_dir/sizing_$corner.spef
     }
 }
 
@@ -316,17 +329,19 @@ foreach inst $added {
 }
 
 # Timing of the patch with base cells freed
-# While a path through the new cells is under the margin at ss, at most four
-# times, setup repair works on the new cells and on the base's combinational
-# cells of the worst such paths; the rest of the base is held. Buffers are
-# capped at 0.01% of the cells, since the antenna diodes take most of the
-# cell budget. A base cell that repair resizes may move, up to
-# GCP_ECO_MOVE_LIMIT cells (12); past that it gets its own master and place
-# back. Moved base cells are written to moved.txt for [frozen].except. The
-# margin is wide because the placement estimates of the patch's own nets
-# still read short: the first pass of run 11 read the stall takeover net at
-# 0.011 pF before routing and 0.069 pF after, and the worst path through the
-# patch at -0.12 ns before routing and -0.73 ns after.
+# While a path through the new cells is under the margin at ss, at most
+# GCP_ECO_ROUNDS times (6), setup repair works on the new cells and on the
+# base's combinational cells of the worst such paths; the rest of the base is
+# held. Buffers are capped at GCP_ECO_BUFFER_PERCENT of the cells (0.05%,
+# about 18), since the antenna diodes take most of the cell budget. A base
+# cell that repair resizes may move, up to GCP_ECO_MOVE_LIMIT cells (30);
+# past that it gets its own master and place back. Moved base cells are
+# written to moved.txt for [frozen].except. The budget is 150 cells added or
+# moved; run 11 used 36 and 10, with 12 moves allowed, 0.01% of buffers and
+# four rounds, when the patch's nets were sized without wire. With their
+# wire, the stall takeover alone carries about 0.09 pF across 500 um.
+# GCP_ECO_STOP=sizing ends the stage here, for a look at the sizing reports
+# before routing; make never sets it.
 proc patch_pins {cells} {
     set pins {}
     foreach inst $cells {
@@ -385,7 +400,7 @@ proc patch_repair {free margin {buffering 1}} {
             lappend held $inst
         }
     }
-    set moves [expr {$buffering ? [list -max_buffer_percent 0.01] : [list -skip_buffering]}]
+    set moves [expr {$buffering ? [list -max_buffer_percent $::buffer_percent] : [list -skip_buffering]}]
     if {[catch {repair_timing -setup -setup_margin $margin -skip_pin_swap -skip_gate_cloning \
             -skip_buffer_removal {*}$moves} message]} {
         puts "ECO repair: setup repair stopped: $message"
@@ -460,11 +475,13 @@ proc patch_legalise {{movable_new all}} {
 set resized_base {}
 set pinned_base {}
 set moved_base {}
-set move_limit [setting GCP_ECO_MOVE_LIMIT 12]
+set move_limit [setting GCP_ECO_MOVE_LIMIT 30]
 set patch_margin [setting GCP_ECO_PATCH_MARGIN 0.50]
+set buffer_percent [setting GCP_ECO_BUFFER_PERCENT 0.05]
+set rounds [setting GCP_ECO_ROUNDS 6]
 for {set round 0} {1} {incr round} {
     patch_parasitics
-    if {[patch_slack $added sizing$round] >= $patch_margin || $round >= 4} break
+    if {[patch_slack $added sizing$round] >= $patch_margin || $round >= $rounds} break
     set free {}
     foreach inst [patch_path_cells $added $patch_margin] {
         if {![dict exists $pinned_base [$inst getName]]} { lappend free $inst }
@@ -475,6 +492,10 @@ for {set round 0} {1} {incr round} {
 }
 report_check_types -max_slew -max_capacitance -violators
 step sizing
+if {[setting GCP_ECO_STOP ""] eq "sizing"} {
+    puts "ECO: stopped after sizing (GCP_ECO_STOP=sizing)"
+    exit 0
+}
 
 # Legalisation of the repair buffers
 foreach inst [$block getInsts] {
