@@ -62,7 +62,7 @@ eco-signoff: $(ECO_BUILD)/final.gds
 .PHONY: eco-checks
 eco-checks: $(ECO_BUILD)/final.odb
 	@status=0; \
-	env GCP_ROUTE_DB=$(ECO_BUILD)/final.odb GCP_GRT_LOG=$(ECO_BUILD)/eco.log \
+	env GCP_ROUTE_DB=$(ECO_BUILD)/final.odb GCP_GRT_LOG=$(ECO_BUILD)/global_route.log \
 	    GCP_GRT_CONGESTION=$(ECO_BUILD)/grt_congestion.rpt GCP_ROUTE_DRC=$(ECO_BUILD)/route_drc.rpt \
 	    GCP_ROUTE_LOG=$(ECO_BUILD)/eco.log $(OPENROAD) -exit -no_init scripts/check_routing.tcl || status=1; \
 	for corner in ss ff; do \

@@ -518,13 +518,18 @@ step legalisation
 # (first pass of run 11: 41,047 violations after iteration 0, 32 minutes at 8
 # threads to none), and the antenna rounds then add about 100 diodes. Access
 # points are computed again, since the base's router stored them before the
-# patch's cells existed.
+# patch's cells existed. The router writes a congestion report only where it
+# finds congestion, so a stale one is deleted first; its own log holds the
+# congestion table, which the antenna rounds' later messages would otherwise
+# follow in the stage log.
 foreach net [dict keys $touched] {
     set found [$block findNet $net]
     if {$found ne "NULL" && [$found getWire] ne "NULL"} { odb::dbWire_destroy [$found getWire] }
 }
 pin_access
-global_route -end_incremental -verbose -congestion_report_file $eco_dir/grt_congestion.rpt
+file delete {*}[glob -nocomplain $eco_dir/grt_congestion.rpt]
+tee -file $eco_dir/global_route.log [list global_route -end_incremental -verbose \
+    -congestion_report_file $eco_dir/grt_congestion.rpt]
 step global_route
 
 
