@@ -10,3 +10,5 @@ r08,e0433fe,sign-off,4,-0.0015,-0.0015,0.076,0,0,642995,1 C3 endpoint; port skew
 r10,working tree,fix on routed database,4,-1.700,,,,0,,repairs on run 08 route.odb (make fix): 49 buffers sized without wire load; views session at ss -1.70 ns; not taken, base stays run 08
 r11,d2298f4,sign-off,4,0.165,0.000,0.084,0,0,643370,base: run 08 route.odb through make fix (sizing only; 16 slew drivers and 1 setup cell resized; port register padded); port skew 0.393 ns; 2 slew pins at 0.825 ns (pending); SRAM clock pins 0.566 ns early at ss (own check); first pass extracted before write_db and lost 1561 met3 min-area patches
 r11-eco,6e55b6c,sign-off,4,-0.266,-0.475,0.088,,0,,revision 1: patch sized on the base's extraction; 11 base cells resized and 10 moved; 36 added by sign-off's count (134 with 98 diodes); frozen passes; 1 congested global-route tile (own check); first pass on run 08 (c701a03) routed at -0.728 ns
+r12,978117c,sign-off,4,0.122,0.000,0.078,0,0,643689,base: make fix2 (second repair round on run 11 fix.odb; 4 slew drivers upsized; 121 diodes); SIGNOFF PASS; port skew 0.396 ns; SRAM clock pins 0.572 ns early at ss (own check)
+r12-try,978117c,ECO on run 11 base,4,0.072,0.000,0.102,,0,,revision 1 trial: patch nets sized with their placement estimate merged into the base SPEF; sizing5 +0.507 ns; routed through the patch +0.209 ns; 39 added and 16 moved by the stage (110 diodes aside); not signed off
