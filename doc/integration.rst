@@ -102,10 +102,10 @@ arbitration rule and in the revision field of ``ID``:
      - 0x4743_0104
    * - layout
      - the base database
-     - the base database with the patch's 24 cells, 12 buffers and 98
-       antenna diodes added, 11 base cells on the patch's paths resized (10
-       of them moved), 5 gates without loads removed, and the design routed
-       again by the detailed router (run 11)
+     - the base database with the patch's 24 cells, 15 buffers and 86
+       antenna diodes added, 15 base cells on the patch's paths resized and
+       moved, 5 gates without loads removed, and the design routed again by
+       the detailed router (run 12)
 
 Software tells the revisions apart by ``ID[15:8]``. The terrain DMA of the
 next stepping, with its faster bursts, needs revision 1 to keep its bursts

@@ -698,11 +698,20 @@ equal to the resynthesised netlist at every register, port and macro input
 before the database is touched. The revision adds no register, so no clock
 leaf or scan chain changes.
 
-In the database the new cells start at the centre of the pins that they
-connect to, keep a free site on each side, and are legalised with every base
-cell locked. The nets whose pins changed lose their wires and are routed
-again incrementally, with up to three antenna rounds, and the fill cells go
-back in. The stage's log gives the cells added, moved, resized and removed,
+In the database a new cell that takes over a base net's loads starts at
+that net's old driver, so that the base's buffering of those loads still
+serves, and every other new cell at the median of the pins that it connects
+to. Each keeps a free site on each side, and they are legalised with every
+base cell locked. The patch is then sized at ss on one SPEF a corner, which
+holds the base's extraction for the nets that the patch leaves alone and
+placement estimates for the nets that it adds or rewires. While a path
+through the patch has less than 0.5 ns of slack, at most six rounds, setup
+repair resizes the new cells and the base's combinational cells on the worst
+such paths, with at most 0.05% of buffers. A resized base cell that no
+longer fits its place may move, up to 30 of them, and these are listed under
+``[frozen].except``. The nets whose pins changed lose their wires and are
+routed again, with up to three antenna rounds, and the fill cells go back
+in. The stage's log gives the cells added, moved, resized and removed,
 and the sign-off configuration ``gcp_eco`` holds the patched layout to the
 base under ``[frozen]`` with a goal of at most 150 cells added or moved.
 

@@ -98,3 +98,46 @@ global route had no overflow. The stage now deletes the old report first
 and writes its incremental global route's log to a file of its own, which
 the check reads, so that the antenna rounds' messages no longer follow the
 congestion table (commit ``9247b43``).
+
+Revision 1 on run 12's base (taken)
+-----------------------------------
+
+The stage then ran from run 12's final database (``make eco-layout``,
+scripts of commit ``9247b43``, 8 threads, 69 minutes, 58 of them in the
+detailed router's first route and two antenna rounds):
+
+::
+
+    ECO timing sizing0: worst setup slack through the patch -0.534 ns at ss
+    ECO timing sizing5: worst setup slack through the patch 0.532 ns at ss
+    ECO cells: 125 added (24 patch, 15 repair, 86 diodes), 15 moved, 15 resized, 5 removed
+    eco_routed: WNS 0.100 ns, TNS 0.000 ns at ss; worst hold 0.099 ns at ff (func, OCV)
+    ECO timing routed: worst setup slack through the patch 0.230 ns at ss
+
+The routed patch lost 0.30 ns against its pre-route reading, as in the
+trial. The worst path of the design is again the base's C3 SRAM read.
+
+Sign-off
+--------
+
+Base (``signoff run signoff/gcp.toml -j 7 --record``): SIGNOFF PASS, 30
+checks passed; ``--release`` (6 jobs): SIGNOFF PASS, 31 checks, the
+committed views of revision 0 equal to the rebuilt ones.
+
+Revision 1 (``signoff run signoff/gcp_eco.toml -j 10 --record``, after its
+setup and slew rows left the pending list): SIGNOFF PASS, 31 checks passed.
+Setup +0.100 ns at ss; hold +0.343, +0.153 and +0.080 ns at ss, tt and ff;
+shift setup +6.558 ns; port skew 0.392 ns; [frozen] passes with the 5
+removed gates and 15 moved base cells under except; the goal counts 54
+cells (39 added, diodes aside, and 15 moved); 0 DRC markers, LVS clean, 0
+antenna nets; 121.1 mW. ``--release`` (12 jobs): see the README.
+
+The own checks: the scan shift passes through all four chains in both
+revisions; the routing check passes in both, revision 1's on the
+incremental global route's own log (no overflow, no congestion report); the
+clock check fails at ss in both on four SRAM clock pins (0.572 and 0.568 ns
+early, the plan's limit 0.384 ns) and passes at ff, which stays pending.
+``make eco-proof`` passes on run 12's netlists (103.3 s against the base
+synthesis and 104.8 s against the base's layout netlist, no undecided
+point). The timing excerpts are ``runs/timing_rev0.txt`` and
+``runs/timing_rev1.txt``.

@@ -12,3 +12,4 @@ r11,d2298f4,sign-off,4,0.165,0.000,0.084,0,0,643370,base: run 08 route.odb throu
 r11-eco,6e55b6c,sign-off,4,-0.266,-0.475,0.088,,0,,revision 1: patch sized on the base's extraction; 11 base cells resized and 10 moved; 36 added by sign-off's count (134 with 98 diodes); frozen passes; 1 congested global-route tile (own check); first pass on run 08 (c701a03) routed at -0.728 ns
 r12,978117c,sign-off,4,0.122,0.000,0.078,0,0,643689,base: make fix2 (second repair round on run 11 fix.odb; 4 slew drivers upsized; 121 diodes); SIGNOFF PASS; port skew 0.396 ns; SRAM clock pins 0.572 ns early at ss (own check)
 r12-try,978117c,ECO on run 11 base,4,0.072,0.000,0.102,,0,,revision 1 trial: patch nets sized with their placement estimate merged into the base SPEF; sizing5 +0.507 ns; routed through the patch +0.209 ns; 39 added and 16 moved by the stage (110 diodes aside); not signed off
+r12-eco,9247b43,sign-off,4,0.100,0.000,0.080,0,0,644328,revision 1 on run 12 base: SIGNOFF PASS; patch sized with its nets' placement estimates merged into the base SPEF; 39 added and 15 moved by sign-off's count (86 diodes aside); 0 overflow in the incremental global route
