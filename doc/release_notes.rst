@@ -8,7 +8,11 @@ both pass ``signoff run`` and ``signoff run --release``. One target of the
 plan is still missed in both revisions: the own clock check holds the SRAM
 clock pins to 0.384 ns of the clock's mean arrival, and four of them are
 0.57 ns early at ss. It stays in the pending list after three attempts, as
-described under Known limits.
+described under Known limits. ``make signoff`` from a clean checkout was not
+run for 1.0: the stages were run one at a time through make, over runs 08 to
+12, and every stage's inputs still match the committed scripts. The router's
+result depends on the thread count, so a rebuild at other counts gives an
+equivalent layout, not the same one.
 
 Revision 0 (base)
 -----------------
@@ -96,6 +100,11 @@ Known limits
   earlier. A later SRAM clock costs its read paths the same time, and the
   worst setup path of both revisions is an SRAM read (C3). At ff the pins are
   within 0.233 ns.
+- ``make model`` fails on one fault run, ``fault_set_with_write``: the
+  faulty rule breaks two assertions, and the three-thread verifier reports
+  either of them first, while the run expects one ("fill writes out of beat
+  order"). Every protocol run passes and every other fault run is caught as
+  expected.
 - In revision 0 a fill can wait without bound while gathers hold port 0
   (model finding M1). Revision 1 bounds it.
 - Two surviving mutants, which no legal input reaches (run 04).

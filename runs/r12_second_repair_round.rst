@@ -130,7 +130,8 @@ Setup +0.100 ns at ss; hold +0.343, +0.153 and +0.080 ns at ss, tt and ff;
 shift setup +6.558 ns; port skew 0.392 ns; [frozen] passes with the 5
 removed gates and 15 moved base cells under except; the goal counts 54
 cells (39 added, diodes aside, and 15 moved); 0 DRC markers, LVS clean, 0
-antenna nets; 121.1 mW. ``--release`` (12 jobs): see the README.
+antenna nets; 121.1 mW. ``--release`` (12 jobs): SIGNOFF PASS, 32 checks,
+the committed views of revision 1 equal to the rebuilt ones.
 
 The own checks: the scan shift passes through all four chains in both
 revisions; the routing check passes in both, revision 1's on the

@@ -20,10 +20,13 @@ of run 08, whose global route run 12 shares.
 
 ## Status
 
-Both revisions end `signoff` at SIGNOFF PASS, and `signoff run --release` passes for the base.
+Both revisions end `signoff` at SIGNOFF PASS, and `signoff run --release` passes for both.
 One target of the plan stays open in both: the own clock check fails at ss on four SRAM clock
 pins (0.572 ns early against the plan's 0.384 ns), in [signoff/pending](signoff/pending) after
-three attempts with what limits it.
+three attempts with what limits it, so `make signoff`, which runs the own checks too, ends with that
+check's failure. `make signoff` was not run from a clean checkout for run 12: its stages were
+run one at a time through make over runs 08 to 12, and every stage's inputs still match the
+committed scripts.
 
 The base design is run 12: run 08's routed database (scripts of commit `e0433fe`) through two
 rounds of the routed-database repair stage, `make fix` (run 11, commit `d2298f4`) and `make fix2`
@@ -37,7 +40,7 @@ database with the patch: 24 correction cells, 15 buffers and 86 antenna diodes a
 cells on the patch's paths resized and moved, 5 gates removed. Sign-off counts 39 cells added,
 diodes aside, and 15 moved (54, goal at most 150). `signoff run signoff/gcp_eco.toml -j 10
 --record` ends SIGNOFF PASS with 31 checks, [frozen] (pins, pin order, outline, clock tree,
-placement, met5 and via4) among them. The patch now meets setup because the ECO stage sizes it
+placement, met5 and via4) among them, and the release run with 32. The patch now meets setup because the ECO stage sizes it
 with its own nets' wire: before this run one `read_spef` of the base's extraction had wiped the
 placement estimates of the patch's nets, which were then sized with pin loads alone (run 11,
 -0.266 ns). `make eco-proof` proves the two revisions equal wherever preemption cannot fire.
@@ -88,13 +91,18 @@ revisions.
 | own: clock insertion delay and skew at port registers and SRAM clock pins | fails at ss in both revisions (SRAM pins 0.572 and 0.568 ns, pending), passes at ff | `make check-clocks`, `make eco-checks` |
 | own: final utilisation | pass, 46.4% | `make check-utilisation` |
 | reference model self-checks and committed cases equal to the generator's | pass | `make model-test cases-check` |
-| Murphi models of the fill, gather and replay protocol, both rules, with fault runs | pass (20 min, run 11) | `make model` (outside CI) |
+| Murphi models of the fill, gather and replay protocol, both rules, with fault runs | fails (19 min, at commit `6f0f258`): every protocol run passes and every fault is caught, but `fault_set_with_write` reported another of the fault's violations than the one that the run expects (listed miss, below) | `make model` (outside CI) |
 | revision 1: bench, coverage and mutants on the patched sources; its cases, latency and stall reach | pass; nine hand-made faults of the ECO logic caught | `make eco-check eco-own-checks` |
 | revision 1: own proof that the revisions agree wherever preemption cannot fire | pass on run 12 (103.3 s against the base synthesis, 104.8 s against the base's layout netlist); the two-entry fault fails it (run 08) | `make eco-proof` (and `eco-proof-fault`, `eco-proof-undecided`, which must fail inside) |
 | flow gate on the placed design, floorplan check, `signoff --early` | pass | `make flow-gate check-floorplan early` |
 | hand-off folders and manifests; committed LEF, Liberty and SDC equal to the built ones | pass on run 12, both revisions (`rebuilt`, 6 of 6 each) | `make handoff`, then `signoff` |
 
-Known limits and open items, besides the pending list: the two surviving mutants, which no legal
+Known limits and open items, besides the pending list: `make model` fails on the fault run
+`fault_set_with_write`, which expects "fill writes out of beat order" and got "tag set before every
+word of its tile is written". The faulty rule breaks both assertions, and rumur explores with three
+threads, so the first violation that it reports changes from run to run: three runs of the same
+verifier gave the second, the first and the second again, and a one-thread build gives the second.
+The run stays as written and is listed here as a miss. Then: the two surviving mutants, which no legal
 input reaches (run 04); in the base rule a fill can wait without bound while gathers hold port 0
 (model finding M1), which revision 1 bounds; the bench's `fill_wait` figure is the longest wait at
 the fill port (2 cycles in both revisions), since the bench sees only the ports; the Murphi
@@ -145,4 +153,5 @@ commit `b86117d`, with THREADS=2, it took 14 minutes.
 builds every stage from a clean checkout to GDS and the hand-off folder build/handoff/rev0, runs
 `signoff run signoff/gcp.toml` and every own script, then builds revision 1 on that layout
 and its hand-off folder (`make eco-gds handoff-rev1`), runs `signoff run signoff/gcp_eco.toml`, its own checks and the ECO proof, and
-fails if any fails. It takes about three hours at twelve threads.
+fails if any fails. In run 12 the base's stages took 3.2 hours in all (7 to 14 threads), revision 1's
+stage 69 minutes at 8 threads, and the two sign-offs 20 and 40 minutes.
