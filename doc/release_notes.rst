@@ -1,7 +1,7 @@
 Wattlebird-GCP release notes, 1.0
 =================================
 
-Release 1.0 contains two revisions of the ground-clutter predictor ``gcp``
+Release 1.0 is commit ``77d1c1e`` (tag ``v1.0``). It contains two revisions of the ground-clutter predictor ``gcp``
 on one outline (4,371.8 x 1,484.3 um die), with the same pins, pin order,
 supplies, clocks, port budgets and register map. Both come from run 12, and
 both pass ``signoff run`` and ``signoff run --release``. One target of the

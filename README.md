@@ -50,7 +50,7 @@ DEF, netlists, LEF, Liberty and SPEF at ss, tt and ff, the SDCs and a manifest w
 The LEF, Liberty and SDC are committed under views/ from run 12's layouts, and `signoff` compares
 them with the built ones ([[rebuilt]], 6 of 6 in the release runs). The timing excerpts are
 [runs/timing_rev0.txt](runs/timing_rev0.txt) and [runs/timing_rev1.txt](runs/timing_rev1.txt);
-the release notes of 1.0 are in [doc/release_notes.rst](doc/release_notes.rst).
+the release notes of 1.0, which is commit `77d1c1e`, are in [doc/release_notes.rst](doc/release_notes.rst).
 
 RTL freeze stands at the outline of run 06: a core of 4,331.8 x 1,444.3 um (die 4,371.8 x
 1,484.3 um). One RTL change was made after freeze, with run 06's rtl report as its reason: lane
