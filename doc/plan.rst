@@ -276,29 +276,236 @@ Targets at ss, with extracted wires, and the window that they come from:
      - mean arrival plus or minus 0.5 ns
      - sign-off's window for registers on port paths in a block with macros
    * - SRAM clock pins
-     - mean arrival plus or minus 0.38 ns
-     - 3% of the period, so an SRAM is clocked with the registers that feed
-       it and take its data
+     - each inside its own window, at ss and at ff
+     - the setup and hold slack of the paths that the pin's clock times
+       (SRAM clock windows, below)
    * - clock-pin slew
      - 150 ps at tt
      - sign-off's limit
 
 Each SRAM clock pin is clocked like a register, through its own local
-driver. An SRAM puts out its read data after the falling edge (0.38 to 0.53 ns
-in the typical view, 0.58 ns with the 10% derate), and the C3 half-cycle
-path from it to the elevation register binds. An SRAM pin that
-arrives a little before the registers' mean therefore helps C3, at the cost
-of the same amount on the address and write data paths into it, which have
-more than 3 ns to spare at ss. The two lightly loaded clkbuf_4 in front of
-an SRAM pin (about 0.40 and 0.26 ns at ss) come to about the delay of one
-loaded register driver plus a cluster's wire, which puts the SRAM pins in
-the window without delay cells (0.20 ns early to 0.30 ns late at the clock
-stage of run 07).
+driver. The two lightly loaded clkbuf_4 in front of an SRAM pin (about 0.40
+and 0.26 ns at ss) come to about the delay of one loaded register driver
+plus a cluster's wire, so the SRAM pins need no delay cells. They arrived
+0.20 ns early to 0.30 ns late at the clock stage of run 07, and 0.04 to
+0.55 ns early on run 12's routed base at ss.
 
 Once the tree exists, both modes' SDC are read again, so the port budgets
 count from the registers' mean arrival, and setup and hold are repaired with
 ``scan_en`` free, which gives the shift paths their hold delay too. The
 ring_clk tree is built the same way.
+
+SRAM clock windows
+~~~~~~~~~~~~~~~~~~
+
+An SRAM clock pin need not arrive with the registers, because its offset
+only moves slack from one kind of path to another. An SRAM puts out its read
+data after the falling edge (0.38 to 0.53 ns in the typical view, 0.58 ns
+with the 10% derate), and the half-cycle C3 path from a bank to a lane's
+elevation register is the worst setup path of the block. An SRAM clocked
+early helps its reads, at the cost of the same amount on the address,
+control, data and mask inputs that it samples on the rising edge. A late
+clock does the reverse, and hold trades the other way round. Each pin
+therefore gets a window of its own, worked out from its own paths.
+
+We write a for a clock latency, P for the SRAM clock pin and R for the
+register at the other end of one of its paths, m for the mean latency of the
+clock's flip-flops at the corner, and o = a_P - m for the pin's offset. T is
+the period, u_s (0.4 ns) and u_h (0.05 ns) are the SDC's uncertainties, d is
+the data delay of the path from its launching clock pin (clock to output,
+wires and logic), and t_su and t_h belong to the capturing pin. A read is
+launched on the falling edge and captured on the next rising edge, and its
+hold is checked against the rising edge half a cycle before the launch. The
+four slacks are:
+
+::
+
+    read setup     S_rs = T/2 + a_R - t_su - u_s - (a_P + d_max)
+    read hold      S_rh = T/2 + a_P + d_min - (a_R + t_h + u_h)
+    input setup    S_is = T + a_P - t_su - u_s - (a_R + d_max)
+    input hold     S_ih = a_R + d_min - (a_P + t_h + u_h)
+
+Moving the pin later by x takes x from S_rs and S_ih and adds it to S_rh and
+S_is. With S the worst slack of each kind over all of the pin's paths at its
+present offset, M_s the setup margin and M_h the hold margin, the pin may
+sit anywhere between
+
+::
+
+    earliest = o - min(S_is - M_s, S_rh - M_h)
+    latest   = o + min(S_rs - M_s, S_ih - M_h)
+
+For the read setup term this reads latest = T/2 + (a_R - m) - t_su - u_s -
+d_max - M_s for the worst register R, so each edge is set by the data delays
+and by the arrivals of the registers at the far end, and not by the pin's own
+arrival. The window is counted from the flip-flops' mean because the tree is
+built and measured against that mean (the delay cells above and the port
+budgets), so the tree's figures and the windows share one reference. The far
+registers' own arrivals are already in the slacks, so counting from them
+instead would move the window and the offset alike and change no verdict.
+The formulas are exact for small moves. A move made with delay cells also
+changes the pin's slew and adds the cells' own 5% derate, so the edges shift
+a little: two clkdlybuf4s50_1 in front of bank 1's port 0 moved that pin
+from -0.187 to +1.474 ns at ss and its late edge from -0.115 to +0.064 ns.
+
+The margins come on top of the SDC's uncertainty and derates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - margin
+     - value
+     - reason
+   * - M_s, setup
+     - 0.05 ns
+     - Routing alone moves the SRAM paths. The C3 read from bank 1 to lane
+       3's elevation register went from +0.165 to +0.122 ns when run 12's
+       second repair round routed the design again, and to +0.100 ns in
+       revision 1, with its cells unchanged. The margin keeps one such pass
+       in hand.
+   * - M_h, hold
+     - 0.05 ns
+     - The repair stage on the routed database adds hold delay up to this
+       margin, and a pin that drifts late must not take that delay back.
+
+The own clock check takes all four kinds of path at both corners from the
+routed database, extracted with the kit's rules at max for ss and min for ff
+as the repair stage and sign-off extract it, and fails a pin that lies outside
+its window. Its slacks match sign-off's timing report of run 12 where we
+compared them (the C3 read at +0.122 ns, bank 1's ``addr0[4]`` setup at
++1.361 ns and the return buffer's ``din0[16]`` hold at +0.231 ns at ff). It
+reports the port registers and the scan lockup latch without judging them,
+because sign-off's clocks check judges the port registers at 0.5 ns and the
+shift mode times the latch.
+
+``make check-clocks`` on run 12's base (the second repair round's database)
+gave the windows and offsets below, in ns from the flip-flops' mean of 4.361 ns
+at ss and 1.628 ns at ff. The last column is the pin's nearest edge at either
+corner and the kind of path that sets it. Every pin is inside its window at
+both corners. The late edge is the one that binds, set by the half-cycle
+reads at ss or the hold of the inputs at ff, while the address and data
+paths leave every early edge 1.2 ns or more away. The nearest pin is bank
+1's port 0, 0.072 ns inside its late edge at ss, where the C3 read has
++0.122 ns. The SRAMs have a typical view only, so these windows are
+estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM clock pin
+     - window at ss
+     - offset at ss
+     - window at ff
+     - offset at ff
+     - nearest edge
+   * - ``gen_bank[0].u_bank`` clk0
+     - -1.691 to +0.601
+     - -0.394
+     - -6.904 to +0.462
+     - -0.148
+     - 0.610, late at ff (input hold)
+   * - ``gen_bank[0].u_bank`` clk1
+     - -5.107 to +0.119
+     - -0.294
+     - -7.231 to +0.490
+     - -0.126
+     - 0.413, late at ss (read setup)
+   * - ``gen_bank[1].u_bank`` clk0
+     - -1.497 to -0.115
+     - -0.187
+     - -6.944 to +0.617
+     - -0.071
+     - 0.072, late at ss (read setup)
+   * - ``gen_bank[1].u_bank`` clk1
+     - -4.205 to +0.507
+     - -0.237
+     - -7.148 to +0.569
+     - -0.079
+     - 0.648, late at ff (input hold)
+   * - ``gen_bank[2].u_bank`` clk0
+     - -2.083 to +0.205
+     - -0.368
+     - -7.042 to +0.402
+     - -0.133
+     - 0.535, late at ff (input hold)
+   * - ``gen_bank[2].u_bank`` clk1
+     - -5.555 to +0.243
+     - -0.246
+     - -7.192 to +0.482
+     - -0.111
+     - 0.489, late at ss (read setup)
+   * - ``gen_bank[3].u_bank`` clk0
+     - -1.718 to +0.187
+     - -0.281
+     - -7.102 to +0.629
+     - -0.096
+     - 0.468, late at ss (read setup)
+   * - ``gen_bank[3].u_bank`` clk1
+     - -3.833 to +0.127
+     - -0.327
+     - -7.174 to +0.596
+     - -0.108
+     - 0.454, late at ss (read setup)
+   * - ``gen_lane[0].u_lane.u_pattern`` clk0
+     - -1.974 to +2.102
+     - -0.381
+     - -6.921 to +0.638
+     - -0.141
+     - 0.779, late at ff (input hold)
+   * - ``gen_lane[0].u_lane.u_pattern`` clk1
+     - -2.297 to +1.659
+     - -0.384
+     - -7.002 to +0.505
+     - -0.143
+     - 0.648, late at ff (input hold)
+   * - ``gen_lane[1].u_lane.u_pattern`` clk0
+     - -2.709 to +2.037
+     - -0.358
+     - -6.924 to +0.604
+     - -0.128
+     - 0.732, late at ff (input hold)
+   * - ``gen_lane[1].u_lane.u_pattern`` clk1
+     - -3.056 to +1.602
+     - -0.362
+     - -7.044 to +0.492
+     - -0.129
+     - 0.621, late at ff (input hold)
+   * - ``gen_lane[2].u_lane.u_pattern`` clk0
+     - -2.373 to +0.520
+     - -0.222
+     - -6.645 to +0.159
+     - -0.092
+     - 0.251, late at ff (input hold)
+   * - ``gen_lane[2].u_lane.u_pattern`` clk1
+     - -2.233 to +2.021
+     - -0.545
+     - -6.816 to +0.633
+     - -0.194
+     - 0.827, late at ff (input hold)
+   * - ``gen_lane[3].u_lane.u_pattern`` clk0
+     - -3.263 to +0.862
+     - -0.036
+     - -6.582 to +0.274
+     - +0.003
+     - 0.271, late at ff (input hold)
+   * - ``gen_lane[3].u_lane.u_pattern`` clk1
+     - -1.772 to +2.089
+     - -0.547
+     - -6.812 to +0.674
+     - -0.195
+     - 0.869, late at ff (input hold)
+   * - ``u_decide.u_retbuf`` clk0
+     - -10.773 to +0.083
+     - -0.547
+     - -11.789 to -0.014
+     - -0.195
+     - 0.181, late at ff (input hold)
+   * - ``u_decide.u_retbuf`` clk1
+     - -6.689 to +0.409
+     - -0.383
+     - -6.668 to +0.119
+     - -0.119
+     - 0.238, late at ff (input hold)
 
 Port budgets
 ------------

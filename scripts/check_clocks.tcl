@@ -1,4 +1,4 @@
-# Clock insertion delay and skew at the port registers and SRAM clock pins of gcp, one corner a session
+# Clock insertion delay at the port registers, and each SRAM clock pin against its window, one corner a session
 # (GCP_CLOCKS_CORNER=ss openroad -exit -no_init scripts/check_clocks.tcl)
 
 source flow/gcp/setup.tcl
@@ -9,6 +9,12 @@ set corner [setting GCP_CLOCKS_CORNER ss]
 set spef [setting GCP_CLOCKS_SPEF ""]
 set work_dir [setting GCP_CHECKS_DIR $build_dir/checks]
 set failures {}
+
+# SRAM clock window margins
+# Slack that every path into or out of an SRAM keeps over the SDC's own
+# uncertainty and derates, however its clock pin moves.
+set setup_margin 0.05
+set hold_margin 0.05
 
 # Each kind of failure prints its first three cases and a count.
 proc failure {message {kind ""}} {
@@ -38,8 +44,8 @@ proc note {message} {
 # Only this corner's Liberty is read: with both corners in one session a
 # generated or divided clock can take the other corner's latency.
 switch -- $corner {
-    ss { set cell_lib $slow_cell_lib }
-    ff { set cell_lib $fast_cell_lib }
+    ss { set cell_lib $slow_cell_lib; set rc_corner max }
+    ff { set cell_lib $fast_cell_lib; set rc_corner min }
     default {
         puts "FAIL GCP_CLOCKS_CORNER is $corner, not ss or ff"
         exit 1
@@ -60,8 +66,9 @@ set ::clock_tree_built 1
 read_sdc $sdc(func)
 
 # Parasitics
-# A SPEF if one is given, else extraction of a routed database with the
-# platform's rules, else the placement estimate of a database with a tree only.
+# A SPEF if one is given, else extraction of a routed database with the kit's
+# rules for the corner (max at ss, min at ff, as the repair stage and sign-off
+# use them), else the placement estimate of a database with a tree only.
 set routed 0
 foreach net [$block getNets] {
     if {[$net getSigType] eq "CLOCK" || [$net getSigType] eq "SIGNAL"} {
@@ -73,11 +80,11 @@ if {$spef ne ""} {
     note "parasitics from $spef"
 } elseif {$routed} {
     file mkdir $work_dir
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $flow_home/platforms/sky130hd/rcx_patterns.rules
+    define_process_corner -ext_model_index 0 $rc_corner
+    extract_parasitics -ext_model_file $pdk_root/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rc_corner.calibre
     write_spef $work_dir/clocks_$corner.spef
     read_spef $work_dir/clocks_$corner.spef
-    note "parasitics extracted from the routing"
+    note "parasitics extracted from the routing ($rc_corner rules)"
 } else {
     set_wire_parasitics
     estimate_parasitics -placement
@@ -88,27 +95,27 @@ if {$spef ne ""} {
 # that had not yet timed the design, so it is timed first.
 report_worst_slack -max
 
-# Limits
-# Sign-off keeps the registers on port paths within 2% of the period or 300 ps
-# of the clock's mean arrival, and macros within 3% or 500 ps. We hold each
-# group to the smaller of its two figures, so the check passes under either
-# reading of "or".
-proc band {period percent floor} {
-    expr {min($period * $percent / 100.0, $floor)}
-}
-
 # Latency of a clock pin: the late arrival of its active edge, less the
 # edge's time in the waveform. Pins named *_N are active on the falling edge.
 proc latency {pin clock} {
     set fall [string match *_N [get_property $pin lib_pin_name]]
     set arrival [get_property $pin [expr {$fall ? "arrival_max_fall" : "arrival_max_rise"}]]
     if {$arrival eq "" || abs($arrival) > 1e6} { return "" }
-    return [expr {$arrival - [$clock time [expr {$fall ? "fall" : "rise"}]]}]
+    return [expr {$arrival - [sta::time_sta_ui [$clock time [expr {$fall ? "fall" : "rise"}]]]}]
 }
 
 proc statistics {values} {
     set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
     list [tcl::mathfunc::min {*}$values] $mean [tcl::mathfunc::max {*}$values]
+}
+
+# Worst path of one kind: slack, start point and end point
+proc worst_path {args} {
+    set paths [find_timing_paths {*}$args -sort_by_slack]
+    if {![llength $paths]} { return "" }
+    set path [lindex $paths 0]
+    list [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+        [get_full_name [get_property $path endpoint]]
 }
 
 # Port paths
@@ -135,8 +142,7 @@ foreach pin [get_fanin -to [data_ports [all_outputs]] -startpoints_only -flat] {
     dict set port_cells [get_full_name [get_cells -of_objects $pin]] 1
 }
 
-# Clock sinks
-# Registers by the clock's own register list, SRAM clock pins by name.
+# SRAM clock pins, by name
 set sram_pins {}
 foreach cell [get_cells -filter "ref_name =~ sky130_sram_*" *] {
     foreach pin [get_pins -of_objects $cell] {
@@ -152,6 +158,18 @@ if {[llength $sram_pins] != 18} {
     failure "[llength $sram_pins] SRAM clock pins, not 18"
 }
 
+# Data pins of one SRAM port: address, write data, mask and controls
+proc port_inputs {pin} {
+    set port [string index [get_property $pin lib_pin_name] end]
+    set found {}
+    foreach input [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == input"] {
+        if {[regexp "^((addr|din|wmask)$port\\\[\\d+\\\]|(csb|web)$port)\$" [get_property $input lib_pin_name]]} {
+            lappend found $input
+        }
+    }
+    return $found
+}
+
 set expected {core_clk {port 1 sram 1} ring_clk {port 1 sram 0}}
 dict for {clock_name wanted} $expected {
     set clock [get_clocks -quiet $clock_name]
@@ -163,24 +181,27 @@ dict for {clock_name wanted} $expected {
         failure "$clock_name is ideal: the database has no built tree or the SDC does not propagate it"
         continue
     }
-    set period [get_property $clock period]
-    set limits [dict create port [band $period 2.0 0.300] sram [band $period 3.0 0.500]]
 
-    set groups {all {} port {} sram {}}
-    set names {all {} port {} sram {}}
-    foreach pin [all_registers -clock $clock -clock_pins] {
-        set cell [get_cells -of_objects $pin]
-        if {[string match sky130_sram_* [get_property $cell ref_name]]} continue
-        set value [latency $pin $clock]
-        if {$value eq ""} {
-            failure "$clock_name: no arrival at [get_full_name $pin]" "clock pin without an arrival"
-            continue
-        }
-        dict lappend groups all $value
-        dict lappend names all [get_full_name $pin]
-        if {[dict exists $port_cells [get_full_name $cell]]} {
-            dict lappend groups port $value
-            dict lappend names port [get_full_name $pin]
+    # Clock sinks
+    # Flip-flops by the clock's register list, latches apart, SRAM clock pins
+    # by name. The registers' mean arrival is the reference for every offset.
+    set groups {register {} port {} latch {} sram {}}
+    set names {register {} port {} latch {} sram {}}
+    foreach kind {register latch} option {-edge_triggered -level_sensitive} {
+        foreach pin [all_registers -clock $clock -clock_pins $option] {
+            set cell [get_cells -of_objects $pin]
+            if {[string match sky130_sram_* [get_property $cell ref_name]]} continue
+            set value [latency $pin $clock]
+            if {$value eq ""} {
+                failure "$clock_name: no arrival at [get_full_name $pin]" "clock pin without an arrival"
+                continue
+            }
+            dict lappend groups $kind $value
+            dict lappend names $kind [get_full_name $pin]
+            if {$kind eq "register" && [dict exists $port_cells [get_full_name $cell]]} {
+                dict lappend groups port $value
+                dict lappend names port [get_full_name $pin]
+            }
         }
     }
     foreach pin $sram_pins {
@@ -190,45 +211,99 @@ dict for {clock_name wanted} $expected {
             failure "$clock_name: no arrival at [get_full_name $pin]" "clock pin without an arrival"
             continue
         }
-        dict lappend groups all $value
-        dict lappend names all [get_full_name $pin]
         dict lappend groups sram $value
-        dict lappend names sram [get_full_name $pin]
+        dict lappend names sram $pin
     }
-    if {![llength [dict get $groups all]]} {
+    if {![llength [dict get $groups register]]} {
         failure "$clock_name reaches no register"
         continue
     }
 
-    # Insertion delay and skew
-    # Each group is measured against the mean of every sink of the clock,
-    # which is where the port budgets count from.
-    lassign [statistics [dict get $groups all]] low mean high
-    note [format "%s at %s: %d sinks, insertion delay %.3f / %.3f / %.3f ns (min / mean / max), skew %.3f ns" \
-        $clock_name $corner [llength [dict get $groups all]] $low $mean $high [expr {$high - $low}]]
-    foreach group {port sram} title {"port registers" "SRAM clock pins"} {
-        set values [dict get $groups $group]
-        if {![llength $values]} {
-            if {[dict get $wanted $group]} { failure "$clock_name: no $title found" }
-            continue
-        }
-        lassign [statistics $values] group_low group_mean group_high
-        set limit [dict get $limits $group]
+    # Registers
+    lassign [statistics [dict get $groups register]] low mean high
+    note [format "%s at %s: %d registers, insertion delay %.3f / %.3f / %.3f ns (min / mean / max), skew %.3f ns" \
+        $clock_name $corner [llength [dict get $groups register]] $low $mean $high [expr {$high - $low}]]
+
+    # Port registers
+    # Reported only: sign-off's clocks check judges them.
+    set values [dict get $groups port]
+    if {![llength $values]} {
+        if {[dict get $wanted port]} { failure "$clock_name: no port registers found" }
+    } else {
+        lassign [statistics $values] port_low port_mean port_high
         set worst 0.0
         set worst_pin ""
-        foreach value $values name [dict get $names $group] {
-            set off [expr {abs($value - $mean)}]
-            if {$off > $worst} { set worst $off; set worst_pin $name }
-            # Port registers are reported only: the sign-off clocks check
-            # judges them. The SRAM clock pins are this check's own target.
-            if {$group eq "sram" && $off > $limit} {
-                failure [format "%s: %s %s is %.3f ns from the mean arrival %.3f ns (limit %.3f ns)" \
-                    $clock_name $title $name [expr {$value - $mean}] $mean $limit] "$clock_name $title off the mean"
+        foreach value $values name [dict get $names port] {
+            if {abs($value - $mean) > abs($worst)} { set worst [expr {$value - $mean}]; set worst_pin $name }
+        }
+        note [format "%s port registers: %d, insertion delay %.3f / %.3f / %.3f ns, skew %.3f ns, furthest %+.3f ns from the register mean at %s" \
+            $clock_name [llength $values] $port_low $port_mean $port_high [expr {$port_high - $port_low}] $worst $worst_pin]
+    }
+
+    # Latches
+    # The scan lockup latch opens on the falling edge, so its arrival is that
+    # edge's. It is reported only, because shift mode times it.
+    foreach value [dict get $groups latch] name [dict get $names latch] {
+        note [format "%s latch %s: insertion delay %.3f ns (falling edge), %+.3f ns from the register mean" \
+            $clock_name $name $value [expr {$value - $mean}]]
+    }
+
+    # SRAM clock pins
+    # Moving a pin later by d takes d from the setup slack of its reads and the
+    # hold slack of its inputs (address, controls, data and mask), and gives d
+    # to the other two, and the reverse for earlier. Its window runs between
+    # the offsets, from the register mean, at which the first slack on each
+    # side reaches its margin.
+    set pins [dict get $names sram]
+    if {![llength $pins]} {
+        if {[dict get $wanted sram]} { failure "$clock_name: no SRAM clock pins found" }
+        continue
+    }
+    lassign [statistics [dict get $groups sram]] sram_low sram_mean sram_high
+    note [format "%s SRAM clock pins: %d, insertion delay %.3f / %.3f / %.3f ns, skew %.3f ns; margins %.3f ns setup, %.3f ns hold" \
+        $clock_name [llength $pins] $sram_low $sram_mean $sram_high [expr {$sram_high - $sram_low}] $setup_margin $hold_margin]
+    foreach value [dict get $groups sram] pin $pins {
+        set name [get_full_name $pin]
+        set offset [expr {$value - $mean}]
+        set inputs [port_inputs $pin]
+        if {![llength $inputs]} {
+            failure "$clock_name: SRAM clock pin $name has no address or data pin on its port"
+            continue
+        }
+        set terms [dict create \
+            "read setup"  [list late  $setup_margin [worst_path -from $pin -path_delay max]] \
+            "read hold"   [list early $hold_margin  [worst_path -from $pin -path_delay min]] \
+            "input setup" [list early $setup_margin [worst_path -to $inputs -path_delay max]] \
+            "input hold"  [list late  $hold_margin  [worst_path -to $inputs -path_delay min]]]
+        if {![llength [lindex [dict get $terms "input setup"] 2]] || ![llength [lindex [dict get $terms "input hold"] 2]]} {
+            failure "$clock_name: SRAM clock pin $name has no timed path into its port" "SRAM clock pin without paths"
+            continue
+        }
+        set room {early {} late {}}
+        foreach term [dict keys $terms] {
+            lassign [dict get $terms $term] side margin path
+            if {![llength $path]} continue
+            lassign $path slack from to
+            set partner [expr {[string match "read*" $term] ? $to : $from}]
+            set headroom [expr {$slack - $margin}]
+            if {[dict get $room $side] eq "" || $headroom < [lindex [dict get $room $side] 0]} {
+                dict set room $side [list $headroom $term $partner $slack]
             }
         }
-        note [format "%s %s: %d, insertion delay %.3f / %.3f / %.3f ns, skew %.3f ns, worst %.3f ns from the mean at %s (limit %.3f ns)" \
-            $clock_name $title [llength $values] $group_low $group_mean $group_high [expr {$group_high - $group_low}] \
-            $worst $worst_pin $limit]
+        lassign [dict get $room early] early early_term early_partner early_slack
+        lassign [dict get $room late] late late_term late_partner late_slack
+        set earliest [expr {$offset - $early}]
+        set latest [expr {$offset + $late}]
+        note [format "%s SRAM clock pin %s: offset %+.3f ns, window %+.3f / %+.3f ns (early edge by %s, %.3f ns at %s; late edge by %s, %.3f ns at %s)" \
+            $clock_name $name $offset $earliest $latest $early_term $early_slack $early_partner $late_term $late_slack $late_partner]
+        if {$early < 0} {
+            failure [format "%s: SRAM clock pin %s is early at %+.3f ns, outside its window %+.3f / %+.3f ns (%s slack %.3f ns at %s)" \
+                $clock_name $name $offset $earliest $latest $early_term $early_slack $early_partner] "$clock_name SRAM clock pins early"
+        }
+        if {$late < 0} {
+            failure [format "%s: SRAM clock pin %s is late at %+.3f ns, outside its window %+.3f / %+.3f ns (%s slack %.3f ns at %s)" \
+                $clock_name $name $offset $earliest $latest $late_term $late_slack $late_partner] "$clock_name SRAM clock pins late"
+        }
     }
 }
 
