@@ -6,14 +6,21 @@
 
 GCP_BUILD   ?= build/gcp
 GCP_LANES   ?= $(or $(LANES),4)
-GCP_THREADS ?= $(or $(THREADS),4)
 GCP_RTL     ?= $(sort $(wildcard rtl/*.sv))
+
+# Thread count of every layout stage
+# Placement and routing repeat exactly only at a fixed thread count, so the
+# count is part of each stage's settings and THREADS on make's command line
+# sets only make's own jobs and the sign-off's. Seven lets two builds run
+# side by side on 15 cores.
+override GCP_THREADS := 7
+
 YOSYS       ?= yosys
 OPENROAD    ?= openroad
 KLAYOUT     ?= klayout
 PDK_ROOT    ?= /opt/pdk
 export GCP_BUILD GCP_LANES GCP_THREADS GCP_RTL
-export GCP_UTILISATION GCP_CELL_GROWTH GCP_CORE_WIDTH GCP_CORE_HEIGHT GCP_PLACE_DENSITY
+export GCP_UTILISATION GCP_CELL_GROWTH GCP_CORE_WIDTH GCP_CORE_HEIGHT GCP_PLACE_DENSITY GCP_BANK_CLOCK_LEVELS
 export GCP_SETUP_MARGIN GCP_HOLD_MARGIN GCP_CLOCK_CLUSTER_SIZE GCP_CLOCK_CLUSTER_DIAMETER GCP_DECAP_PF
 
 GCP_SRAMS     := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
@@ -24,7 +31,7 @@ GCP_SYNTH_IN  := $(GCP_RTL) flow/synth.tcl flow/abc.script flow/gcp/setup.tcl
 GCP_FLOOR_IN  := $(GCP_BUILD)/synth.v $(GCP_SRAM_LIBS) $(GCP_SRAM_LEFS) $(GCP_SETUP) flow/gcp/floorplan.tcl flow/gcp/grid.tcl
 GCP_PLACE_IN  := $(GCP_BUILD)/floorplan.odb $(GCP_SETUP) flow/gcp/place.tcl flow/gcp/scan.tcl constraints/gcp_func.sdc
 
-.PHONY: synth floorplan place clock global-route route fix fix2 synth-lanes flow-gate check-floorplan gcp-clean
+.PHONY: synth floorplan place clock global-route route fix synth-lanes flow-gate check-floorplan gcp-clean
 .PHONY: gcp-force
 
 synth: $(GCP_BUILD)/synth.v
@@ -68,14 +75,14 @@ $(GCP_BUILD)/lef/%.lef: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/%.le
 
 # Floorplan
 $(GCP_BUILD)/floorplan.stamp: $(GCP_FLOOR_IN) gcp-force
-	$(call gcp_stamp,$@,$(GCP_FLOOR_IN),$(GCP_UTILISATION) $(GCP_CELL_GROWTH) $(GCP_CORE_WIDTH) $(GCP_CORE_HEIGHT))
+	$(call gcp_stamp,$@,$(GCP_FLOOR_IN),$(GCP_UTILISATION) $(GCP_CELL_GROWTH) $(GCP_CORE_WIDTH) $(GCP_CORE_HEIGHT) threads=$(GCP_THREADS))
 
 $(GCP_BUILD)/floorplan.odb: $(GCP_BUILD)/floorplan.stamp
 	$(call gcp_run,floorplan,$(OPENROAD) -exit -no_init flow/gcp/floorplan.tcl)
 
 # Placement
 $(GCP_BUILD)/place.stamp: $(GCP_PLACE_IN) gcp-force
-	$(call gcp_stamp,$@,$(GCP_PLACE_IN),$(GCP_PLACE_DENSITY))
+	$(call gcp_stamp,$@,$(GCP_PLACE_IN),$(GCP_PLACE_DENSITY) threads=$(GCP_THREADS))
 
 $(GCP_BUILD)/place.odb: $(GCP_BUILD)/place.stamp
 	$(call gcp_run,place,$(OPENROAD) -exit -no_init flow/gcp/place.tcl)
@@ -88,7 +95,7 @@ $(GCP_BUILD)/place.png: $(GCP_BUILD)/place.odb flow/image.py
 GCP_CLOCK_IN := $(GCP_BUILD)/place.odb $(GCP_SETUP) flow/gcp/clock.tcl flow/gcp/clock_gates.tcl flow/gcp/macro_buffers.tcl constraints/gcp_func.sdc
 
 $(GCP_BUILD)/clock.stamp: $(GCP_CLOCK_IN) gcp-force
-	$(call gcp_stamp,$@,$(GCP_CLOCK_IN),$(GCP_SETUP_MARGIN) $(GCP_HOLD_MARGIN) $(GCP_CLOCK_CLUSTER_SIZE) $(GCP_CLOCK_CLUSTER_DIAMETER))
+	$(call gcp_stamp,$@,$(GCP_CLOCK_IN),$(GCP_SETUP_MARGIN) $(GCP_HOLD_MARGIN) $(GCP_CLOCK_CLUSTER_SIZE) $(GCP_CLOCK_CLUSTER_DIAMETER) $(GCP_BANK_CLOCK_LEVELS) threads=$(GCP_THREADS))
 
 $(GCP_BUILD)/clock.odb: $(GCP_BUILD)/clock.stamp
 	$(call gcp_run,clock,$(OPENROAD) -exit -no_init flow/gcp/clock.tcl)
@@ -98,7 +105,7 @@ $(GCP_BUILD)/clock.odb: $(GCP_BUILD)/clock.stamp
 GCP_GROUTE_IN := $(GCP_BUILD)/clock.odb $(GCP_SETUP) flow/gcp/global_route.tcl constraints/gcp_func.sdc
 
 $(GCP_BUILD)/global_route.stamp: $(GCP_GROUTE_IN) gcp-force
-	$(call gcp_stamp,$@,$(GCP_GROUTE_IN),$(GCP_SETUP_MARGIN) $(GCP_HOLD_MARGIN))
+	$(call gcp_stamp,$@,$(GCP_GROUTE_IN),$(GCP_SETUP_MARGIN) $(GCP_HOLD_MARGIN) threads=$(GCP_THREADS))
 
 $(GCP_BUILD)/global_route.odb: $(GCP_BUILD)/global_route.stamp
 	$(call gcp_run,global_route,$(OPENROAD) -exit -no_init flow/gcp/global_route.tcl)
@@ -108,45 +115,29 @@ $(GCP_BUILD)/global_route.odb: $(GCP_BUILD)/global_route.stamp
 GCP_DROUTE_IN := $(GCP_BUILD)/global_route.odb $(GCP_SETUP) flow/gcp/detail_route.tcl
 
 $(GCP_BUILD)/route.stamp: $(GCP_DROUTE_IN) gcp-force
-	$(call gcp_stamp,$@,$(GCP_DROUTE_IN),$(GCP_DECAP_PF))
+	$(call gcp_stamp,$@,$(GCP_DROUTE_IN),$(GCP_DECAP_PF) threads=$(GCP_THREADS))
 
 $(GCP_BUILD)/route.odb: $(GCP_BUILD)/route.stamp
 	$(call gcp_run,route,$(OPENROAD) -exit -no_init flow/gcp/detail_route.tcl)
 
-# Last repairs on the routed database, with extracted parasitics: slew drivers
-# and setup by sizing alone, the early port register padded. Finishing reads
-# its database.
-GCP_FIX_IN := $(GCP_BUILD)/route.odb $(GCP_SETUP) flow/reroute.tcl flow/gcp/fix.tcl constraints/gcp_func.sdc
+# Last repairs on the routed database, in rounds of at most GCP_FIX_ROUNDS
+# (4) with a judging round after them. Each round extracts, repairs slew,
+# capacitance, setup and hold, and has the held-wire router route only the
+# nets that it changed. The stage fails when the judging round still finds a
+# miss. The net comparison then shows that no other net's wires changed.
+GCP_FIX_ROUNDS := 4
+GCP_FIX_IN := $(GCP_BUILD)/route.odb $(GCP_SETUP) flow/fix_rounds.sh flow/gcp/extract.tcl flow/gcp/fix.tcl flow/route_held.py \
+              $(wildcard flow/route_held_*.tcl) constraints/gcp_func.sdc
+GCP_FIXED  := $(GCP_BUILD)/fix.odb
 
 $(GCP_BUILD)/fix.stamp: $(GCP_FIX_IN) gcp-force
-	$(call gcp_stamp,$@,$(GCP_FIX_IN),)
+	$(call gcp_stamp,$@,$(GCP_FIX_IN),rounds=$(GCP_FIX_ROUNDS) threads=$(GCP_THREADS))
 
-$(GCP_BUILD)/fix.odb: $(GCP_BUILD)/fix.stamp
-	$(call gcp_run,fix,env GCP_FIX_LOG=$(GCP_BUILD)/fix.log $(OPENROAD) -exit -no_init flow/gcp/fix.tcl)
-	@grep -E "^(fix cells|port registers)" $(GCP_BUILD)/fix.log
-
-# A second round of the same repair on the first round's result, in a folder
-# of its own (the script reads its build folder's route.odb and SRAM views,
-# which are links to the first round's database and the block's views). The
-# first round's own extraction after routing showed 2 slew pins at 0.83 ns
-# (run 11), where the router took a longer way to a cell that the round had
-# upsized; this round upsizes their driver and the others over 90% of the
-# limit. Finishing, the own layout checks and the ECO read its result.
-GCP_FIX2    := $(GCP_BUILD)/fix2
-GCP_FIX2_IN := $(GCP_BUILD)/fix.odb $(GCP_SETUP) flow/reroute.tcl flow/gcp/fix.tcl constraints/gcp_func.sdc
-GCP_FIXED   := $(GCP_FIX2)/fix.odb
-
-fix2: $(GCP_FIXED)
-
-$(GCP_FIX2)/fix.stamp: $(GCP_FIX2_IN) gcp-force
-	$(call gcp_stamp,$@,$(GCP_FIX2_IN),)
-
-$(GCP_FIXED): $(GCP_FIX2)/fix.stamp $(GCP_SRAM_LIBS) $(GCP_SRAM_LEFS)
-	ln -sfn ../fix.odb $(GCP_FIX2)/route.odb
-	ln -sfn ../lib $(GCP_FIX2)/lib
-	ln -sfn ../lef $(GCP_FIX2)/lef
-	$(call gcp_run,fix2/fix,env GCP_BUILD=$(GCP_FIX2) GCP_FIX_LOG=$(GCP_FIX2)/fix.log $(OPENROAD) -exit -no_init flow/gcp/fix.tcl)
-	@grep -E "^(fix cells|port registers|slew drivers)" $(GCP_FIX2)/fix.log
+$(GCP_BUILD)/fix.odb: $(GCP_BUILD)/fix.stamp $(GCP_SRAM_LIBS) $(GCP_SRAM_LEFS)
+	$(call gcp_run,fix,env GCP_FIX_ROUNDS=$(GCP_FIX_ROUNDS) OPENROAD=$(OPENROAD) PYTHON=$(PYTHON) flow/fix_rounds.sh)
+	@tail -1 $(GCP_BUILD)/fix.log
+	$(MAKE) --no-print-directory compare-routes BASE_DB=$(GCP_BUILD)/route.odb NEW_DB=$@ \
+	    TOUCHED=$(GCP_BUILD)/fix_nets.txt REPORT=$(GCP_BUILD)/fix_compare.rpt
 
 # Cell count at each legal lane count, by parameter override at synthesis
 GCP_LANE_COUNTS := 3 4 5
@@ -190,7 +181,7 @@ gds: $(GCP_BUILD)/final.gds
 
 # Fill and final database
 $(GCP_BUILD)/finish.stamp: $(GCP_FINISH_IN) gcp-force
-	$(call gcp_stamp,$@,$(GCP_FINISH_IN),)
+	$(call gcp_stamp,$@,$(GCP_FINISH_IN),threads=$(GCP_THREADS))
 
 $(GCP_BUILD)/final.odb: $(GCP_BUILD)/finish.stamp
 	$(call gcp_run,finish,env GCP_FINISH_DB=$(GCP_FIXED) $(OPENROAD) -exit -no_init flow/gcp/finish.tcl)

@@ -3,14 +3,15 @@
 
 ECO_BUILD    ?= build/eco
 ECO_SYNTH_IN := eco/gcp_eco.patch $(GCP_SYNTH_IN)
-ECO_BASE_SPEF := $(GCP_BUILD)/fix2/fix_after_ss.spef $(GCP_BUILD)/fix2/fix_after_ff.spef
+ECO_BASE_SPEF := $(GCP_BUILD)/fix_after_ss.spef $(GCP_BUILD)/fix_after_ff.spef
 ECO_LAYOUT_IN := $(GCP_BUILD)/final.odb $(ECO_BASE_SPEF) \
-                 $(ECO_BUILD)/patch.json $(GCP_SETUP) flow/reroute.tcl flow/spef_filter.py flow/gcp/eco.tcl
+                 $(ECO_BUILD)/patch.json $(GCP_SETUP) flow/spef_filter.py flow/gcp/eco.tcl flow/gcp/eco_timing.tcl \
+                 flow/gcp/eco_finish.tcl flow/route_held.py $(wildcard flow/route_held_*.tcl)
 
-# The base's extraction, written by the second round of the routed-database
-# repair stage
-$(ECO_BASE_SPEF): $(GCP_BUILD)/fix2/fix.odb
-	@test -s $@ || { echo "$@ missing: rerun make fix2"; exit 1; }
+# The base's own extraction of its final database, written by the last
+# round of the routed-database repair stage
+$(ECO_BASE_SPEF): $(GCP_BUILD)/fix.odb
+	@test -s $@ || { echo "$@ missing: rerun make fix"; exit 1; }
 
 .PHONY: eco-synth eco-layout eco-gds eco-signoff
 
@@ -35,17 +36,30 @@ $(ECO_BUILD)/patch.json: $(ECO_BUILD)/synth.v $(GCP_BUILD)/final.odb $(wildcard 
 # The patched layout
 $(ECO_BUILD)/layout.stamp: $(ECO_BUILD)/patch.json gcp-force
 	@mkdir -p $(ECO_BUILD)
-	$(call gcp_stamp,$@,$(ECO_LAYOUT_IN),)
+	$(call gcp_stamp,$@,$(ECO_LAYOUT_IN),threads=$(GCP_THREADS))
 
+# Three sessions: the patch up to a legal placement with the changed nets
+# unrouted, the held-wire router on those nets alone, then fill and the final
+# database. The net comparison shows that no other net's wires changed.
 $(ECO_BUILD)/final.odb: $(ECO_BUILD)/layout.stamp
 	@echo "eco: $(ECO_BUILD)/eco.log"
 	@start=$$(date +%s); \
 	if ! env GCP_ECO_BUILD=$(ECO_BUILD) GCP_ECO_LOG=$(ECO_BUILD)/eco.log \
 	    GCP_ECO_BASE_SPEF_ss=$(word 1,$(ECO_BASE_SPEF)) GCP_ECO_BASE_SPEF_ff=$(word 2,$(ECO_BASE_SPEF)) $(OPENROAD) -exit -no_init flow/gcp/eco.tcl > $(ECO_BUILD)/eco.log 2>&1; then \
 	    tail -30 $(ECO_BUILD)/eco.log; exit 1; fi; \
+	if ! $(PYTHON) flow/route_held.py --def $(ECO_BUILD)/patched.def --nets $(ECO_BUILD)/nets.txt \
+	    --out $(ECO_BUILD)/routed.odb --dir $(ECO_BUILD)/route --threads $(GCP_THREADS) \
+	    --base $(GCP_BUILD)/final.odb --drc-report $(ECO_BUILD)/route_drc.rpt --antenna-report $(ECO_BUILD)/route_antennas.rpt \
+	    > $(ECO_BUILD)/route.log 2>&1; then \
+	    tail -30 $(ECO_BUILD)/route.log; exit 1; fi; \
+	grep "^held route" $(ECO_BUILD)/route.log; \
+	if ! env GCP_ECO_BUILD=$(ECO_BUILD) $(OPENROAD) -exit -no_init flow/gcp/eco_finish.tcl > $(ECO_BUILD)/eco_finish.log 2>&1; then \
+	    tail -30 $(ECO_BUILD)/eco_finish.log; exit 1; fi; \
 	echo "eco $$(( $$(date +%s) - start )) s" | tee $(ECO_BUILD)/eco.runtime
-	@grep "^ECO cells" $(ECO_BUILD)/eco.log
+	@grep "^ECO cells" $(ECO_BUILD)/eco_finish.log
 	$(PYTHON) scripts/eco_except.py $(ECO_BUILD)/removed.txt signoff/gcp_eco.toml $(ECO_BUILD)/moved.txt
+	$(MAKE) --no-print-directory compare-routes BASE_DB=$(GCP_BUILD)/final.odb NEW_DB=$@ \
+	    TOUCHED=$(ECO_BUILD)/nets.txt REPORT=$(ECO_BUILD)/compare.rpt
 
 ECO_GDS_ARGS = -rd def_path=$(ECO_BUILD)/final.def -rd lef_paths="$(GCP_LEFS)" -rd gds_paths="$(GCP_GDS)" \
                -rd layer_tech=$(GCP_PLATFORM)/sky130hd.lyt -rd top=gcp -rd output=$@

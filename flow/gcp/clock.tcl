@@ -75,6 +75,43 @@ repair_clock_nets
 detailed_placement
 step detailed_placement
 
+# Terrain bank clocks
+# A bank's read data have half a cycle to the C3 registers from its falling
+# edge, while its address and write paths have a whole cycle and over 1.3 ns
+# to spare at ss (run 12). Each bank's clock buffers therefore hang
+# GCP_BANK_CLOCK_LEVELS levels up the tree, about 0.4 ns a level at ss ahead
+# of the registers, and the delay padding below leaves them alone. A leaf
+# buffer left without loads is removed.
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return NULL
+}
+set bank_clock_buffers {}
+set levels [setting GCP_BANK_CLOCK_LEVELS 1]
+foreach bank [find_instances $sram_bank {gen_bank*}] {
+    foreach pin {clk0 clk1} {
+        set buffer [net_driver [[$bank findITerm $pin] getNet]]
+        lappend bank_clock_buffers [$buffer getName]
+        for {set level 0} {$level < $levels} {incr level} {
+            set input [$buffer findITerm A]
+            set leaf [net_driver [$input getNet]]
+            if {$leaf eq "NULL" || ![string match *clkbuf* [[$leaf getMaster] getName]]} break
+            set leaf_net [$input getNet]
+            $input disconnect
+            $input connect [[$leaf findITerm A] getNet]
+            if {[llength [$leaf_net getITerms]] == 1} {
+                puts "bank clocks: [$leaf getName] has no loads left and is removed"
+                odb::dbInst_destroy $leaf
+                odb::dbNet_destroy $leaf_net
+            }
+        }
+    }
+}
+puts "bank clocks: [llength $bank_clock_buffers] buffers $levels level(s) up the tree"
+step bank_clocks
+
 # The copies of a clock gate share its enable and test enable nets, which
 # then need buffers. This runs once the tree exists, since a repair ahead of
 # the tree builder buffers the trunk's own net (run 08). scan_en is left
@@ -96,7 +133,7 @@ step port_budgets
 
 # Register drivers more than 0.12 ns ahead of their clock's mean get a delay
 # cell, and SRAM clock buffers more than 0.33 ns ahead.
-pad_early_drivers 0.12 0.33
+pad_early_drivers 0.12 0.33 $bank_clock_buffers
 detailed_placement
 estimate_parasitics -placement
 step early_drivers

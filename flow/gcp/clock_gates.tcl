@@ -185,9 +185,9 @@ proc buffer_macro_clocks {root_net cell} {
 # clock's registers. Each local driver whose loads arrive more than tolerance
 # ahead of that mean gets one delay cell at its input, chosen from the cells'
 # delays at ss. An SRAM clock buffer has a wider tolerance, since the SRAMs
-# are meant to sit on the early side of the window. Late drivers are left
-# alone.
-proc pad_early_drivers {tolerance macro_tolerance} {
+# are meant to sit on the early side of the window. Late drivers, and the
+# drivers whose skew is planned, are left alone.
+proc pad_early_drivers {tolerance macro_tolerance {planned {}}} {
     set delay_cells {
         0.24 sky130_fd_sc_hd__clkbuf_1
         0.42 sky130_fd_sc_hd__clkdlybuf4s15_1
@@ -206,6 +206,7 @@ proc pad_early_drivers {tolerance macro_tolerance} {
     foreach inst [[ord::get_db_block] getInsts] {
         set type [[$inst getMaster] getName]
         set name [$inst getName]
+        if {$name in $planned} continue
         if {[string match *sdlclkp* $type]} {
             set input CLK
             set output GCLK

@@ -2,7 +2,7 @@
 
 source flow/gcp/setup.tcl
 source flow/common.tcl
-source flow/reroute.tcl
+source flow/gcp/eco_timing.tcl
 package require json
 
 set eco_dir [setting GCP_ECO_BUILD build/eco]
@@ -342,34 +342,6 @@ foreach inst $added {
 # wire, the stall takeover alone carries about 0.09 pF across 500 um.
 # GCP_ECO_STOP=sizing ends the stage here, for a look at the sizing reports
 # before routing; make never sets it.
-proc patch_pins {cells} {
-    set pins {}
-    foreach inst $cells {
-        foreach iterm [$inst getITerms] {
-            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
-                lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-            }
-        }
-    }
-    return $pins
-}
-proc patch_slack {cells tag} {
-    global eco_dir
-    set pins [patch_pins $cells]
-    set paths [find_timing_paths -through $pins -path_delay max -group_path_count 1 -sort_by_slack -scenes ss]
-    if {[llength $paths] == 0} { error "no timing path through the patch" }
-    set slack [get_property [lindex $paths 0] slack]
-    set file $eco_dir/${tag}_patch_timing.rpt
-    set out [open $file w]
-    puts $out [format "%s: worst setup slack through the patch %.3f ns at ss" $tag $slack]
-    close $out
-    tee -file $file -append -quiet [list report_checks -through $pins -path_delay max -group_path_count 5 \
-        -format full_clock_expanded -fields {slew cap fanout} -digits 3 -scenes ss]
-    tee -file $file -append -quiet [list report_checks -through $pins -path_delay min -group_path_count 2 \
-        -digits 3 -scenes ff]
-    puts [format "ECO timing %s: worst setup slack through the patch %.3f ns at ss" $tag $slack]
-    return $slack
-}
 # Base combinational cells on the paths through the patch under the margin
 proc patch_path_cells {cells margin} {
     set found {}
@@ -512,87 +484,46 @@ foreach inst [$block getInsts] {
 global_connect
 step legalisation
 
-# Routing
-# The touched nets lose their wires and the global router routes them again.
-# The detailed router's first pass takes up nearly every net nonetheless
-# (first pass of run 11: 41,047 violations after iteration 0, 32 minutes at 8
-# threads to none), and the antenna rounds then add about 100 diodes. Access
-# points are computed again, since the base's router stored them before the
-# patch's cells existed. The router writes a congestion report only where it
-# finds congestion, so a stale one is deleted first; its own log holds the
-# congestion table, which the antenna rounds' later messages would otherwise
-# follow in the stage log.
-foreach net [dict keys $touched] {
-    set found [$block findNet $net]
-    if {$found ne "NULL" && [$found getWire] ne "NULL"} { odb::dbWire_destroy [$found getWire] }
-}
-pin_access
-file delete {*}[glob -nocomplain $eco_dir/grt_congestion.rpt]
-tee -file $eco_dir/global_route.log [list global_route -end_incremental -verbose \
-    -congestion_report_file $eco_dir/grt_congestion.rpt]
-step global_route
-
-
-set route_args [list -output_drc $eco_dir/route_drc.rpt -verbose 1]
-detailed_route_with_retries $route_args [setting GCP_ECO_LOG $eco_dir/eco.log]
-antenna_rounds $route_args $eco_dir/route_antennas.rpt
-step detailed_route
-
-
-set fill_cells {
-    sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
-}
-filler_placement $fill_cells
-global_connect
-step fill
-
-# Cells added, moved, resized and removed against the base
-set moved 0
+# Patched database for the held-wire router
+# Every net of a new, resized or moved cell, and every net that the patch
+# rewired, loses its wires. The held-wire router (flow/route_held.py) then
+# routes them and holds every other net's wires, and flow/gcp/eco_finish.tcl
+# fills and writes the final database.
 set moved_cells {}
-set resized 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $base_cells $name]} continue
-    lassign [dict get $base_cells $name] master x y
-    if {$master ne [$inst getMaster]} { incr resized }
-    lassign [$inst getLocation] nx ny
-    if {$nx != $x || $ny != $y} {
-        incr moved
-        lappend moved_cells $name
+    if {[dict exists $base_cells $name]} {
+        lassign [dict get $base_cells $name] master x y
+        lassign [$inst getLocation] nx ny
+        if {$master eq [$inst getMaster] && $nx == $x && $ny == $y} continue
+        if {$nx != $x || $ny != $y} { lappend moved_cells $name }
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set touched [$net getName] 1 }
     }
 }
-set new_cells 0
-foreach inst [$block getInsts] {
-    if {[dict exists $base_cells [$inst getName]] || [string match {*__fill_*} [[$inst getMaster] getName]]} continue
-    incr new_cells
+set channel [open $eco_dir/nets.txt w]
+foreach net [lsort [dict keys $touched]] {
+    set found [$block findNet $net]
+    if {$found eq "NULL"} continue
+    if {[$found getWire] ne "NULL"} { odb::dbWire_destroy [$found getWire] }
+    puts $channel $net
 }
-puts [format "ECO cells: %d added (%d patch, %d repair, %d diodes), %d moved, %d resized, %d removed" \
-    $new_cells $patch_cells [expr {[llength $added] - $patch_cells}] [expr {$new_cells - [llength $added]}] \
-    $moved $resized [llength $removed]]
+close $channel
 set channel [open $eco_dir/moved.txt w]
 puts -nonewline $channel [join [lsort $moved_cells] \n]
 close $channel
-
-write_db $eco_dir/final.odb
-write_def $eco_dir/final.def
-set decap_cells {
-    sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
-    sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3
+set channel [open $eco_dir/added.txt w]
+puts $channel "patch $patch_cells"
+foreach inst $added { puts $channel [$inst getName] }
+close $channel
+set channel [open $eco_dir/base_cells.txt w]
+dict for {name place} $base_cells {
+    lassign $place master x y
+    puts $channel [list $name [$master getName] $x $y]
 }
-write_verilog -remove_cells [concat $fill_cells $decap_cells $tap_cell] $eco_dir/final.v
-write_verilog -include_pwr_gnd $eco_dir/final_pg.v
-
-# The routed patch, extracted as the hand-off views are. This comes after the
-# database is written, because extract_parasitics drops the router's patches
-# (1,561 met3 minimum-area markers at sign-off on a base that extracted
-# before writing, first pass of run 11).
-foreach {corner rules} {ss max ff min} {
-    define_process_corner -ext_model_index 0 $rules
-    extract_parasitics -ext_model_file $pdk_root/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
-    write_spef $eco_dir/routed_$corner.spef
-}
-read_spef -corner ss $eco_dir/routed_ss.spef
-read_spef -corner ff $eco_dir/routed_ff.spef
-report_stage_timing eco_routed $eco_dir
-patch_slack $added routed
-step routed_timing
+close $channel
+write_def $eco_dir/patched.def
+puts "ECO patched database: [dict size $touched] nets to route, [llength $moved_cells] base cells moved"
+step patched_def

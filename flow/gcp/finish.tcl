@@ -3,7 +3,7 @@
 source flow/gcp/setup.tcl
 source flow/common.tcl
 
-open_stage [setting GCP_FINISH_DB $build_dir/fix2/fix.odb]
+open_stage [setting GCP_FINISH_DB $build_dir/fix.odb]
 
 # Boxes for the layout picture, before the fill covers the rows
 write_layout_boxes $build_dir/final.boxes

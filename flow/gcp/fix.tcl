@@ -1,20 +1,16 @@
-# Last repairs of gcp on the routed database, with extracted parasitics
+# One round of the last repairs on the routed database, with its own extraction
 
 source flow/gcp/setup.tcl
 source flow/common.tcl
-source flow/reroute.tcl
 
-open_stage $build_dir/route.odb
+set round [setting GCP_FIX_ROUND 1]
+set round_dir [setting GCP_FIX_DIR $build_dir/fix/round$round]
+file mkdir $round_dir
+open_stage [setting GCP_FIX_DB $build_dir/route.odb]
 set ::clock_tree_built 1
 read_sdc $sdc(func)
 set block [ord::get_db_block]
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.10
-set_global_routing_layer_adjustment met4 0.10
-set_routing_layers -signal $signal_layers -clock $clock_layers
 set_placement_padding -masters [list $tie_cell sky130_fd_sc_hd__and2_0] -left 1 -right 1
-global_route -start_incremental
 
 set start_cells {}
 foreach inst [$block getInsts] {
@@ -23,16 +19,11 @@ foreach inst [$block getInsts] {
 step start
 
 # Extracted parasitics
-# The kit's rules at max for ss and min for ff, as the hand-off views use
-# them. They read the worst setup slack within 1 ps of sign-off's (run 08).
-foreach {corner rules} {ss max ff min} {
-    define_process_corner -ext_model_index 0 $rules
-    extract_parasitics -ext_model_file $pdk_root/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
-    write_spef $build_dir/fix_$corner.spef
-}
-read_spef -corner ss $build_dir/fix_ss.spef
-read_spef -corner ff $build_dir/fix_ff.spef
-report_stage_timing fix_before $build_dir
+# From a session of their own (flow/gcp/extract.tcl), since this one writes
+# the patched database.
+read_spef -corner ss $round_dir/extract_ss.spef
+read_spef -corner ff $round_dir/extract_ff.spef
+report_stage_timing fix_round${round}_before $round_dir
 step extract_parasitics
 
 # Port registers
@@ -82,16 +73,14 @@ dict for {clock registers} $arrivals {
 puts "port registers padded: $padded"
 step port_registers
 
-# Design and timing repair
-# Sizing only: a buffer or a moved connection makes a net that the extracted
-# parasitics do not hold, and the resizer then sees it without wire (EST-0027).
-# In run 10 repair_design so sized a clkbuf_1 for a 0.18 pF wire (-1.70 ns
-# at ss once extracted). Drivers of pins over 90% of the slew limit at ss
-# take the next drive strength of their own function, at most four rounds;
-# clock tree drivers stay as the tree built them. Setup is repaired by sizing
-# alone.
-proc slew_violators {} {
+# Electrical violations
+# Pins over 90% of the slew limit at ss are repaired. The round reports the
+# pins over the limit itself, and capacitance and timing misses, so that the
+# stage can tell a clean database from one that still needs work.
+set slew_limit 0.75
+proc slew_violators {limit} {
     set pins {}
+    set_max_transition $limit [current_design]
     sta::redirect_string_begin
     report_check_types -max_slew -violators -scenes ss
     set text [sta::redirect_string_end]
@@ -104,6 +93,68 @@ proc slew_violators {} {
     }
     return $pins
 }
+proc capacitance_violators {} {
+    set pins {}
+    sta::redirect_string_begin
+    report_check_types -max_capacitance -violators
+    set text [sta::redirect_string_end]
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        } elseif {[regexp {VIOLATED} $line]} {
+            error "capacitance report: unparsed line: $line"
+        }
+    }
+    return $pins
+}
+unset_case_analysis [get_ports scan_en]
+set over_limit [slew_violators $slew_limit]
+set over_margin [slew_violators [expr {0.9 * $slew_limit}]]
+set_max_transition $slew_limit [current_design]
+set capacitance [capacitance_violators]
+set_case_analysis 0 [get_ports scan_en]
+set setup [sta::worst_slack -max -scene ss]
+set hold [sta::worst_slack -min -scene ff]
+set setup_margin [setting GCP_FIX_SETUP_MARGIN 0.03]
+set status [open $round_dir/status w]
+puts $status "slew over the limit: [llength $over_limit] [lrange $over_limit 0 9]"
+puts $status "slew over 90%: [llength $over_margin]"
+puts $status "capacitance over the limit: [llength $capacitance] [lrange $capacitance 0 9]"
+puts $status [format "setup %.3f ns at ss, hold %.3f ns at ff" $setup $hold]
+close $status
+puts [format "fix round %d: %d slew pins over the limit, %d over 90%%, %d capacitance pins, setup %.3f ns, hold %.3f ns" \
+    $round [llength $over_limit] [llength $over_margin] [llength $capacitance] $setup $hold]
+proc round_result {round_dir result} {
+    set out [open $round_dir/result w]
+    puts $out $result
+    close $out
+    puts "fix round [file tail $round_dir]: $result"
+}
+set within [expr {[llength $over_limit] == 0 && [llength $capacitance] == 0 && $setup >= 0 && $hold >= 0}]
+if {[llength $over_margin] == 0 && [llength $capacitance] == 0 && $setup >= $setup_margin && $hold >= 0 && $padded == 0} {
+    round_result $round_dir clean
+    exit 0
+}
+
+# The last round only judges.
+if {[setting GCP_FIX_LAST 0]} {
+    if {$within && $padded == 0} {
+        round_result $round_dir within
+        exit 0
+    }
+    round_result $round_dir failed
+    error "fix: limits missed after the last round: [llength $over_limit] slew pins ([lrange $over_limit 0 9]),\
+        [llength $capacitance] capacitance pins ([lrange $capacitance 0 9]), setup $setup ns, hold $hold ns, $padded port registers padded"
+}
+step violations
+
+# Slew repair
+# A driver whose own output pin is within the limit while a load is over it
+# drives an RC-limited wire, and a stronger cell hardly helps: such a net gets
+# a buf_8 halfway between the driver and the centre of the late loads, which
+# then drives those loads. Any other driver takes the next drive strength of
+# its function, and a repeater once none is left. Clock tree drivers stay as
+# the tree built them.
 proc stronger_master {master} {
     if {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_([0-9]+)$} $master -> function drive]} { return "" }
     foreach next {1 2 4 6 8 12 16} {
@@ -113,41 +164,69 @@ proc stronger_master {master} {
     }
     return ""
 }
-unset_case_analysis [get_ports scan_en]
-set_max_transition [expr {0.9 * 0.75}] [current_design]
+proc pin_centre {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set late_loads {}
+foreach pin $over_margin {
+    set net [get_nets -quiet -of_objects [get_pins $pin]]
+    if {[llength $net] == 0} continue
+    dict lappend late_loads [get_full_name $net] $pin
+}
 set upsized 0
-for {set round 1} {$round <= 4} {incr round} {
-    set drivers {}
-    foreach pin [slew_violators] {
-        set net [get_nets -quiet -of_objects [get_pins $pin]]
-        if {[llength $net] == 0} continue
-        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-            dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
-        }
+set repeaters 0
+dict for {net_name pins} $late_loads {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+    set driver NULL
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm }
     }
-    puts "slew round $round: [dict size $drivers] drivers"
-    if {[dict size $drivers] == 0} break
-    foreach name [dict keys $drivers] {
-        set inst [$block findInst $name]
-        if {$inst eq "NULL" || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} continue
-        set clock_driver 0
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { set clock_driver 1 }
-        }
-        if {$clock_driver} { puts "slew: $name drives a clock net, left to the clock tree"; continue }
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    set name [$inst getName]
+    set driver_pin [get_pins "[string map {\\ {}} $name]/[[$driver getMTerm] getName]"]
+    set driver_slew [get_property $driver_pin slew_max]
+    set loads {}
+    foreach pin $pins {
+        if {$pin ne [get_full_name $driver_pin]} { lappend loads $pin }
+    }
+    set master ""
+    if {[llength $loads] == 0 || $driver_slew > 0.5 * $slew_limit} {
         set master [stronger_master [[$inst getMaster] getName]]
-        if {$master eq ""} { puts "slew: no stronger cell for $name"; continue }
+    }
+    if {$master ne ""} {
         puts "slew: $name [[$inst getMaster] getName] -> $master"
         replace_cell $name $master
         incr upsized
+        continue
     }
+    if {[llength $loads] == 0} { puts "slew: $name drives its own pin over the limit and has no stronger cell"; continue }
+    lassign [pin_centre $driver] driver_x driver_y
+    set sum_x 0
+    set sum_y 0
+    foreach pin $loads {
+        lassign [pin_centre [$block findITerm [string map {\\ {}} $pin]]] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set x [microns [expr {($driver_x + $sum_x / [llength $loads]) / 2}]]
+    set y [microns [expr {($driver_y + $sum_y / [llength $loads]) / 2}]]
+    incr repeaters
+    puts [format "slew: repeater %d on %s for %d loads at (%.1f, %.1f), driver slew %.3f ns" $repeaters $net_name [llength $loads] $x $y $driver_slew]
+    insert_buffer -net $net_name -load_pins [get_pins $loads] -buffer_cell sky130_fd_sc_hd__buf_8 -location [list $x $y] \
+        -buffer_name fix_repeater_${round}_$repeaters -net_name fix_repeater_net_${round}_$repeaters
 }
-set_max_transition 0.75 [current_design]
-puts "slew drivers upsized: $upsized"
+puts "slew drivers upsized: $upsized, repeaters: $repeaters"
+
+# Setup and hold
+# Setup is repaired by sizing alone, since a new net has no extracted wire in
+# this round. Hold takes delay buffers with scan_en free.
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin [setting GCP_FIX_SETUP_MARGIN 0.03] -skip_pin_swap \
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap \
     -skip_buffering -skip_gate_cloning -skip_buffer_removal
-report_stage_timing fix_sized $build_dir
+report_stage_timing fix_round${round}_sized $round_dir
 unset_case_analysis [get_ports scan_en]
 if {[sta::worst_slack -min -scene ff] < 0} {
     repair_timing -hold -hold_margin [setting GCP_FIX_HOLD_MARGIN 0.05] -max_buffer_percent 1
@@ -192,32 +271,24 @@ foreach inst [$block getInsts] {
 puts "fix cells: [llength $changed] new or resized, $moved moved or resized in all, [dict size $touched] nets routed again"
 step legalisation
 
-# Routing of the changed nets
-foreach net [dict keys $touched] {
+# Patched database for the held-wire router
+# Every net that touches a new, resized or moved cell loses its wires and is
+# routed again. All other wires are held.
+set nets_file [open $round_dir/nets.txt w]
+foreach net [lsort [dict keys $touched]] {
     set found [$block findNet $net]
     if {[$found getWire] ne "NULL"} { odb::dbWire_destroy [$found getWire] }
+    puts $nets_file $net
 }
-pin_access
-global_route -end_incremental -congestion_report_file $build_dir/fix_grt_congestion.rpt
-step global_route
-
-detailed_route_with_retries [list -output_drc $build_dir/fix_route_drc.rpt -verbose 1] \
-    [setting GCP_FIX_LOG $build_dir/fix.log]
-antenna_rounds [list -output_drc $build_dir/fix_route_drc.rpt -verbose 1] $build_dir/fix_antennas.rpt
-step detailed_route
-
-write_db $build_dir/fix.odb
-
-# The routed result read again with its own extraction, as before the repair.
-# It comes after the database is written, because extract_parasitics drops
-# the router's patches (1,561 met3 minimum-area markers at sign-off in the
-# first pass of run 11, which extracted before writing).
-foreach {corner rules} {ss max ff min} {
-    define_process_corner -ext_model_index 0 $rules
-    extract_parasitics -ext_model_file $pdk_root/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
-    write_spef $build_dir/fix_after_$corner.spef
+close $nets_file
+if {[dict size $touched] == 0} {
+    if {!$within} {
+        round_result $round_dir failed
+        error "fix: round $round found nothing to change, with [llength $over_limit] slew pins, [llength $capacitance] capacitance pins, setup $setup ns and hold $hold ns"
+    }
+    round_result $round_dir unchanged
+    exit 0
 }
-read_spef -corner ss $build_dir/fix_after_ss.spef
-read_spef -corner ff $build_dir/fix_after_ff.spef
-report_stage_timing fix_after $build_dir
-step extract_after
+write_def $round_dir/patched.def
+round_result $round_dir edited
+step patched_def

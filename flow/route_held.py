@@ -1,0 +1,620 @@
+#!/usr/bin/env python3
+"""Routing of changed nets on a routed block, with every other net's wires held."""
+
+import argparse
+import os
+import re
+import subprocess
+import sys
+import time
+
+FLOW = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.dirname(FLOW)
+DIODE = "sky130_fd_sc_hd__diode_2"
+ATTEMPTS = 4
+EARLY_END_ITERATION = 12
+
+
+class RouteError(Exception):
+    pass
+
+
+# DEF sections
+# An entry starts with "- NAME" and ends with the first line whose last token
+# is ";". write_def puts every entry on lines of its own.
+def read_sections(path, names):
+    """Header, entries and end line of each named section, and the text around them."""
+    with open(path) as handle:
+        lines = handle.read().split("\n")
+    sections = {}
+    index = 0
+    while index < len(lines):
+        words = lines[index].split()
+        if len(words) == 3 and words[0] in names and words[2] == ";" and words[0] not in sections:
+            name = words[0]
+            start = index
+            entries = []
+            index += 1
+            while index < len(lines) and lines[index].split()[:2] != ["END", name]:
+                if not lines[index].strip():
+                    index += 1
+                    continue
+                if not lines[index].lstrip().startswith("- "):
+                    raise RouteError(f"{path}:{index + 1}: unparsed line in {name}: {lines[index]!r}")
+                first = index
+                while not lines[index].rstrip().endswith(";"):
+                    index += 1
+                    if index >= len(lines):
+                        raise RouteError(f"{path}: {name} entry at line {first + 1} has no end")
+                entries.append("\n".join(lines[first:index + 1]))
+                index += 1
+            if index >= len(lines):
+                raise RouteError(f"{path}: no END {name}")
+            if int(words[1]) != len(entries):
+                raise RouteError(f"{path}: {name} says {words[1]} entries, holds {len(entries)}")
+            sections[name] = (start, index, entries)
+        index += 1
+    for name in names:
+        if name not in sections and name != "VIAS":
+            raise RouteError(f"{path}: no {name} section")
+    return lines, sections
+
+
+def entry_name(entry):
+    return entry.split()[1]
+
+
+def by_name(entries):
+    found = {}
+    for entry in entries:
+        name = entry_name(entry)
+        if name in found:
+            raise RouteError(f"{name} appears twice")
+        found[name] = entry
+    return found
+
+
+def connections(entry):
+    """Pins of a NETS entry, up to its first wiring statement."""
+    head = re.split(r"\+ (?:ROUTED|FIXED|COVER|NOSHIELD|USE|SOURCE|WEIGHT|NONDEFAULTRULE|PROPERTY)\b", entry, maxsplit=1)[0]
+    return re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
+
+
+def has_wiring(entry):
+    return re.search(r"\+ (ROUTED|FIXED|COVER)\b", entry) is not None
+
+
+# Router patches
+# A patch is written as "NEW met1 ( 2315425 732870 ) RECT ( 0 -70 340 70 )",
+# relative to the point before it. odb's wire path iterator leaves patches
+# out, so they are read from the DEF text.
+PATCH = re.compile(r"(?:NEW|ROUTED|FIXED|COVER)\s+(\S+)\s+(?:(?:TAPER|TAPERRULE\s+\S+|STYLE\s+\d+)\s+)*\(\s*(-?\d+)\s+(-?\d+)(?:\s+-?\d+)?\s*\)\s*"
+                   r"(?:MASK\s+\d+\s+)?RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)")
+
+
+def patches(entry):
+    found = []
+    for layer, x, y, x1, y1, x2, y2 in PATCH.findall(entry):
+        x, y = int(x), int(y)
+        found.append((layer, x + int(x1), y + int(y1), x + int(x2), y + int(y2)))
+    if len(found) != len(re.findall(r"\bRECT\b", entry)):
+        raise RouteError(f"unparsed patch in net {entry_name(entry)}")
+    return found
+
+
+# Net list
+# Names are taken as write_def prints them, which is also what odb getName
+# returns (a bus bit as data\[3\], a hierarchy divider as a plain dot). A
+# name given without the escapes (data[3]) is matched to the escaped one if
+# exactly one net fits.
+def read_net_list(path, nets):
+    with open(path) as handle:
+        names = [line.strip() for line in handle if line.strip() and not line.lstrip().startswith("#")]
+    if not names:
+        raise RouteError(f"{path} lists no net")
+    plain = {}
+    for name in nets:
+        plain.setdefault(name.replace("\\", ""), []).append(name)
+    found = []
+    for name in names:
+        if name in nets:
+            found.append(name)
+        elif len(plain.get(name.replace("\\", ""), [])) == 1:
+            found.append(plain[name.replace("\\", "")][0])
+        else:
+            raise RouteError(f"{path}: net {name} is not in the DEF")
+    return sorted(set(found))
+
+
+def setup_lefs(lefs):
+    """The technology and cell LEF of the block setup, and the SRAM LEFs unless given."""
+    script = ("source flow/gcp/setup.tcl\n"
+              "puts $tech_lef\nputs $cell_lef\nputs [join $sram_lefs \\n]\n")
+    result = subprocess.run(["tclsh"], input=script, cwd=ROOT, capture_output=True, text=True)
+    if result.returncode != 0:
+        raise RouteError(f"flow/gcp/setup.tcl: {result.stderr.strip()}")
+    found = result.stdout.split()
+    paths = found[:2] + (lefs if lefs else found[2:])
+    for path in paths:
+        if not os.path.isfile(os.path.join(ROOT, path)):
+            raise RouteError(f"LEF {path} is missing")
+    return [os.path.join(ROOT, path) for path in paths]
+
+
+def openroad(args, log, env=None):
+    start = time.time()
+    with open(log, "w") as handle:
+        code = subprocess.run(["openroad", "-exit", "-no_init"] + args, cwd=ROOT, stdout=handle,
+                              stderr=subprocess.STDOUT, env=env).returncode
+    return code, time.time() - start
+
+
+def log_tail(log, count=15):
+    with open(log) as handle:
+        return "".join(handle.readlines()[-count:])
+
+
+# Scratch database
+# Every routed net but the listed ones becomes special, with each shape of its
+# wire as a special box. The routers take special wires as fixed shapes and
+# leave their nets alone. Nets without wire and with fewer than two pins are
+# made special too, so that only the listed nets are routed.
+def hold_session(args):
+    import odb
+    import openroad as ord_py
+
+    tech = ord_py.Tech()
+    for lef in args.lef:
+        tech.readLef(lef)
+    design = ord_py.Design(tech)
+    design.readDef(args.def_file)
+    block = design.getBlock()
+    if block is None:
+        sys.exit(f"route_held: no block read from {args.def_file}")
+    with open(args.nets) as handle:
+        routed = set(line.strip() for line in handle if line.strip())
+
+    held_patches = {}
+    with open(args.patches) as handle:
+        for line in handle:
+            name, layer, *box = line.split()
+            held_patches.setdefault(name, []).append((layer, *map(int, box)))
+    layers = {layer.getName(): layer for layer in tech.getTech().getLayers()}
+    for name, boxes in held_patches.items():
+        for layer, *_ in boxes:
+            if layer not in layers:
+                sys.exit(f"route_held: patch of net {name} on unknown layer {layer}")
+
+    held = 0
+    shapes = 0
+    for net in block.getNets():
+        if net.isSpecial():
+            continue
+        name = net.getName()
+        wire = net.getWire()
+        if name in routed:
+            routed.discard(name)
+            if wire is not None:
+                odb.dbWire_destroy(wire)
+            continue
+        if wire is None:
+            if len(net.getITerms()) + len(net.getBTerms()) > 1:
+                sys.exit(f"route_held: net {name} is neither routed nor listed")
+            net.setSpecial()
+            continue
+        swire = odb.dbSWire_create(net, "ROUTED")
+        paths = odb.dbWirePathItr()
+        paths.begin(wire)
+        path = odb.dbWirePath()
+        item = odb.dbWirePathShape()
+        while paths.getNextPath(path):
+            while paths.getNextShape(item):
+                shape = item.shape
+                if shape.isVia():
+                    via = shape.getTechVia() or shape.getVia()
+                    x, y = shape.getViaXY()
+                    odb.dbSBox_create(swire, via, x, y, "NONE")
+                else:
+                    odb.dbSBox_create(swire, shape.getTechLayer(), shape.xMin(), shape.yMin(),
+                                      shape.xMax(), shape.yMax(), "NONE")
+                shapes += 1
+        for layer, x1, y1, x2, y2 in held_patches.get(name, []):
+            odb.dbSBox_create(swire, layers[layer], x1, y1, x2, y2, "NONE")
+            shapes += 1
+        odb.dbWire_destroy(wire)
+        net.setSpecial()
+        held += 1
+    if routed:
+        sys.exit("route_held: listed nets missing from the scratch database: " + " ".join(sorted(routed)))
+    print(f"route_held: {held} nets held with {shapes} special shapes")
+    design.writeDef(args.out)
+
+
+# Connectivity
+# Each routed net's wire shapes, via layers and pin shapes are joined where
+# they touch on a layer. Every pin of the net must end up in one group.
+def connected_groups(items):
+    parent = list(range(len(items)))
+
+    def root(index):
+        while parent[index] != index:
+            parent[index] = parent[parent[index]]
+            index = parent[index]
+        return index
+
+    by_layer = {}
+    for index, (boxes, _) in enumerate(items):
+        for layer, box in boxes:
+            by_layer.setdefault(layer, []).append((box, index))
+    for boxes in by_layer.values():
+        boxes.sort()
+        for position, (box, index) in enumerate(boxes):
+            for other, other_index in boxes[position + 1:]:
+                if other[0] > box[2]:
+                    break
+                if other[1] <= box[3] and other[3] >= box[1]:
+                    parent[root(index)] = root(other_index)
+    return [root(index) for index in range(len(items))]
+
+
+def net_opens(odb, net):
+    items = []
+    paths = odb.dbWirePathItr()
+    paths.begin(net.getWire())
+    path = odb.dbWirePath()
+    item = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(item):
+            shape = item.shape
+            if shape.isVia():
+                via = shape.getTechVia() or shape.getVia()
+                x, y = shape.getViaXY()
+                boxes = [(box.getTechLayer().getName(), (box.xMin() + x, box.yMin() + y, box.xMax() + x, box.yMax() + y))
+                         for box in via.getBoxes()]
+            else:
+                boxes = [(shape.getTechLayer().getName(), (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))]
+            items.append((boxes, None))
+    for iterm in net.getITerms():
+        boxes = []
+        shapes = odb.dbITermShapeItr()
+        shapes.begin(iterm)
+        shape = odb.dbShape()
+        while shapes.next(shape):
+            if shape.getTechLayer() is not None:
+                boxes.append((shape.getTechLayer().getName(), (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())))
+        items.append((boxes, iterm.getInst().getName() + "/" + iterm.getMTerm().getName()))
+    for bterm in net.getBTerms():
+        boxes = []
+        for pin in bterm.getBPins():
+            for box in pin.getBoxes():
+                boxes.append((box.getTechLayer().getName(), (box.xMin(), box.yMin(), box.xMax(), box.yMax())))
+        items.append((boxes, bterm.getName()))
+    groups = connected_groups(items)
+    pins = [(group, name) for group, (_, name) in zip(groups, items) if name is not None]
+    if len(pins) < 2:
+        return []
+    main = max(set(group for group, _ in pins), key=lambda group: sum(1 for other, _ in pins if other == group))
+    return [name for group, name in pins if group != main]
+
+
+def finish_session(args):
+    import odb
+    import openroad as ord_py
+
+    tech = ord_py.Tech()
+    for lef in args.lef:
+        tech.readLef(lef)
+    design = ord_py.Design(tech)
+    design.readDef(args.def_file)
+    block = design.getBlock()
+    if block is None:
+        sys.exit(f"route_held: no block read from {args.def_file}")
+    with open(args.nets) as handle:
+        routed = [line.strip() for line in handle if line.strip()]
+    failures = []
+    for name in routed:
+        net = block.findNet(name)
+        if net is None:
+            failures.append(f"{name}: not in the final DEF")
+            continue
+        if len(net.getITerms()) + len(net.getBTerms()) < 2:
+            continue
+        if net.getWire() is None:
+            failures.append(f"{name}: no wire")
+            continue
+        for pin in net_opens(odb, net):
+            failures.append(f"{name}: pin {pin} is not connected")
+    for failure in failures:
+        print(f"route_held: open {failure}")
+    if failures:
+        sys.exit(f"route_held: {len(failures)} opens on the routed nets")
+    print(f"route_held: {len(routed)} routed nets connected")
+
+    # Global connections and block properties
+    # A DEF holds neither. The supply rules are rebuilt from the special
+    # nets' pins, "( * VPWR ) ( * VPB )" or the same pins listed cell by cell
+    # giving the rule ^(VPWR|VPB)$ on VPWR. They connect the new diodes' supply
+    # pins, and a later global_connect still reaches new cells. Properties
+    # (the Verilog reader's bus order, the resizer's limits) come from the
+    # stage's own database when it is given.
+    _, sections = read_sections(args.def_file, ["COMPONENTS", "SPECIALNETS", "NETS"])
+    for entry in sections["SPECIALNETS"][2]:
+        pins = []
+        for inst, pin in connections(entry):
+            if inst != "PIN" and pin not in pins:
+                pins.append(pin)
+        if not pins:
+            continue
+        net = block.findNet(entry_name(entry))
+        odb.dbGlobalConnect_create(net, None, ".*", "^(" + "|".join(pins) + ")$")
+        print(f"route_held: global connection {net.getName()} {'|'.join(pins)}")
+    block.globalConnect(False, False)
+    floating = []
+    for inst in block.getInsts():
+        for iterm in inst.getITerms():
+            if iterm.getSigType() in ("POWER", "GROUND") and iterm.getNet() is None:
+                floating.append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
+    if floating:
+        sys.exit(f"route_held: {len(floating)} supply pins unconnected, first {' '.join(floating[:5])}")
+    if args.base:
+        base_db = odb.dbDatabase.create()
+        odb.read_db(base_db, args.base)
+        base_block = base_db.getChip().getBlock()
+        copied = 0
+        for prop in odb.dbProperty.getProperties(base_block):
+            name = prop.getName()
+            for kind, create in ((odb.dbStringProperty, odb.dbStringProperty_create),
+                                 (odb.dbIntProperty, odb.dbIntProperty_create),
+                                 (odb.dbBoolProperty, odb.dbBoolProperty_create),
+                                 (odb.dbDoubleProperty, odb.dbDoubleProperty_create)):
+                found = kind.find(base_block, name)
+                if found is not None:
+                    if kind.find(block, name) is None:
+                        create(block, name, found.getValue())
+                        copied += 1
+                    break
+            else:
+                sys.exit(f"route_held: block property {name} of {args.base} has an unknown type")
+        print(f"route_held: {copied} block properties from {args.base}")
+    odb.write_db(design.getDb(), args.out)
+
+
+# Splice
+# The final DEF is the patched DEF with the routed nets' entries, the new
+# diodes and any new vias taken from the routed scratch DEF.
+def splice(patched_path, routed_path, routed_names, out_path):
+    sections = ["VIAS", "COMPONENTS", "SPECIALNETS", "NETS"]
+    lines, patched = read_sections(patched_path, sections)
+    _, routed = read_sections(routed_path, sections)
+
+    patched_cells = by_name(patched["COMPONENTS"][2])
+    routed_cells = by_name(routed["COMPONENTS"][2])
+    for name, entry in patched_cells.items():
+        if name not in routed_cells:
+            raise RouteError(f"component {name} is missing after routing")
+        if entry.split() != routed_cells[name].split():
+            raise RouteError(f"component {name} changed in routing: {routed_cells[name].strip()}")
+    diodes = [entry for name, entry in routed_cells.items() if name not in patched_cells]
+    for entry in diodes:
+        if entry.split()[2] != DIODE:
+            raise RouteError(f"routing added a cell that is not a diode: {entry.strip()}")
+    diode_names = set(entry_name(entry) for entry in diodes)
+
+    patched_nets = by_name(patched["NETS"][2])
+    routed_nets = by_name(routed["NETS"][2])
+    for name in routed_nets:
+        if name not in patched_nets:
+            raise RouteError(f"routing added net {name}")
+    replaced = {}
+    for name, entry in routed_nets.items():
+        if name in routed_names or name not in patched_nets or not re.search(r"\+ USE (POWER|GROUND)\b", entry):
+            continue
+        before = set(connections(patched_nets[name]))
+        after = set(connections(entry))
+        if not before <= after or any(inst not in diode_names for inst, _ in after - before):
+            raise RouteError(f"supply net {name} changed its pins in routing")
+        replaced[name] = entry
+    for name in routed_names:
+        entry = routed_nets.get(name)
+        if entry is None:
+            raise RouteError(f"routed net {name} is missing from the routed DEF")
+        before = set(connections(patched_nets[name]))
+        after = set(connections(entry))
+        if not before <= after or any(inst not in diode_names for inst, _ in after - before):
+            raise RouteError(f"net {name} changed its pins in routing")
+        if not has_wiring(entry) and len(after) > 1:
+            raise RouteError(f"net {name} has no wiring in the routed DEF")
+        replaced[name] = entry
+
+    new_vias = []
+    if "VIAS" in routed:
+        patched_vias = by_name(patched["VIAS"][2]) if "VIAS" in patched else {}
+        for name, entry in by_name(routed["VIAS"][2]).items():
+            if name not in patched_vias:
+                new_vias.append(entry)
+            elif patched_vias[name].split() != entry.split():
+                raise RouteError(f"via {name} differs between the patched and the routed DEF")
+        if new_vias and "VIAS" not in patched:
+            raise RouteError("the routed DEF has vias and the patched DEF no VIAS section")
+
+    def section(name, entries):
+        start, end, _ = patched[name]
+        indent = lines[start][:len(lines[start]) - len(lines[start].lstrip())]
+        return [f"{indent}{name} {len(entries)} ;"] + entries + [lines[end]]
+
+    output = []
+    index = 0
+    for name in sorted(patched, key=lambda name: patched[name][0]):
+        start, end, entries = patched[name]
+        output.extend(lines[index:start])
+        if name == "COMPONENTS":
+            output.extend(section(name, entries + diodes))
+        elif name == "NETS":
+            output.extend(section(name, [replaced.get(entry_name(entry), entry) for entry in entries]))
+        elif name == "VIAS":
+            output.extend(section(name, entries + new_vias))
+        else:
+            output.extend(lines[start:end + 1])
+        index = end + 1
+    output.extend(lines[index:])
+    with open(out_path, "w") as handle:
+        handle.write("\n".join(output))
+    return len(diodes), len(patched_nets)
+
+
+def count_violations(report):
+    if not os.path.isfile(report):
+        raise RouteError(f"no router DRC report {report}")
+    with open(report) as handle:
+        return sum(1 for line in handle if line.lstrip().startswith("violation type"))
+
+
+def route(args):
+    start = time.time()
+    os.makedirs(args.dir, exist_ok=True)
+    work = os.path.abspath(args.dir)
+    lefs = setup_lefs(args.lef)
+
+    # Nets to route
+    _, sections = read_sections(args.def_file, ["COMPONENTS", "SPECIALNETS", "NETS"])
+    nets = by_name(sections["NETS"][2])
+    supplies = set(by_name(sections["SPECIALNETS"][2]))
+    routed = read_net_list(args.nets, nets)
+    for name in routed:
+        if name in supplies:
+            raise RouteError(f"listed net {name} is a special net")
+    pin_net = {}
+    for name, entry in nets.items():
+        if name in supplies:
+            continue
+        pins = connections(entry)
+        for inst, pin in pins:
+            pin_net[f"{inst}/{pin}"] = name
+        if name not in routed and len(pins) > 1 and not has_wiring(entry):
+            raise RouteError(f"net {name} has {len(pins)} pins and no wiring, and is not listed")
+
+    with open(os.path.join(work, "held_patches.txt"), "w") as handle:
+        for name, entry in nets.items():
+            if name in supplies:
+                continue
+            for patch in patches(entry):
+                handle.write(name + " " + " ".join(str(value) for value in patch) + "\n")
+
+    drc_report = args.drc_report or os.path.join(work, "route_drc.rpt")
+    antenna_report = args.antenna_report or os.path.join(work, "route_antennas.rpt")
+    router_time = 0.0
+    released = []
+    for attempt in range(1, ATTEMPTS + 1):
+        for stale in ("blocking.txt", "route_summary.txt", "routed.def"):
+            if os.path.isfile(os.path.join(work, stale)):
+                os.remove(os.path.join(work, stale))
+        with open(os.path.join(work, "routed_nets.txt"), "w") as handle:
+            handle.write("\n".join(routed) + "\n")
+
+        log = os.path.join(work, "hold.log")
+        code, _ = openroad(["-python", os.path.abspath(__file__), "--session", "hold", "--def", args.def_file,
+                            "--nets", os.path.join(work, "routed_nets.txt"), "--patches", os.path.join(work, "held_patches.txt"),
+                            "--out", os.path.join(work, "held.def")] + sum((["--lef", lef] for lef in lefs), []), log)
+        if code != 0:
+            raise RouteError(f"scratch database failed, see {log}:\n{log_tail(log)}")
+
+        # Attempts that can still release nets stop the router early.
+        log = os.path.join(work, f"route_{attempt}.log")
+        env = dict(os.environ, ROUTE_HELD_DIR=work, ROUTE_HELD_THREADS=str(args.threads),
+                   ROUTE_HELD_LEFS=" ".join(lefs), ROUTE_HELD_DRC=drc_report,
+                   ROUTE_HELD_ANTENNAS=antenna_report, ROUTE_HELD_DIODE=DIODE,
+                   ROUTE_HELD_END_ITER="" if attempt == ATTEMPTS else str(EARLY_END_ITERATION))
+        code, elapsed = openroad([os.path.join(FLOW, "route_held_route.tcl")], log, env)
+        router_time += elapsed
+        print(f"route_held: attempt {attempt}, {len(routed)} nets, {elapsed:.0f} s, exit {code}")
+        if code == 0:
+            break
+        with open(log) as handle:
+            text = handle.read()
+        blocking = os.path.join(work, "blocking.txt")
+        access = re.search(r"Pin (\S+) does not have access point", text)
+        if access is not None:
+            # A pin without an access point (DRT-1231) on a held net: that net
+            # gives up its wires and is routed too.
+            net = pin_net.get(access.group(1))
+            if net is None or net in routed:
+                raise RouteError(f"DRT-1231 on {access.group(1)}, which no held net owns, see {log}")
+            release = [net]
+        elif os.path.isfile(blocking):
+            with open(blocking) as handle:
+                release = sorted(set(line.strip() for line in handle if line.strip()) - set(routed))
+            if not release:
+                raise RouteError(f"violations between routed nets alone, see {drc_report} and {log}")
+        else:
+            raise RouteError(f"routing failed, see {log}:\n{log_tail(log)}")
+        if attempt == ATTEMPTS:
+            raise RouteError(f"routing failed after {ATTEMPTS} attempts, see {log}:\n{log_tail(log)}")
+        for net in release:
+            if net not in nets:
+                raise RouteError(f"the router names net {net}, which is not in the DEF")
+        print(f"route_held: held nets routed again: {' '.join(release)}")
+        released.extend(release)
+        routed = sorted(set(routed) | set(release))
+
+    with open(os.path.join(work, "route_summary.txt")) as handle:
+        summary = dict(line.split(None, 1) for line in handle.read().strip().split("\n"))
+    violations = count_violations(drc_report)
+    antennas = int(summary["antenna_violations"])
+    if violations or antennas:
+        raise RouteError(f"{violations} DRC violations ({drc_report}), {antennas} antenna violations "
+                         f"({antenna_report}) on the routed nets")
+
+    final_def = os.path.join(work, "final.def")
+    diodes, _ = splice(args.def_file, os.path.join(work, "routed.def"), routed, final_def)
+    if diodes != int(summary["diodes"]):
+        raise RouteError(f"the router reports {summary['diodes']} diodes, the routed DEF holds {diodes}")
+
+    log = os.path.join(work, "finish.log")
+    code, _ = openroad(["-python", os.path.abspath(__file__), "--session", "finish", "--def", final_def,
+                        "--nets", os.path.join(work, "routed_nets.txt"), "--out", os.path.abspath(args.out)]
+                       + (["--base", os.path.abspath(args.base)] if args.base else [])
+                       + sum((["--lef", lef] for lef in lefs), []), log)
+    if code != 0:
+        raise RouteError(f"final database failed, see {log}:\n{log_tail(log)}")
+
+    if released:
+        print(f"route_held: {len(released)} held nets were routed again: {' '.join(released)}")
+    print(f"held route: {len(routed)} nets routed ({len(released)} of them released), "
+          f"{len(nets) - len(supplies) - len(routed)} held, {diodes} diodes added, "
+          f"{router_time:.0f} s in the router, {violations} violations ({time.time() - start:.0f} s in all)")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Route the listed nets of a DEF and hold every other net's wires.")
+    parser.add_argument("--def", dest="def_file", required=True, help="patched DEF, changed nets without wires")
+    parser.add_argument("--nets", required=True, help="changed nets, one a line")
+    parser.add_argument("--out", required=True, help="routed database")
+    parser.add_argument("--dir", help="work folder")
+    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--drc-report")
+    parser.add_argument("--antenna-report")
+    parser.add_argument("--lef", action="append", default=[],
+                        help="macro LEF, repeatable (default: the SRAM LEFs of flow/gcp/setup.tcl)")
+    parser.add_argument("--base", help="database that the patched DEF came from, for its block properties")
+    parser.add_argument("--patches", help=argparse.SUPPRESS)
+    parser.add_argument("--session", choices=["hold", "finish"], help=argparse.SUPPRESS)
+    args = parser.parse_args()
+
+    args.lef = [os.path.abspath(lef) for lef in args.lef]
+    if args.session == "hold":
+        hold_session(args)
+        return
+    if args.session == "finish":
+        finish_session(args)
+        return
+    if not args.dir:
+        parser.error("--dir is required")
+    args.def_file = os.path.abspath(args.def_file)
+    try:
+        route(args)
+    except (RouteError, OSError, ValueError, KeyError) as error:
+        sys.exit(f"route_held: {error}")
+
+
+if __name__ == "__main__":
+    main()
