@@ -3,11 +3,12 @@ Wattlebird-GCP integration notes
 
 The block is delivered as a hard macro with its GDS, DEF, LEF, Liberty at
 ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, gate-level netlists with and
-without physical cells, SPEF at the same corners and the SDC of both modes,
-in one folder for each revision (``make handoff``) with a manifest that gives
-each file's checksum, the commit and the stage that made it. It is placed once per chip, between
-the range processor on its north edge and the weather processor on its south
-edge, with the long edges against those neighbours.
+without physical cells, SPEF at the same corners and the SDC of both modes
+at each corner, in one folder for each revision (``make handoff``) with a
+manifest that gives each file's checksum, the commit and the stage that made
+it. It is placed once per chip, between the range processor on its north
+edge and the weather processor on its south edge, with the long edges
+against those neighbours.
 
 
 Ports and sides
@@ -36,7 +37,61 @@ All signal pins are on met2 or met3 at the die edge. Their order and
 positions are listed in the Pin order document, which is generated from the
 placed database and changes until the outline is frozen. The budgets that the
 neighbours must meet are those of the plan's port budget table, counted from
-the mean clock arrival at the block's port registers.
+the mean clock arrival at the block's registers.
+
+
+Clocks
+------
+
+``core_clk`` and ``ring_clk`` have no latency in front of the block's pins
+and reach the registers through the block's own trees. To the chip's tree
+each clock pin is one sink, with the block's registers one insertion delay
+behind it. The chip has to deliver the clock to the pin that much earlier
+than to the neighbours' port registers, so that both sides line up at the
+block's mean arrival, from which the port budgets count. The figures below come from run 12's base
+database with each corner's Liberty and the hand-off folder's SPEF of that
+corner, without derates, as printed by the hand-off SDC sessions of
+``make handoff``. Arrivals are in ns after the edge at the clock pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - flip-flops, min / mean / max
+     - SRAM clock pins, min / mean / max
+   * - ``core_clk``
+     - ss_100C_1v60
+     - 3.629 / 4.154 / 4.446
+     - 3.633 / 3.831 / 4.119
+   * - ``core_clk``
+     - tt_025C_1v80
+     - 2.046 / 2.340 / 2.504
+     - 2.048 / 2.167 / 2.336
+   * - ``core_clk``
+     - ff_n40C_1v95
+     - 1.363 / 1.551 / 1.660
+     - 1.365 / 1.434 / 1.554
+   * - ``ring_clk``
+     - ss_100C_1v60
+     - 1.260 / 1.365 / 1.428
+     - none
+   * - ``ring_clk``
+     - tt_025C_1v80
+     - 0.719 / 0.782 / 0.816
+     - none
+   * - ``ring_clk``
+     - ff_n40C_1v95
+     - 0.485 / 0.529 / 0.552
+     - none
+
+``core_clk`` clocks 6,528 flip-flops and the 18 clock pins of the nine SRAMs,
+and ``ring_clk`` 142 flip-flops. The SRAM pins' loads come from their typical
+view at every corner, so their ss and ff figures are estimates. The scan
+lockup latch opens on the falling edge of ``core_clk`` and arrives 3.368,
+1.909 and 1.297 ns after it at ss, tt and ff. Sign-off times with 5% derates,
+so its late arrivals are 5% above these figures and its early ones 5% below.
+Revision 1's figures are within 8 ps of these.
 
 
 Resets
@@ -72,6 +127,136 @@ The supply nets are ``VPWR`` and ``VGND``, brought out as the horizontal met5
 straps of the block's grid, which the chip grid must reach from above or at
 the short edges. The SRAMs' ``vccd1`` and ``vssd1`` are tied to them inside
 the block. The drop analysis counts 6 mW for each SRAM.
+
+
+Scan shift
+----------
+
+In scan shift both clocks run at 50 ns from one tester source, and
+``scan_mode`` and ``scan_en`` are held at 1. The shift SDC gives every scan
+port 20 ns of the period for the logic outside the block, with a minimum of
+0 ns, counted like every other budget from its clock's mean register arrival.
+``scan_in[3:0]`` and ``scan_out[2:0]`` are on ``core_clk``, and ``scan_out[3]``
+is on ``ring_clk`` because chain 3 ends on the ring_clk registers.
+``scan_en`` and ``scan_mode`` get no delay. Both modes hold them by case
+analysis, so no path from them is timed, and the test logic should switch
+them only while both clocks are stopped.
+
+The worst path of each scan port with the hand-off shift SDC, from
+``make handoff-sdc-check`` on run 12's base (hand-off netlist and SPEF, the
+PDK's Liberty) is listed below. Times are in ns after the edge at the block's
+clock pin, so they contain the insertion delay. An input's arrival and
+required time are those at its first scan flip-flop, and the arrival includes
+the 20 ns or 0 ns budget. An output's times are those at the pin, and its
+required time includes the budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - check
+     - ss arrival / required
+     - ss slack
+     - ff arrival / required
+     - ff slack
+   * - ``scan_in[0]``
+     - setup
+     - 25.855 / 52.860
+     - 27.005
+     - 22.245 / 50.849
+     - 28.605
+   * - ``scan_in[0]``
+     - hold
+     - 5.298 / 4.014
+     - 1.284
+     - 2.028 / 1.573
+     - 0.455
+   * - ``scan_in[1]``
+     - setup
+     - 25.601 / 53.012
+     - 27.411
+     - 22.126 / 50.909
+     - 28.783
+   * - ``scan_in[1]``
+     - hold
+     - 5.114 / 4.181
+     - 0.932
+     - 1.929 / 1.608
+     - 0.321
+   * - ``scan_in[2]``
+     - setup
+     - 25.364 / 52.925
+     - 27.561
+     - 22.041 / 50.883
+     - 28.842
+   * - ``scan_in[2]``
+     - hold
+     - 4.916 / 4.120
+     - 0.796
+     - 1.865 / 1.608
+     - 0.257
+   * - ``scan_in[3]``
+     - setup
+     - 25.082 / 52.815
+     - 27.733
+     - 21.892 / 50.868
+     - 28.976
+   * - ``scan_in[3]``
+     - hold
+     - 4.607 / 3.978
+     - 0.629
+     - 1.716 / 1.562
+     - 0.154
+   * - ``scan_out[0]``
+     - setup
+     - 7.981 / 33.961
+     - 25.981
+     - 2.868 / 31.228
+     - 28.361
+   * - ``scan_out[0]``
+     - hold
+     - 6.992 / 3.996
+     - 2.997
+     - 2.564 / 1.523
+     - 1.041
+   * - ``scan_out[1]``
+     - setup
+     - 7.466 / 33.961
+     - 26.495
+     - 2.695 / 31.228
+     - 28.533
+   * - ``scan_out[1]``
+     - hold
+     - 6.587 / 3.996
+     - 2.591
+     - 2.414 / 1.523
+     - 0.890
+   * - ``scan_out[2]``
+     - setup
+     - 6.936 / 33.961
+     - 27.026
+     - 2.507 / 31.228
+     - 28.721
+   * - ``scan_out[2]``
+     - hold
+     - 6.129 / 3.996
+     - 2.134
+     - 2.246 / 1.523
+     - 0.723
+   * - ``scan_out[3]``
+     - setup
+     - 2.808 / 31.034
+     - 28.226
+     - 0.988 / 30.156
+     - 29.168
+   * - ``scan_out[3]``
+     - hold
+     - 2.442 / 1.348
+     - 1.094
+     - 0.882 / 0.553
+     - 0.330
+
+Revision 1's slacks are within 21 ps of these.
 
 
 Revisions
@@ -122,5 +307,69 @@ counted twice. The SRAMs have only a typical timing view, which every corner
 uses, so arcs through the SRAMs are estimates at ss and ff. The Liberty
 models cover functional mode only and carry no power pins. The LEF abstract
 covers the whole outline with obstructions on met1 to met5, and the supply
-pins are the met5 straps inside it. The SDCs source the sign-off's helper
-procedures (``/opt/signoff/sdc.tcl``), which the top needs to read them.
+pins are the met5 straps inside it.
+
+The project's constraints count every port budget from the clock's mean
+arrival at the registers through helper procedures of the sign-off command,
+which the chip's tools do not have. The hand-off SDCs are those constraints
+with the helper's answer written out. For each mode and corner
+(``gcp_func_ss_100C_1v60.sdc``, ``gcp_shift_ff_n40C_1v95.sdc`` and so on)
+``make handoff`` reads the final database with the corner's Liberty, the
+folder's SPEF and the helper, and writes each budget with the
+``-reference_pin`` that the helper chose, the register clock pin that arrives
+at the mean. Clocks are propagated unconditionally, and the files source
+nothing. The pin differs between corners, so each SDC belongs to its own
+corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - corner
+     - ``core_clk`` reference pin
+     - ``ring_clk`` reference pin
+   * - 0
+     - ss_100C_1v60
+     - ``gen_lane[0].u_lane.height[5]_reg/CLK``
+     - ``u_ring.held_address[1]_reg/CLK``
+   * - 0
+     - tt_025C_1v80
+     - ``gen_lane[2].u_lane.backscatter_table[434]_reg/CLK``
+     - ``u_ring.held_address[1]_reg/CLK``
+   * - 0
+     - ff_n40C_1v95
+     - ``gen_lane[0].u_lane.backscatter_table[247]_reg/CLK``
+     - ``u_ring.held_address[1]_reg/CLK``
+   * - 1
+     - ss_100C_1v60
+     - ``gen_lane[0].u_lane.backscatter_table[27]_reg/CLK``
+     - ``u_ring.held_address[0]_reg/CLK``
+   * - 1
+     - tt_025C_1v80
+     - ``gen_lane[0].u_lane.backscatter_table[511]_reg/CLK``
+     - ``u_ring.held_address[1]_reg/CLK``
+   * - 1
+     - ff_n40C_1v95
+     - ``gen_lane[0].u_lane.backscatter_table[138]_reg/CLK``
+     - ``u_ring.held_address[1]_reg/CLK``
+
+We tried fixed delays in place of the pin on the base at ss in functional
+mode, with the pin's late arrival added to each ``-max`` budget and its early
+arrival to each ``-min`` budget (subtracted for outputs). Every ``core_clk``
+port then timed within 1 ps, but ``scan_out[3]``, whose bound is a
+``set_max_delay`` that ignores clock latency, moved by 10.7 ns, and the
+numbers hold only under sign-off's 5% derates. The SDCs therefore keep the
+pins.
+
+``make handoff-sdc-check`` reads each revision's SDCs in a session of its
+own with nothing but the hand-off netlist and SPEF, the PDK's Liberty and
+LEF, and no file of the sign-off command, and compares every port's worst
+setup and hold slack with a session that reads the project's constraints the
+sign-off way, and with the slacks in sign-off's own timing facts. On run 12
+it passed for both revisions in both modes at ss and ff. Every one of the
+211 ports matched the sign-off way exactly at the reports' 0.1 ps. Of the 411
+timed setup and hold lines in functional mode (412 in shift), 401 (402) equal
+sign-off's own slacks. The other 10 are inputs whose worst path ends at a
+register that a worse path from elsewhere also reaches. Sign-off keeps only
+the worst path of each endpoint, so for these the check can only confirm that
+its figure is no better than ours.
