@@ -101,10 +101,13 @@ Known limits
   worst setup path of both revisions is an SRAM read (C3). At ff the pins are
   within 0.233 ns.
 - ``make model`` fails on one fault run, ``fault_set_with_write``: the
-  faulty rule breaks two assertions, and the three-thread verifier reports
-  either of them first, while the run expects one ("fill writes out of beat
-  order"). Every protocol run passes and every other fault run is caught as
-  expected.
+  faulty rule breaks two assertions, and the one-thread verifier reports
+  "tag set before every word of its tile is written" first, while the run
+  expects "fill writes out of beat order". The beat-order assertion fails in
+  the fault run ``fault_reversed_beats``, which breaks only the beat order.
+  Every protocol run passes and every other fault run is caught as expected,
+  in two runs of ``make model`` (25 and 26 min) on the working tree of commit
+  ``126dca7`` with the verifier's thread counts pinned.
 - In revision 0 a fill can wait without bound while gathers hold port 0
   (model finding M1). Revision 1 bounds it.
 - Two surviving mutants, which no legal input reaches (run 04).

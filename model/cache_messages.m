@@ -27,6 +27,7 @@ const
   NO_DRAIN: 1;
   SET_WITH_WRITE: 2;
   LOST_REPLAY: 3;
+  REVERSED_BEATS: 4;
   FAULT: NO_FAULT;
 
   CHOICES: SAMPLE_TILES * WORDS;
@@ -135,6 +136,15 @@ var
 function bank_of(word: word_t): bank_t;
 begin
   return word % BANKS;
+end;
+
+-- word that the fill unit writes for a beat
+function write_word(word: word_t): word_t;
+begin
+  if FAULT = REVERSED_BEATS then
+    return WORDS - 1 - word;
+  end;
+  return word;
 end;
 
 -- different words asked of a bank, counted up to three
@@ -315,11 +325,14 @@ begin
 end;
 
 rule "fill writes the head beat"
-  fill_state = WRITING & fill_count > 0 & isundefined(write_in[bank_of(fill[0].word)].slot) &
+  fill_state = WRITING & fill_count > 0 & isundefined(write_in[bank_of(write_word(fill[0].word))].slot) &
   (FAULT = SET_WITH_WRITE & fill[0].last -> tag_count < TAG_QUEUE)
 ==>
+var entry: entry_t;
 begin
-  write_in[bank_of(fill[0].word)] := fill[0];
+  entry := fill[0];
+  entry.word := write_word(fill[0].word);
+  write_in[bank_of(entry.word)] := entry;
   if FAULT = SET_WITH_WRITE & fill[0].last then
     send_tag(TAG_SET, fill[0].slot, fill[0].tile, fill[0].word = WORDS - 1);
   end;
@@ -592,7 +605,7 @@ begin
   assert entry.word = written[entry.slot] "fill writes out of beat order";
 
   -- The slot's old data is dead from its first write on, so it is dropped to keep the state space small.
-  if entry.word = 0 then
+  if written[entry.slot] = 0 then
     undefine memory[entry.slot];
   end;
   memory[entry.slot][entry.word] := entry.tile;

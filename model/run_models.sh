@@ -4,7 +4,6 @@ set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 work=${MODEL_BUILD:-$root/build/model}
-threads=3
 limit=300
 mkdir -p "$work"
 
@@ -24,6 +23,15 @@ run() {
   shift 4
   local source=$work/$name.m
   cp "$root/model/$model.m" "$source"
+
+  # A run that must fail stops at the first error that any thread reaches, so with two threads its state count,
+  # and its message where the fault breaks more than one check, change from run to run. Such runs get one thread,
+  # except the starve runs and the lost replay in the message model, which break one check only and need two
+  # threads to finish within the limit. A run that must pass explores every reachable state whatever the count.
+  local threads=1
+  case $expect:$name in
+    pass:* | *:starve_* | *:fault_lost_replay_messages) threads=2 ;;
+  esac
 
   local setting
   for setting in "$@"; do
@@ -87,6 +95,7 @@ run fence_eco         cache_pipeline off   pass ECO=true LANES=2 DESCRIPTORS=tru
 # Faulty rules must be caught
 run fault_no_drain        cache_messages stuck "fill write into a slot that a group still holds" FAULT=NO_DRAIN
 run fault_set_with_write  cache_messages stuck "fill writes out of beat order" FAULT=SET_WITH_WRITE
+run fault_reversed_beats  cache_messages stuck "fill writes out of beat order" FAULT=REVERSED_BEATS
 run fault_set_on_accept   cache_pipeline off   "valid tag holds its own tile" FAULT=SET_ON_ACCEPT
 run fault_clear_on_entry  cache_pipeline off   "valid tag holds its own tile" FAULT=CLEAR_ON_ENTRY
 run fault_set_wins        cache_pipeline off   "fill write into a slot with a valid tag" FAULT=SET_WINS

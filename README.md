@@ -91,18 +91,23 @@ revisions.
 | own: clock insertion delay and skew at port registers and SRAM clock pins | fails at ss in both revisions (SRAM pins 0.572 and 0.568 ns, pending), passes at ff | `make check-clocks`, `make eco-checks` |
 | own: final utilisation | pass, 46.4% | `make check-utilisation` |
 | reference model self-checks and committed cases equal to the generator's | pass | `make model-test cases-check` |
-| Murphi models of the fill, gather and replay protocol, both rules, with fault runs | fails (19 min, at commit `6f0f258`): every protocol run passes and every fault is caught, but `fault_set_with_write` reported another of the fault's violations than the one that the run expects (listed miss, below) | `make model` (outside CI) |
+| Murphi models of the fill, gather and replay protocol, both rules, with fault runs | fails (25 and 26 min, two runs on the working tree of commit `126dca7` with the thread counts pinned and `fault_reversed_beats` added): every protocol run passes and every other fault is caught, but `fault_set_with_write` reports another of the fault's violations than the one that the run expects (listed miss, below) | `make model` (outside CI) |
 | revision 1: bench, coverage and mutants on the patched sources; its cases, latency and stall reach | pass; nine hand-made faults of the ECO logic caught | `make eco-check eco-own-checks` |
 | revision 1: own proof that the revisions agree wherever preemption cannot fire | pass on run 12 (103.3 s against the base synthesis, 104.8 s against the base's layout netlist); the two-entry fault fails it (run 08) | `make eco-proof` (and `eco-proof-fault`, `eco-proof-undecided`, which must fail inside) |
 | flow gate on the placed design, floorplan check, `signoff --early` | pass | `make flow-gate check-floorplan early` |
 | hand-off folders and manifests; committed LEF, Liberty and SDC equal to the built ones | pass on run 12, both revisions (`rebuilt`, 6 of 6 each) | `make handoff`, then `signoff` |
 
 Known limits and open items, besides the pending list: `make model` fails on the fault run
-`fault_set_with_write`, which expects "fill writes out of beat order" and got "tag set before every
-word of its tile is written". The faulty rule breaks both assertions, and rumur explores with three
-threads, so the first violation that it reports changes from run to run: three runs of the same
-verifier gave the second, the first and the second again, and a one-thread build gives the second.
-The run stays as written and is listed here as a miss. Then: the two surviving mutants, which no legal
+`fault_set_with_write`, which expects "fill writes out of beat order" and gets "tag set before every
+word of its tile is written". The faulty rule breaks both assertions, and the verifier reports the
+first that it reaches. The runs that must fail now have one thread, so each stops at the same state
+every time, and this one gives the second assertion after 147,739 states in both runs of `make model`.
+The starve runs and `fault_lost_replay_messages` are the exception. They keep two threads to finish
+within five minutes (one thread took 286 s for `starve_base` and over 300 s for the other two), so
+their state counts change between runs while their messages do not. The beat-order assertion is seen to
+fail in `fault_reversed_beats`, whose fill unit writes each tile's two words in reverse order, and a
+run by hand of that fault with the assertion removed found no error in 22,736,309 states. The run
+stays as written and is listed here as a miss. Then: the two surviving mutants, which no legal
 input reaches (run 04); in the base rule a fill can wait without bound while gathers hold port 0
 (model finding M1), which revision 1 bounds; the bench's `fill_wait` figure is the longest wait at
 the fill port (2 cycles in both revisions), since the bench sees only the ports; the Murphi
