@@ -290,6 +290,16 @@ plus a cluster's wire, so the SRAM pins need no delay cells. They arrived
 0.20 ns early to 0.30 ns late at the clock stage of run 07, and 0.04 to
 0.55 ns early on run 12's routed base at ss.
 
+The four terrain banks are the exception. Their read data leave on the
+falling edge and have half a cycle to the C3 registers, while their address,
+control and write paths have a whole cycle. Once the trunk is built, each
+bank's two clock buffers are moved one level up the trunk, which clocks the
+banks about one trunk stage (0.4 to 0.5 ns at ss) before the registers, and
+the delay cells leave them alone. In run 12, with the banks clocked with the
+registers, the C3 read from bank 1 was the worst setup path of the block at
++0.122 ns, and a rebuild of the same netlist read -0.051 ns there. The
+windows below bound how early a bank may be.
+
 Once the tree exists, both modes' SDC are read again, so the port budgets
 count from the registers' mean arrival, and setup and hold are repaired with
 ``scan_en`` free, which gives the shift paths their hold delay too. The
@@ -640,6 +650,50 @@ nothing back within the cycle. A cell's capacitance is taken as its gate
 area times the thin oxide's 8.3 fF per um2 (decap_12 56 fF, decap_8 34 fF,
 decap_6 23 fF, decap_4 12 fF, decap_3 7 fF).
 
+Layout runs
+~~~~~~~~~~~
+
+Every layout stage runs at seven threads, set in ``flow.mk`` and written
+into each stage's stamp, because placement and routing repeat exactly only
+at a fixed thread count. Seven lets two builds run side by side on 15
+cores. The databases of two builds then differ in their bytes but write the
+same DEF, so the repeat is judged on DEF, GDS and netlist checksums.
+
+The last repairs work on the routed database with its own extraction, in
+rounds. A round extracts at ss and ff in a session of its own (the extractor
+drops the router's patches from the database in memory), then repairs:
+
+* a driver of a pin over 90% of the slew limit takes the next drive strength
+  of its function, unless its own output is within the limit while a load is
+  over it, or no stronger cell is left. Such a net is RC-limited, and gets a
+  buf_8 halfway between the driver and the late loads;
+* setup by sizing alone, since a new net has no extracted wire yet;
+* hold with delay buffers, with ``scan_en`` free.
+
+The changed cells are legalised with every other cell locked, and only the
+nets of new, resized or moved cells are routed again. A round that finds
+nothing to repair ends the stage. After four rounds a last one only judges,
+and the stage fails with the pins and paths still over a limit.
+
+Routing only the changed nets needs the held-wire router
+(``flow/route_held.py``), because the detailed router on a routed database
+takes up nearly every net, however small the change (45 to 63 minutes a
+round, up to 0.2 ns on the C3 read and about 100 new antenna diodes each
+time in runs 11 and 12). In a scratch database read from the patched DEF,
+every other signal and clock net becomes a special net with its wire
+shapes, so the router must route around it. A held net with a wire on the
+pin layers (li1 to met1) over a changed cell is routed too, since it would
+sit on the new pin access. Where the router still leaves a violation against
+a held wire, held nets within 1.5 um of it are released and the nets are
+routed again, at most five times. The routed nets' wiring and any new diodes
+are then spliced into the patched DEF, which becomes the stage's database.
+Held clock nets keep their shapes but lose their non-default spacing in the
+scratch database, so a new wire may pass at the normal spacing beside them.
+
+``scripts/compare_routes`` then compares the routed databases before and
+after the stage net by net, and fails if a net that the stage did not route
+changed its wires, pins or connectivity, or if a supply net changed.
+
 
 Protocol models
 ---------------
@@ -647,7 +701,7 @@ Protocol models
 The fill, gather and replay rules of the terrain cache were model-checked in
 Murphi before the cache RTL was written, and both models were brought up to
 date with the shared word read and with revision 1 (``make model``, outside
-CI, rumur on three threads, about 20 minutes). Each model runs for the
+CI, about 25 minutes). Each model runs for the
 base rule and for the ECO rule.
 
 With the shared word read a bank refuses a lane only when it is asked for a
@@ -730,6 +784,12 @@ full buffer behind a first beat.
      - 1,188,775
      - 145
 
+rumur's thread count is set for each run, so that a run repeats. A run that
+must fail has one thread and stops at the same state every time. The full
+explorations have two, which reach the same states in any order, and so do
+``fault_lost_replay_messages`` and both starve runs, which take more than
+five minutes on one thread.
+
 Faulty rules are kept behind a constant, and ``make model`` fails unless each
 of these runs fails with the error given:
 
@@ -744,6 +804,9 @@ of these runs fails with the error given:
      - fill write into a slot that a group still holds
    * - ``fault_set_with_write`` (messages)
      - tag set sent with the last write
+     - fill writes out of beat order
+   * - ``fault_reversed_beats`` (messages)
+     - each beat written to the mirror-image word
      - fill writes out of beat order
    * - ``fault_lost_replay_messages`` (messages, ECO)
      - a refused shared word replays only one of its lanes

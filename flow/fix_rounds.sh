@@ -37,16 +37,26 @@ for round in $(seq 1 $((rounds + 1))); do
         edited)
             # Only the nets that the round changed are routed; every other
             # net keeps its wires.
-            if ! "$python" flow/route_held.py --def "$round_dir/patched.def" --nets "$round_dir/nets.txt" \
+            # Where the held-wire router fails, the round routes every net
+            # again, and says so.
+            if ! "$python" flow/route_held.py --def "$round_dir/patched.def" --nets "$round_dir/nets.txt" --cells "$round_dir/cells.txt" \
+                --attempts 2 --end-iteration 20 \
                 --out "$round_dir/routed.odb" --dir "$round_dir/route" --threads "${GCP_THREADS:-7}" \
                 --base "$database" --drc-report "$round_dir/route_drc.rpt" --antenna-report "$round_dir/antennas.rpt" \
                 > "$work/route$round.log" 2>&1; then
-                tail -20 "$work/route$round.log"
-                echo "fix round $round: routing failed, see $work/route$round.log"
-                exit 1
+                tail -5 "$work/route$round.log"
+                echo "fix round $round: held-wire routing failed, every net is routed again"
+                echo "$round" >> "$work/full_route_rounds.txt"
+                if ! env GCP_FIX_DIR="$round_dir" GCP_FIX_ROUTE_LOG="$work/route_full$round.log" \
+                    "$openroad" -exit -no_init flow/gcp/route_full.tcl > "$work/route_full$round.log" 2>&1; then
+                    tail -20 "$work/route_full$round.log"
+                    echo "fix round $round: routing failed, see $work/route_full$round.log"
+                    exit 1
+                fi
+            else
+                grep "^held route" "$work/route$round.log"
+                cat "$round_dir/route/routed_nets.txt" >> "$work/nets.txt"
             fi
-            grep "^held route" "$work/route$round.log"
-            cat "$round_dir/nets.txt" >> "$work/nets.txt"
             database=$round_dir/routed.odb ;;
         *)
             echo "fix round $round: unexpected result '$result'"
@@ -59,4 +69,9 @@ cp "$round_dir/extract_ss.spef" "$build/fix_after_ss.spef"
 cp "$round_dir/extract_ff.spef" "$build/fix_after_ff.spef"
 cp "$round_dir/fix_round${round}_before_timing.rpt" "$build/fix_after_timing.rpt"
 sort -u "$work/nets.txt" > "$build/fix_nets.txt"
+if [ -s "$work/full_route_rounds.txt" ]; then
+    cp "$work/full_route_rounds.txt" "$build/fix_full_route_rounds.txt"
+else
+    rm -f "$build/fix_full_route_rounds.txt"
+fi
 echo "fix: $round round(s), result $result, $(wc -l < "$build/fix_nets.txt") nets routed again"

@@ -11,8 +11,10 @@ import time
 FLOW = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(FLOW)
 DIODE = "sky130_fd_sc_hd__diode_2"
-ATTEMPTS = 4
+ATTEMPTS = 5
 EARLY_END_ITERATION = 12
+BIN = 10000
+RELEASE_MARGIN = 2.0
 
 
 class RouteError(Exception):
@@ -185,8 +187,44 @@ def hold_session(args):
             if layer not in layers:
                 sys.exit(f"route_held: patch of net {name} on unknown layer {layer}")
 
+    # Held nets round a changed cell
+    # A wire on li1 to met2 within RELEASE_MARGIN of a new, resized or moved
+    # cell would crowd its pin access, where the router cannot move it, so
+    # such nets are routed too. Releasing only the nets that the router's
+    # violations named, or those over the cell itself, released the
+    # neighbours of the neighbours attempt after attempt (first round of run
+    # 13), since the released nets had no room to move.
+    listed = set(routed)
+    bins = {}
+    if args.cells:
+        margin = int(RELEASE_MARGIN * block.getDbUnitsPerMicron())
+        with open(args.cells) as handle:
+            for line in handle:
+                if not line.strip():
+                    continue
+                inst = block.findInst(line.strip())
+                if inst is None:
+                    sys.exit(f"route_held: changed cell {line.strip()} is not in the DEF")
+                box = inst.getBBox()
+                area = (box.xMin() - margin, box.yMin() - margin, box.xMax() + margin, box.yMax() + margin)
+                for column in range(area[0] // BIN, area[2] // BIN + 1):
+                    for row in range(area[1] // BIN, area[3] // BIN + 1):
+                        bins.setdefault((column, row), []).append(area)
+    pin_layers = {"li1", "mcon", "met1", "via", "met2"}
+
+    def over_changed_cell(layer, x1, y1, x2, y2):
+        if layer not in pin_layers:
+            return False
+        for column in range(x1 // BIN, x2 // BIN + 1):
+            for row in range(y1 // BIN, y2 // BIN + 1):
+                for ax1, ay1, ax2, ay2 in bins.get((column, row), ()):
+                    if x2 >= ax1 and x1 <= ax2 and y2 >= ay1 and y1 <= ay2:
+                        return True
+        return False
+
     held = 0
     shapes = 0
+    released = []
     for net in block.getNets():
         if net.isSpecial():
             continue
@@ -197,6 +235,28 @@ def hold_session(args):
             if wire is not None:
                 odb.dbWire_destroy(wire)
             continue
+        if wire is not None and bins:
+            over = False
+            paths = odb.dbWirePathItr()
+            paths.begin(wire)
+            path = odb.dbWirePath()
+            item = odb.dbWirePathShape()
+            while not over and paths.getNextPath(path):
+                while paths.getNextShape(item):
+                    shape = item.shape
+                    if shape.isVia():
+                        via = shape.getTechVia() or shape.getVia()
+                        names = [via.getBottomLayer().getName(), via.getTopLayer().getName()]
+                    else:
+                        names = [shape.getTechLayer().getName()]
+                    if any(over_changed_cell(layer_name, shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())
+                           for layer_name in names):
+                        over = True
+                        break
+            if over:
+                odb.dbWire_destroy(wire)
+                released.append(name)
+                continue
         if wire is None:
             if len(net.getITerms()) + len(net.getBTerms()) > 1:
                 sys.exit(f"route_held: net {name} is neither routed nor listed")
@@ -226,7 +286,10 @@ def hold_session(args):
         held += 1
     if routed:
         sys.exit("route_held: listed nets missing from the scratch database: " + " ".join(sorted(routed)))
-    print(f"route_held: {held} nets held with {shapes} special shapes")
+    if released:
+        with open(args.nets, "w") as handle:
+            handle.write("\n".join(sorted(listed | set(released))) + "\n")
+    print(f"route_held: {held} nets held with {shapes} special shapes, {len(released)} over changed cells released")
     design.writeDef(args.out)
 
 
@@ -480,6 +543,7 @@ def route(args):
     nets = by_name(sections["NETS"][2])
     supplies = set(by_name(sections["SPECIALNETS"][2]))
     routed = read_net_list(args.nets, nets)
+    listed = len(routed)
     for name in routed:
         if name in supplies:
             raise RouteError(f"listed net {name} is a special net")
@@ -504,7 +568,7 @@ def route(args):
     antenna_report = args.antenna_report or os.path.join(work, "route_antennas.rpt")
     router_time = 0.0
     released = []
-    for attempt in range(1, ATTEMPTS + 1):
+    for attempt in range(1, args.attempts + 1):
         for stale in ("blocking.txt", "route_summary.txt", "routed.def"):
             if os.path.isfile(os.path.join(work, stale)):
                 os.remove(os.path.join(work, stale))
@@ -514,16 +578,20 @@ def route(args):
         log = os.path.join(work, "hold.log")
         code, _ = openroad(["-python", os.path.abspath(__file__), "--session", "hold", "--def", args.def_file,
                             "--nets", os.path.join(work, "routed_nets.txt"), "--patches", os.path.join(work, "held_patches.txt"),
-                            "--out", os.path.join(work, "held.def")] + sum((["--lef", lef] for lef in lefs), []), log)
+                            "--out", os.path.join(work, "held.def")] + sum((["--lef", lef] for lef in lefs), [])
+                           + (["--cells", os.path.abspath(args.cells)] if args.cells else []), log)
         if code != 0:
             raise RouteError(f"scratch database failed, see {log}:\n{log_tail(log)}")
+        with open(os.path.join(work, "routed_nets.txt")) as handle:
+            routed = [line.strip() for line in handle if line.strip()]
 
         # Attempts that can still release nets stop the router early.
         log = os.path.join(work, f"route_{attempt}.log")
         env = dict(os.environ, ROUTE_HELD_DIR=work, ROUTE_HELD_THREADS=str(args.threads),
                    ROUTE_HELD_LEFS=" ".join(lefs), ROUTE_HELD_DRC=drc_report,
                    ROUTE_HELD_ANTENNAS=antenna_report, ROUTE_HELD_DIODE=DIODE,
-                   ROUTE_HELD_END_ITER="" if attempt == ATTEMPTS else str(EARLY_END_ITERATION))
+                   ROUTE_HELD_END_ITER=str(args.end_iteration or "") if attempt == args.attempts
+                   else str(EARLY_END_ITERATION))
         code, elapsed = openroad([os.path.join(FLOW, "route_held_route.tcl")], log, env)
         router_time += elapsed
         print(f"route_held: attempt {attempt}, {len(routed)} nets, {elapsed:.0f} s, exit {code}")
@@ -547,8 +615,8 @@ def route(args):
                 raise RouteError(f"violations between routed nets alone, see {drc_report} and {log}")
         else:
             raise RouteError(f"routing failed, see {log}:\n{log_tail(log)}")
-        if attempt == ATTEMPTS:
-            raise RouteError(f"routing failed after {ATTEMPTS} attempts, see {log}:\n{log_tail(log)}")
+        if attempt == args.attempts:
+            raise RouteError(f"routing failed after {args.attempts} attempts, see {log}:\n{log_tail(log)}")
         for net in release:
             if net not in nets:
                 raise RouteError(f"the router names net {net}, which is not in the DEF")
@@ -579,7 +647,7 @@ def route(args):
 
     if released:
         print(f"route_held: {len(released)} held nets were routed again: {' '.join(released)}")
-    print(f"held route: {len(routed)} nets routed ({len(released)} of them released), "
+    print(f"held route: {len(routed)} nets routed ({listed} listed, {len(routed) - listed} held nets released), "
           f"{len(nets) - len(supplies) - len(routed)} held, {diodes} diodes added, "
           f"{router_time:.0f} s in the router, {violations} violations ({time.time() - start:.0f} s in all)")
 
@@ -595,6 +663,9 @@ def main():
     parser.add_argument("--antenna-report")
     parser.add_argument("--lef", action="append", default=[],
                         help="macro LEF, repeatable (default: the SRAM LEFs of flow/gcp/setup.tcl)")
+    parser.add_argument("--attempts", type=int, default=ATTEMPTS, help="routing attempts, each releasing the held nets in the way")
+    parser.add_argument("--end-iteration", type=int, help="the last attempt's last detailed-routing iteration (the router's own default if not given)")
+    parser.add_argument("--cells", help="new, resized and moved cells, one a line: held nets over them are routed too")
     parser.add_argument("--base", help="database that the patched DEF came from, for its block properties")
     parser.add_argument("--patches", help=argparse.SUPPRESS)
     parser.add_argument("--session", choices=["hold", "finish"], help=argparse.SUPPRESS)

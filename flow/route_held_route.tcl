@@ -46,6 +46,7 @@ step global_route
 # that they involve in blocking.txt, so that the next attempt can route the
 # held ones too.
 set route_args [list -output_drc $drc_report -verbose 1]
+set release_reach 1.5
 if {$::env(ROUTE_HELD_END_ITER) ne ""} { lappend route_args -droute_end_iter $::env(ROUTE_HELD_END_ITER) }
 proc route_clean {} {
     detailed_route {*}$::route_args
@@ -56,6 +57,30 @@ proc route_clean {} {
     if {$count == 0} return
     set nets {}
     foreach source [regexp -all -inline {net:\S+} $text] { dict set nets [string range $source 4 end] 1 }
+
+    # Held nets near a violation are released too. Releasing only the two
+    # nets that the report names found a new neighbour at the same pin in
+    # each of four attempts (first round of run 13).
+    set boxes {}
+    set reach [expr {round($::release_reach * [$::block getDbUnitsPerMicron])}]
+    foreach {all x1 y1 x2 y2} [regexp -all -inline {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} $text] {
+        set dbu [$::block getDbUnitsPerMicron]
+        lappend boxes [list [expr {round($x1 * $dbu) - $reach}] [expr {round($y1 * $dbu) - $reach}] \
+            [expr {round($x2 * $dbu) + $reach}] [expr {round($y2 * $dbu) + $reach}]]
+    }
+    foreach net [$::block getNets] {
+        if {![$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} continue
+        foreach wire [$net getSWires] {
+            foreach box [$wire getWires] {
+                foreach area $boxes {
+                    lassign $area x1 y1 x2 y2
+                    if {[$box xMax] >= $x1 && [$box xMin] <= $x2 && [$box yMax] >= $y1 && [$box yMin] <= $y2} {
+                        dict set nets [$net getName] 1
+                    }
+                }
+            }
+        }
+    }
     set channel [open $::work/blocking.txt w]
     puts $channel [join [dict keys $nets] \n]
     close $channel

@@ -490,6 +490,7 @@ step legalisation
 # routes them and holds every other net's wires, and flow/gcp/eco_finish.tcl
 # fills and writes the final database.
 set moved_cells {}
+set changed_cells {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $base_cells $name]} {
@@ -498,6 +499,7 @@ foreach inst [$block getInsts] {
         if {$master eq [$inst getMaster] && $nx == $x && $ny == $y} continue
         if {$nx != $x || $ny != $y} { lappend moved_cells $name }
     }
+    lappend changed_cells $name
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set touched [$net getName] 1 }
@@ -510,6 +512,9 @@ foreach net [lsort [dict keys $touched]] {
     if {[$found getWire] ne "NULL"} { odb::dbWire_destroy [$found getWire] }
     puts $channel $net
 }
+close $channel
+set channel [open $eco_dir/cells.txt w]
+puts -nonewline $channel [join $changed_cells \n]
 close $channel
 set channel [open $eco_dir/moved.txt w]
 puts -nonewline $channel [join [lsort $moved_cells] \n]
@@ -525,5 +530,6 @@ dict for {name place} $base_cells {
 }
 close $channel
 write_def $eco_dir/patched.def
+write_db $eco_dir/patched.odb
 puts "ECO patched database: [dict size $touched] nets to route, [llength $moved_cells] base cells moved"
 step patched_def

@@ -274,6 +274,17 @@ step legalisation
 # Patched database for the held-wire router
 # Every net that touches a new, resized or moved cell loses its wires and is
 # routed again. All other wires are held.
+set cells_file [open $round_dir/cells.txt w]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start_cells $name]} {
+        lassign [dict get $start_cells $name] master x y
+        lassign [$inst getLocation] nx ny
+        if {$master eq [[$inst getMaster] getName] && $nx == $x && $ny == $y} continue
+    }
+    puts $cells_file $name
+}
+close $cells_file
 set nets_file [open $round_dir/nets.txt w]
 foreach net [lsort [dict keys $touched]] {
     set found [$block findNet $net]
@@ -290,5 +301,6 @@ if {[dict size $touched] == 0} {
     exit 0
 }
 write_def $round_dir/patched.def
+write_db $round_dir/patched.odb
 round_result $round_dir edited
 step patched_def
