@@ -62,10 +62,10 @@ signoff:
 	$(MAKE) gds views THREADS=$(THREADS)
 	@status=0; \
 	$(SIGNOFF) --out build/signoff -j $(THREADS) || status=1; \
-	for check in own-checks scan-shift layout-checks; do $(MAKE) -k $$check THREADS=$(THREADS) || status=1; done; \
+	for check in own-checks scan-shift layout-checks handoff-sdc-check-rev0; do $(MAKE) -k $$check THREADS=$(THREADS) || status=1; done; \
 	$(MAKE) eco-gds handoff-rev1 THREADS=$(THREADS) || status=1; \
 	signoff run signoff/gcp_eco.toml --out build/signoff-eco -j $(THREADS) || status=1; \
-	for check in eco-own-checks eco-checks eco-proof; do $(MAKE) -k $$check THREADS=$(THREADS) || status=1; done; \
+	for check in eco-own-checks eco-checks eco-proof handoff-sdc-check-rev1; do $(MAKE) -k $$check THREADS=$(THREADS) || status=1; done; \
 	echo "make signoff: exit $$status"; exit $$status
 
 include tests/checks.mk

@@ -126,15 +126,22 @@ $(GCP_BUILD)/route.odb: $(GCP_BUILD)/route.stamp
 # nets that it changed. The stage fails when the judging round still finds a
 # miss. The net comparison then shows that no other net's wires changed.
 GCP_FIX_ROUNDS := 4
+
+# The held-wire router did not converge on run 13's first round: with the
+# nets round the 17 resized cells released it still left 26 to 40 violations
+# against held wires after 12 iterations, and releasing the nets named by
+# each violation drew in more neighbours every attempt. The base's repair
+# rounds therefore route every net again, as before run 13.
+GCP_FIX_ROUTER := full
 GCP_FIX_IN := $(GCP_BUILD)/route.odb $(GCP_SETUP) flow/fix_rounds.sh flow/gcp/extract.tcl flow/gcp/fix.tcl flow/gcp/route_full.tcl flow/route_held.py \
               $(wildcard flow/route_held_*.tcl) constraints/gcp_func.sdc
 GCP_FIXED  := $(GCP_BUILD)/fix.odb
 
 $(GCP_BUILD)/fix.stamp: $(GCP_FIX_IN) gcp-force
-	$(call gcp_stamp,$@,$(GCP_FIX_IN),rounds=$(GCP_FIX_ROUNDS) threads=$(GCP_THREADS))
+	$(call gcp_stamp,$@,$(GCP_FIX_IN),rounds=$(GCP_FIX_ROUNDS) router=$(GCP_FIX_ROUTER) threads=$(GCP_THREADS))
 
 $(GCP_BUILD)/fix.odb: $(GCP_BUILD)/fix.stamp $(GCP_SRAM_LIBS) $(GCP_SRAM_LEFS)
-	$(call gcp_run,fix,env GCP_FIX_ROUNDS=$(GCP_FIX_ROUNDS) OPENROAD=$(OPENROAD) PYTHON=$(PYTHON) flow/fix_rounds.sh)
+	$(call gcp_run,fix,env GCP_FIX_ROUNDS=$(GCP_FIX_ROUNDS) GCP_FIX_ROUTER=$(GCP_FIX_ROUTER) OPENROAD=$(OPENROAD) PYTHON=$(PYTHON) flow/fix_rounds.sh)
 	@tail -1 $(GCP_BUILD)/fix.log
 	@if [ -s $(GCP_BUILD)/fix_full_route_rounds.txt ]; then \
 	    echo "fix: rounds $$(cat $(GCP_BUILD)/fix_full_route_rounds.txt) routed every net again (held-wire routing failed)"; \

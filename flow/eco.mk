@@ -36,7 +36,13 @@ $(ECO_BUILD)/patch.json: $(ECO_BUILD)/synth.v $(GCP_BUILD)/final.odb $(wildcard 
 # The patched layout
 $(ECO_BUILD)/layout.stamp: $(ECO_BUILD)/patch.json gcp-force
 	@mkdir -p $(ECO_BUILD)
-	$(call gcp_stamp,$@,$(ECO_LAYOUT_IN),threads=$(GCP_THREADS))
+	$(call gcp_stamp,$@,$(ECO_LAYOUT_IN),router=$(ECO_ROUTER) threads=$(GCP_THREADS))
+
+# The held-wire router did not converge on the patch either: on run 12's base
+# its first attempt routed the 122 changed nets and 583 held nets round the
+# changed cells and left 130 violations after 12 iterations. The ECO
+# therefore routes every net again, as the repair stage does.
+ECO_ROUTER := full
 
 # Three sessions: the patch up to a legal placement with the changed nets
 # unrouted, the held-wire router on those nets alone, then fill and the final
@@ -48,11 +54,12 @@ $(ECO_BUILD)/final.odb: $(ECO_BUILD)/layout.stamp
 	    GCP_ECO_BASE_SPEF_ss=$(word 1,$(ECO_BASE_SPEF)) GCP_ECO_BASE_SPEF_ff=$(word 2,$(ECO_BASE_SPEF)) $(OPENROAD) -exit -no_init flow/gcp/eco.tcl > $(ECO_BUILD)/eco.log 2>&1; then \
 	    tail -30 $(ECO_BUILD)/eco.log; exit 1; fi; \
 	rm -f $(ECO_BUILD)/full_route.txt; \
-	if ! $(PYTHON) flow/route_held.py --def $(ECO_BUILD)/patched.def --nets $(ECO_BUILD)/nets.txt --cells $(ECO_BUILD)/cells.txt \
+	if [ "$(ECO_ROUTER)" != held ] || ! $(PYTHON) flow/route_held.py --def $(ECO_BUILD)/patched.def --nets $(ECO_BUILD)/nets.txt --cells $(ECO_BUILD)/cells.txt \
 	    --out $(ECO_BUILD)/routed.odb --dir $(ECO_BUILD)/route --threads $(GCP_THREADS) --attempts 3 --end-iteration 20 \
 	    --base $(GCP_BUILD)/final.odb --drc-report $(ECO_BUILD)/route_drc.rpt --antenna-report $(ECO_BUILD)/route_antennas.rpt \
 	    > $(ECO_BUILD)/route.log 2>&1; then \
-	    tail -5 $(ECO_BUILD)/route.log; echo "eco: held-wire routing failed, every net is routed again"; \
+	    if [ -f $(ECO_BUILD)/route.log ]; then tail -5 $(ECO_BUILD)/route.log; fi; \
+	    echo "eco: no held-wire routing (router $(ECO_ROUTER)), every net is routed again"; \
 	    echo full > $(ECO_BUILD)/full_route.txt; \
 	    if ! env GCP_FIX_DIR=$(ECO_BUILD) GCP_FIX_ROUTE_LOG=$(ECO_BUILD)/route_full.log \
 	        $(OPENROAD) -exit -no_init flow/gcp/route_full.tcl > $(ECO_BUILD)/route_full.log 2>&1; then \
@@ -65,7 +72,7 @@ $(ECO_BUILD)/final.odb: $(ECO_BUILD)/layout.stamp
 	$(PYTHON) scripts/eco_except.py $(ECO_BUILD)/removed.txt signoff/gcp_eco.toml $(ECO_BUILD)/moved.txt
 	@if [ -s $(ECO_BUILD)/full_route.txt ]; then \
 	    $(MAKE) --no-print-directory compare-routes BASE_DB=$(GCP_BUILD)/final.odb NEW_DB=$@ \
-	        TOUCHED=$(ECO_BUILD)/route/routed_nets.txt REPORT=$(ECO_BUILD)/compare.rpt \
+	        TOUCHED=$(ECO_BUILD)/nets.txt REPORT=$(ECO_BUILD)/compare.rpt \
 	        || echo "eco: the net comparison fails, as a full routing must (pending: eco_held_routing)"; \
 	else \
 	    $(MAKE) --no-print-directory compare-routes BASE_DB=$(GCP_BUILD)/final.odb NEW_DB=$@ \

@@ -35,17 +35,16 @@ for round in $(seq 1 $((rounds + 1))); do
         clean|within|unchanged)
             break ;;
         edited)
-            # Only the nets that the round changed are routed; every other
-            # net keeps its wires.
-            # Where the held-wire router fails, the round routes every net
-            # again, and says so.
-            if ! "$python" flow/route_held.py --def "$round_dir/patched.def" --nets "$round_dir/nets.txt" --cells "$round_dir/cells.txt" \
+            # Only the nets that the round changed are routed, and every
+            # other net keeps its wires. Where the held-wire router fails or
+            # is not asked for, the round routes every net again, and says so.
+            if [ "${GCP_FIX_ROUTER:-held}" != held ] || ! "$python" flow/route_held.py --def "$round_dir/patched.def" --nets "$round_dir/nets.txt" --cells "$round_dir/cells.txt" \
                 --attempts 2 --end-iteration 20 \
                 --out "$round_dir/routed.odb" --dir "$round_dir/route" --threads "${GCP_THREADS:-7}" \
                 --base "$database" --drc-report "$round_dir/route_drc.rpt" --antenna-report "$round_dir/antennas.rpt" \
                 > "$work/route$round.log" 2>&1; then
-                tail -5 "$work/route$round.log"
-                echo "fix round $round: held-wire routing failed, every net is routed again"
+                if [ -f "$work/route$round.log" ]; then tail -5 "$work/route$round.log"; fi
+                echo "fix round $round: no held-wire routing (router ${GCP_FIX_ROUTER:-held}), every net is routed again"
                 echo "$round" >> "$work/full_route_rounds.txt"
                 if ! env GCP_FIX_DIR="$round_dir" GCP_FIX_ROUTE_LOG="$work/route_full$round.log" \
                     "$openroad" -exit -no_init flow/gcp/route_full.tcl > "$work/route_full$round.log" 2>&1; then
