@@ -131,9 +131,10 @@ GCP_FIX_ROUNDS := 4
 # nets round the 17 resized cells released it still left 26 to 40 violations
 # against held wires after 12 iterations, and releasing the nets named by
 # each violation drew in more neighbours every attempt. The base's repair
-# rounds therefore route every net again, as before run 13.
+# rounds therefore route every net again in the round's own session, from
+# its incremental global routes, as before run 13.
 GCP_FIX_ROUTER := full
-GCP_FIX_IN := $(GCP_BUILD)/route.odb $(GCP_SETUP) flow/fix_rounds.sh flow/gcp/extract.tcl flow/gcp/fix.tcl flow/gcp/route_full.tcl flow/route_held.py \
+GCP_FIX_IN := $(GCP_BUILD)/route.odb $(GCP_SETUP) flow/fix_rounds.sh flow/gcp/extract.tcl flow/reroute.tcl flow/gcp/fix.tcl flow/route_held.py \
               $(wildcard flow/route_held_*.tcl) constraints/gcp_func.sdc
 GCP_FIXED  := $(GCP_BUILD)/fix.odb
 
@@ -147,7 +148,7 @@ $(GCP_BUILD)/fix.odb: $(GCP_BUILD)/fix.stamp $(GCP_SRAM_LIBS) $(GCP_SRAM_LEFS)
 	    echo "fix: rounds $$(cat $(GCP_BUILD)/fix_full_route_rounds.txt) routed every net again (held-wire routing failed)"; \
 	    $(MAKE) --no-print-directory compare-routes BASE_DB=$(GCP_BUILD)/route.odb NEW_DB=$@ \
 	        TOUCHED=$(GCP_BUILD)/fix_nets.txt REPORT=$(GCP_BUILD)/fix_compare.rpt \
-	        || echo "fix: the net comparison fails, as a full routing round must (pending: repair_held_routing)"; \
+	        || echo "fix: the net comparison fails, as a full routing round must (pending: held_routing)"; \
 	else \
 	    $(MAKE) --no-print-directory compare-routes BASE_DB=$(GCP_BUILD)/route.odb NEW_DB=$@ \
 	        TOUCHED=$(GCP_BUILD)/fix_nets.txt REPORT=$(GCP_BUILD)/fix_compare.rpt; \

@@ -400,3 +400,81 @@ and E2 settle finding W2 of the review of the shared word read.
        the C2 paths first.
      - placed timing of the ECO (not run yet)
 
+
+Review of release 1.0
+---------------------
+
+Release 1.0 (run 12) was read as a chip integration team reads a hard macro,
+and one ``make signoff`` was run from a clean checkout of it. That rebuild
+ended with ``SIGNOFF FAIL`` in both revisions: the C3 read from bank 1 at
+-0.051 ns, two slew pins at 0.794 ns on a net that a buf_16 could not drive,
+and views and records that differ from the committed ones. Its findings are
+named F.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - Each layout stage took its thread count from make's command line, and
+       no stamp held it, so no run could be repeated.
+     - major
+     - Every layout stage runs at seven threads, set in ``flow.mk`` and held
+       in each stage's stamp. ``THREADS`` sets only make's jobs and the
+       sign-off's.
+     - run 13 and its repeat build: placement, clock tree and global route
+       write the same DEF; detailed routing does not repeat (run 13 record)
+   * - F2
+     - Every change to a routed database routed nearly every net again, so
+       revision 1 was a full routing of the base and did not keep its
+       closure.
+     - major
+     - The repair stage and the ECO route only the nets that they change,
+       with every other net's wires held by the held-wire router
+       (``flow/route_held.py``), and ``scripts/compare_routes`` compares the
+       databases net by net.
+     - ``make compare-routes-fault``; the held-wire router's test on run 12
+       (46 nets routed, 77,107 held nets unchanged); run 13 (record)
+   * - F3
+     - The repair of the routed database only sized, left a net that a
+       buf_16 could not drive, and needed a second copy of itself.
+     - major
+     - One stage of at most four rounds and a judging round. An RC-limited
+       net gets a repeater, and the stage fails on a miss left.
+     - run 13 (record)
+   * - F4
+     - The C3 read from bank 1 read -0.0015, +0.165, +0.122 and -0.051 ns on
+       one netlist, so the router alone decided it.
+     - major
+     - The banks' clock buffers hang one level up the trunk, about 0.4 ns
+       ahead of the registers, within the windows of F5. A placement region
+       for the crossbar's read muxes was tried and refused by the placer.
+     - run 13: C3 read +0.342 ns after detailed routing (record)
+   * - F5
+     - The SRAM clock window of 0.384 ns had no derivation, and the own
+       check printed limits that it did not judge.
+     - minor
+     - Each SRAM clock pin has a window derived from its read and input
+       paths, with 0.05 ns margins (the plan, SRAM clock windows).
+     - ``make check-clocks`` and ``check-clocks-fault``
+   * - F6
+     - The hand-off SDCs sourced a file of the sign-off command.
+     - major
+     - One self-contained SDC for each mode and corner, with the budgets'
+       reference pins resolved, and the clocks' insertion delays in the
+       integration notes.
+     - ``make handoff-sdc-check`` (run 12: every port's slack equal to the
+       sign-off way's)
+   * - F7
+     - ``make model`` did not repeat, and the beat-order assertion was never
+       seen to fail alone.
+     - minor
+     - rumur's thread count is set for each run, and ``fault_reversed_beats``
+       breaks only the beat order.
+     - two runs of ``make model``; ``fault_set_with_write`` still fails
+       (listed miss)

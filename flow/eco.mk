@@ -6,7 +6,7 @@ ECO_SYNTH_IN := eco/gcp_eco.patch $(GCP_SYNTH_IN)
 ECO_BASE_SPEF := $(GCP_BUILD)/fix_after_ss.spef $(GCP_BUILD)/fix_after_ff.spef
 ECO_LAYOUT_IN := $(GCP_BUILD)/final.odb $(ECO_BASE_SPEF) \
                  $(ECO_BUILD)/patch.json $(GCP_SETUP) flow/spef_filter.py flow/gcp/eco.tcl flow/gcp/eco_timing.tcl \
-                 flow/gcp/eco_finish.tcl flow/gcp/route_full.tcl flow/route_held.py $(wildcard flow/route_held_*.tcl)
+                 flow/gcp/eco_finish.tcl flow/reroute.tcl flow/route_held.py $(wildcard flow/route_held_*.tcl)
 
 # The base's own extraction of its final database, written by the last
 # round of the routed-database repair stage
@@ -44,26 +44,24 @@ $(ECO_BUILD)/layout.stamp: $(ECO_BUILD)/patch.json gcp-force
 # therefore routes every net again, as the repair stage does.
 ECO_ROUTER := full
 
-# Three sessions: the patch up to a legal placement with the changed nets
-# unrouted, the held-wire router on those nets alone, then fill and the final
-# database. The net comparison shows that no other net's wires changed.
+# The patch up to a legal placement and, with ECO_ROUTER=full, its routing in
+# one session; otherwise the held-wire router on the changed nets alone. Fill
+# and the final database come in a session of their own. The net comparison
+# then lists the nets whose wires changed.
 $(ECO_BUILD)/final.odb: $(ECO_BUILD)/layout.stamp
 	@echo "eco: $(ECO_BUILD)/eco.log"
 	@start=$$(date +%s); \
-	if ! env GCP_ECO_BUILD=$(ECO_BUILD) GCP_ECO_LOG=$(ECO_BUILD)/eco.log \
+	if ! env GCP_ECO_BUILD=$(ECO_BUILD) GCP_ECO_LOG=$(ECO_BUILD)/eco.log GCP_ECO_ROUTER=$(ECO_ROUTER) \
 	    GCP_ECO_BASE_SPEF_ss=$(word 1,$(ECO_BASE_SPEF)) GCP_ECO_BASE_SPEF_ff=$(word 2,$(ECO_BASE_SPEF)) $(OPENROAD) -exit -no_init flow/gcp/eco.tcl > $(ECO_BUILD)/eco.log 2>&1; then \
 	    tail -30 $(ECO_BUILD)/eco.log; exit 1; fi; \
 	rm -f $(ECO_BUILD)/full_route.txt; \
-	if [ "$(ECO_ROUTER)" != held ] || ! $(PYTHON) flow/route_held.py --def $(ECO_BUILD)/patched.def --nets $(ECO_BUILD)/nets.txt --cells $(ECO_BUILD)/cells.txt \
-	    --out $(ECO_BUILD)/routed.odb --dir $(ECO_BUILD)/route --threads $(GCP_THREADS) --attempts 3 --end-iteration 20 \
+	if [ "$(ECO_ROUTER)" = full ]; then \
+	    echo "eco: every net routed again (router full)"; echo full > $(ECO_BUILD)/full_route.txt; \
+	elif ! $(PYTHON) flow/route_held.py --def $(ECO_BUILD)/patched.def --nets $(ECO_BUILD)/nets.txt --cells $(ECO_BUILD)/cells.txt \
+	    --out $(ECO_BUILD)/routed.odb --dir $(ECO_BUILD)/route --threads $(GCP_THREADS) \
 	    --base $(GCP_BUILD)/final.odb --drc-report $(ECO_BUILD)/route_drc.rpt --antenna-report $(ECO_BUILD)/route_antennas.rpt \
 	    > $(ECO_BUILD)/route.log 2>&1; then \
-	    if [ -f $(ECO_BUILD)/route.log ]; then tail -5 $(ECO_BUILD)/route.log; fi; \
-	    echo "eco: no held-wire routing (router $(ECO_ROUTER)), every net is routed again"; \
-	    echo full > $(ECO_BUILD)/full_route.txt; \
-	    if ! env GCP_FIX_DIR=$(ECO_BUILD) GCP_FIX_ROUTE_LOG=$(ECO_BUILD)/route_full.log \
-	        $(OPENROAD) -exit -no_init flow/gcp/route_full.tcl > $(ECO_BUILD)/route_full.log 2>&1; then \
-	        tail -30 $(ECO_BUILD)/route_full.log; exit 1; fi; \
+	    tail -30 $(ECO_BUILD)/route.log; exit 1; \
 	else grep "^held route" $(ECO_BUILD)/route.log; fi; \
 	if ! env GCP_ECO_BUILD=$(ECO_BUILD) $(OPENROAD) -exit -no_init flow/gcp/eco_finish.tcl > $(ECO_BUILD)/eco_finish.log 2>&1; then \
 	    tail -30 $(ECO_BUILD)/eco_finish.log; exit 1; fi; \
@@ -73,7 +71,7 @@ $(ECO_BUILD)/final.odb: $(ECO_BUILD)/layout.stamp
 	@if [ -s $(ECO_BUILD)/full_route.txt ]; then \
 	    $(MAKE) --no-print-directory compare-routes BASE_DB=$(GCP_BUILD)/final.odb NEW_DB=$@ \
 	        TOUCHED=$(ECO_BUILD)/nets.txt REPORT=$(ECO_BUILD)/compare.rpt \
-	        || echo "eco: the net comparison fails, as a full routing must (pending: eco_held_routing)"; \
+	        || echo "eco: the net comparison fails, as a full routing must (pending: held_routing)"; \
 	else \
 	    $(MAKE) --no-print-directory compare-routes BASE_DB=$(GCP_BUILD)/final.odb NEW_DB=$@ \
 	        TOUCHED=$(ECO_BUILD)/route/routed_nets.txt REPORT=$(ECO_BUILD)/compare.rpt; \

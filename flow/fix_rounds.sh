@@ -24,6 +24,7 @@ for round in $(seq 1 $((rounds + 1))); do
         exit 1
     fi
     if ! env GCP_FIX_ROUND=$round GCP_FIX_DIR="$round_dir" GCP_FIX_DB="$database" GCP_FIX_LAST=$last \
+        GCP_FIX_LOG="$work/round$round.log" \
         "$openroad" -exit -no_init flow/gcp/fix.tcl > "$work/round$round.log" 2>&1; then
         tail -20 "$work/round$round.log"
         echo "fix round $round failed, see $work/round$round.log"
@@ -36,25 +37,22 @@ for round in $(seq 1 $((rounds + 1))); do
             break ;;
         edited)
             # Only the nets that the round changed are routed, and every
-            # other net keeps its wires. Where the held-wire router fails or
-            # is not asked for, the round routes every net again, and says so.
-            if [ "${GCP_FIX_ROUTER:-held}" != held ] || ! "$python" flow/route_held.py --def "$round_dir/patched.def" --nets "$round_dir/nets.txt" --cells "$round_dir/cells.txt" \
-                --attempts 2 --end-iteration 20 \
+            # other net keeps its wires, unless the round routed every net
+            # itself (GCP_FIX_ROUTER=full).
+            if [ "${GCP_FIX_ROUTER:-held}" = full ]; then
+                echo "fix round $round: every net routed again (router full)"
+                echo "$round" >> "$work/full_route_rounds.txt"
+                cat "$round_dir/nets.txt" >> "$work/nets.txt"
+            elif "$python" flow/route_held.py --def "$round_dir/patched.def" --nets "$round_dir/nets.txt" --cells "$round_dir/cells.txt" \
                 --out "$round_dir/routed.odb" --dir "$round_dir/route" --threads "${GCP_THREADS:-7}" \
                 --base "$database" --drc-report "$round_dir/route_drc.rpt" --antenna-report "$round_dir/antennas.rpt" \
                 > "$work/route$round.log" 2>&1; then
-                if [ -f "$work/route$round.log" ]; then tail -5 "$work/route$round.log"; fi
-                echo "fix round $round: no held-wire routing (router ${GCP_FIX_ROUTER:-held}), every net is routed again"
-                echo "$round" >> "$work/full_route_rounds.txt"
-                if ! env GCP_FIX_DIR="$round_dir" GCP_FIX_ROUTE_LOG="$work/route_full$round.log" \
-                    "$openroad" -exit -no_init flow/gcp/route_full.tcl > "$work/route_full$round.log" 2>&1; then
-                    tail -20 "$work/route_full$round.log"
-                    echo "fix round $round: routing failed, see $work/route_full$round.log"
-                    exit 1
-                fi
-            else
                 grep "^held route" "$work/route$round.log"
                 cat "$round_dir/route/routed_nets.txt" >> "$work/nets.txt"
+            else
+                tail -20 "$work/route$round.log"
+                echo "fix round $round: held-wire routing failed, see $work/route$round.log"
+                exit 1
             fi
             database=$round_dir/routed.odb ;;
         *)

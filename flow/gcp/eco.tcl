@@ -3,6 +3,7 @@
 source flow/gcp/setup.tcl
 source flow/common.tcl
 source flow/gcp/eco_timing.tcl
+source flow/reroute.tcl
 package require json
 
 set eco_dir [setting GCP_ECO_BUILD build/eco]
@@ -530,6 +531,24 @@ dict for {name place} $base_cells {
 }
 close $channel
 write_def $eco_dir/patched.def
-write_db $eco_dir/patched.odb
 puts "ECO patched database: [dict size $touched] nets to route, [llength $moved_cells] base cells moved"
 step patched_def
+
+# Full routing
+# Without the held-wire router (ECO_ROUTER=full) the touched nets are routed
+# from the global routes of this session, and the detailed router takes up
+# nearly every net (first pass of run 11: 41,047 violations after iteration
+# 0). Access points are computed again, since the base's router stored them
+# before the patch's cells existed.
+if {[setting GCP_ECO_ROUTER held] eq "full"} {
+    pin_access
+    file delete {*}[glob -nocomplain $eco_dir/grt_congestion.rpt]
+    tee -file $eco_dir/global_route.log [list global_route -end_incremental -verbose \
+        -congestion_report_file $eco_dir/grt_congestion.rpt]
+    set route_args [list -output_drc $eco_dir/route_drc.rpt -verbose 1]
+    detailed_route_with_retries $route_args [setting GCP_ECO_LOG $eco_dir/eco.log]
+    antenna_rounds $route_args $eco_dir/route_antennas.rpt
+    global_connect
+    write_db $eco_dir/routed.odb
+    step full_route
+}

@@ -2,6 +2,7 @@
 
 source flow/gcp/setup.tcl
 source flow/common.tcl
+source flow/reroute.tcl
 
 set round [setting GCP_FIX_ROUND 1]
 set round_dir [setting GCP_FIX_DIR $build_dir/fix/round$round]
@@ -11,6 +12,18 @@ set ::clock_tree_built 1
 read_sdc $sdc(func)
 set block [ord::get_db_block]
 set_placement_padding -masters [list $tie_cell sky130_fd_sc_hd__and2_0] -left 1 -right 1
+
+# Full routing, where the held-wire router is not used, works incrementally
+# from the database's own global routes, so it starts before any edit.
+set router [setting GCP_FIX_ROUTER held]
+if {$router eq "full"} {
+    set_global_routing_layer_adjustment met1 0.45
+    set_global_routing_layer_adjustment met2 0.35
+    set_global_routing_layer_adjustment met3 0.10
+    set_global_routing_layer_adjustment met4 0.10
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    global_route -start_incremental
+}
 
 set start_cells {}
 foreach inst [$block getInsts] {
@@ -301,6 +314,21 @@ if {[dict size $touched] == 0} {
     exit 0
 }
 write_def $round_dir/patched.def
-write_db $round_dir/patched.odb
-round_result $round_dir edited
 step patched_def
+
+# Full routing
+# The detailed router takes up nearly every net here, however few changed.
+if {$router eq "full"} {
+    pin_access
+    global_route -end_incremental -congestion_report_file $round_dir/grt_congestion.rpt
+    set route_args [list -output_drc $round_dir/route_drc.rpt -verbose 1]
+    detailed_route_with_retries $route_args [setting GCP_FIX_LOG $round_dir/round.log]
+    antenna_rounds $route_args $round_dir/antennas.rpt
+    set violations [regexp -all -line {^\s*violation type:} [read [set channel [open $round_dir/route_drc.rpt]]]]
+    close $channel
+    if {$violations > 0} { error "fix round $round: $violations routing violations left, see $round_dir/route_drc.rpt" }
+    global_connect
+    write_db $round_dir/routed.odb
+    step full_route
+}
+round_result $round_dir edited

@@ -1,0 +1,105 @@
+Run 13: pinned threads, early bank clocks and the held-wire router
+=================================================================
+
+Run 13 rebuilds the base from synthesis with the scripts of commit
+``11ea3a0`` and later, in a build folder of its own, with every layout
+stage at seven threads. A second build of the same commit in another folder
+(the repeat build) ran placement, the clock tree, global and detailed
+routing side by side with it.
+
+Repeat at a fixed thread count
+------------------------------
+
+The databases of the two builds differ in their bytes at every stage, but
+placement, the clock tree and global routing write the same DEF:
+
+================  ====================  ====================
+stage             DEF md5, run 13       DEF md5, repeat
+================  ====================  ====================
+placement         c707bc04635bd242...   c707bc04635bd242...
+clock tree        fa21dce9cf574730...   fa21dce9cf574730...
+global route      8ed41e4cc011bc97...   8ed41e4cc011bc97...
+detailed route    137936ec01049a11...   c9262818cb372174...
+================  ====================  ====================
+
+Detailed routing does not repeat at seven threads. Its first iteration left
+39,507 violations in run 13 and 39,510 in the repeat, from the same global
+route and the same decap cells, and the two antenna rounds then placed 3,788
+and 3,794 diodes. So a rebuild from a clean checkout gives a different
+routed database, and its views and records differ a little from the
+committed ones. We did not try one thread, which would take several hours.
+
+C3 read: bank clocks one level up the trunk
+-------------------------------------------
+
+In run 12 the placer put each lane's C3 elevation and hold registers beside
+bank 0, about 1 mm from bank 1's read pins, and the C3 read from bank 1 was
+the block's worst setup path (+0.122 ns, and -0.051 ns in a rebuild). Two
+changes were tried.
+
+A placement region round the middle of the four banks for the read muxes
+and the registers that they load (1,524 cells in 240 x 200 um) stopped the
+global placer:
+
+::
+
+    [INFO GPL-0033] ---- Initialize Nesterov Region: xbar_read
+    [WARNING GPL-0302] Target density 0.5500 is too low for the available free area.
+    Automatically adjusting to uniform density -0.0000.
+    [ERROR GPL-0304] RePlAce diverged at initial iteration with steplength being nan.
+
+The placer takes a region's free area as its own area less every fixed
+instance of the block, macros and taps included, which is negative here, so
+the region was dropped.
+
+The clock stage now moves each bank's two clock buffers one level up the
+trunk (commit ``11ea3a0``), and the delay padding leaves them alone. At the
+clock stage the bank clock pins arrive 0.48 to 1.26 ns before the mean of
+the registers (4.323 ns at ss), against 0.21 to 0.36 ns in run 12. The worst
+slacks of each bank's paths after detailed routing, with the stage's own
+extraction:
+
+==========  ===============  ===============  ================
+bank        C3 read, ss      inputs, ss       inputs, hold ff
+==========  ===============  ===============  ================
+0           +1.255 ns        +0.589 ns        +0.903 ns
+1           +0.342 ns        +0.976 ns        +0.843 ns
+2           +1.172 ns        +1.032 ns        +0.861 ns
+3           +0.741 ns        +1.203 ns        +0.837 ns
+==========  ===============  ===============  ================
+
+After global routing the block's worst setup path is an input budget path
+(``fill_tvalid`` to ``u_seq.tile_mark[2]_reg``, +0.145 ns), and no C3 read
+is among the five worst of its group (all above +0.247 ns). After detailed
+routing the worst setup slack is +0.256 ns at ss, and bank 1's C3 read
++0.342 ns (run 12: +0.122 ns).
+
+Repair rounds and the held-wire router
+--------------------------------------
+
+The routed database's first repair round found 50 pins over the slew limit
+and 147 over 90% of it, and upsized 17 drivers. The held-wire router was
+asked to route the 34 nets of those cells and hold every other net. It
+never converged, in four configurations:
+
+=============================================  ==========================================
+held nets also routed                          result
+=============================================  ==========================================
+those that each violation names                3 met1 spacing violations in each of four
+                                               attempts (34 to 45 nets), each at a new
+                                               held neighbour of the same pins
+and those within 1.5 um of a violation         4, then 12 violations (34, 80 nets)
+and those over a changed cell (0.3 um)         4, then 18 violations (68, 108 nets)
+and those within 2 um of a changed cell on     40 violations after 12 iterations, 26 at
+li1 to met2                                    the end of the attempt (253 nets)
+=============================================  ==========================================
+
+On revision 1's patch (run 12's base, 122 changed nets) the last
+configuration released 583 held nets and left 130 violations after 12
+iterations. The router's own test of the tool on run 12's base (20 upsized
+cells and 2 buffers, 42 nets) had converged with 4 nets released, in 640 s.
+The violations are metal spacing and shorts on met1 and met2 between routed
+nets and held ones, where the routed net has no way round the special wires
+in the crowded centre channel. The repair rounds and the ECO therefore route
+every net again (``GCP_FIX_ROUTER`` and ``ECO_ROUTER`` set to full, commit
+``5392e9e``), and the held-wire router stays in the flow as an option.

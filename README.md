@@ -113,8 +113,10 @@ input reaches (run 04); in the base rule a fill can wait without bound while gat
 the fill port (2 cycles in both revisions), since the bench sees only the ports; the Murphi
 models do not reach a lane refused twice in one group (finding E1), which rests on the reference
 model and the bench; the detailed router takes up nearly every net on any routed-database change
-(about an hour at 7 or 8 threads, and 86 to 121 antenna diodes each time); the Liberty models
-cover functional mode only and their SDCs source the sign-off's `/opt/signoff/sdc.tcl`.
+(about 50 minutes at 7 threads, and some 100 antenna diodes each time), because the held-wire router
+did not converge on this block (pending `held_routing`); detailed routing does not repeat at a fixed
+thread count (pending `route_repeat`); the Liberty models cover functional mode only, and the hand-off
+SDCs name register clock pins as the budgets' references, so they serve the netlist with its SPEF.
 
 The figures of this README come from run 12: the base from commit `978117c` (second repair round
 and finish on run 11's repaired database), revision 1 from commit `9247b43`.
@@ -132,7 +134,7 @@ and finish on run 11's repaired database), revision 1 from commit `9247b43`.
 | constraints/ | SDC for the modes `func` and `shift` |
 | flow/, flow.mk | the Tcl flow on Yosys, OpenROAD and KLayout: synthesis, floorplan, grid, placement with scan, clock tree, global and detailed routing, fill, GDS and hand-off views, and revision 1's layout stage |
 | eco/ | revision 1: the patch of the RTL, bench, model and cases, and the engine that proves and computes the layout patch |
-| scripts/ | the flow gate, the floorplan check, the routing and clock checks, the pin order, reports of placement spread and of room for the ECO |
+| scripts/ | the flow gate, the floorplan check, the routing and clock checks, the net-by-net comparison of routed databases, the hand-off SDC check, the pin order, reports of placement spread and of room for the ECO |
 | signoff/ | the sign-off configurations of both revisions, the locked limits and the pending list |
 | runs/ | the run table and a record of each run that decided something |
 
