@@ -9,10 +9,11 @@ GCP_LANES   ?= $(or $(LANES),4)
 GCP_RTL     ?= $(sort $(wildcard rtl/*.sv))
 
 # Thread count of every layout stage
-# Placement and routing repeat exactly only at a fixed thread count, so the
-# count is part of each stage's settings and THREADS on make's command line
-# sets only make's own jobs and the sign-off's. Seven lets two builds run
-# side by side on 15 cores.
+# Placement and global routing repeat exactly only at a fixed thread count,
+# so the count is part of each stage's settings, and THREADS on make's
+# command line sets only make's own jobs and the sign-off's. Seven lets two
+# builds run side by side on 15 cores. Detailed routing does not repeat even
+# at a fixed count (run 13).
 override GCP_THREADS := 7
 
 YOSYS       ?= yosys

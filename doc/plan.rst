@@ -654,10 +654,13 @@ Layout runs
 ~~~~~~~~~~~
 
 Every layout stage runs at seven threads, set in ``flow.mk`` and written
-into each stage's stamp, because placement and routing repeat exactly only
-at a fixed thread count. Seven lets two builds run side by side on 15
-cores. The databases of two builds then differ in their bytes but write the
-same DEF, so the repeat is judged on DEF, GDS and netlist checksums.
+into each stage's stamp, because the placer and the global router repeat
+exactly only at a fixed thread count. Seven lets two builds run side by side
+on 15 cores. The databases of two builds differ in their bytes but write the
+same DEF through global routing, so a repeat is judged on DEF, GDS and
+netlist checksums. The detailed router does not repeat even at a fixed count
+(run 13), so a rebuild's routed database, views and records differ a little
+from the committed ones.
 
 The last repairs work on the routed database with its own extraction, in
 rounds. A round extracts at ss and ff in a session of its own (the extractor
@@ -670,29 +673,37 @@ drops the router's patches from the database in memory), then repairs:
 * setup by sizing alone, since a new net has no extracted wire yet;
 * hold with delay buffers, with ``scan_en`` free.
 
-The changed cells are legalised with every other cell locked, and only the
-nets of new, resized or moved cells are routed again. A round that finds
-nothing to repair ends the stage. After four rounds a last one only judges,
-and the stage fails with the pins and paths still over a limit.
+The changed cells are legalised with every other cell locked, and the nets
+of new, resized or moved cells lose their wires. A round that finds nothing
+to repair ends the stage. After four rounds a last one only judges, and the
+stage fails with the pins and paths still over a limit.
 
-Routing only the changed nets needs the held-wire router
-(``flow/route_held.py``), because the detailed router on a routed database
-takes up nearly every net, however small the change (45 to 63 minutes a
-round, up to 0.2 ns on the C3 read and about 100 new antenna diodes each
-time in runs 11 and 12). In a scratch database read from the patched DEF,
-every other signal and clock net becomes a special net with its wire
-shapes, so the router must route around it. A held net with a wire on the
-pin layers (li1 to met1) over a changed cell is routed too, since it would
-sit on the new pin access. Where the router still leaves a violation against
-a held wire, held nets within 1.5 um of it are released and the nets are
-routed again, at most five times. The routed nets' wiring and any new diodes
-are then spliced into the patched DEF, which becomes the stage's database.
-Held clock nets keep their shapes but lose their non-default spacing in the
-scratch database, so a new wire may pass at the normal spacing beside them.
+Each routed-database change should route only the nets that it changes,
+because the detailed router on a routed database takes up nearly every net,
+however small the change (45 to 63 minutes a round, up to 0.2 ns on the C3
+read and about 100 new antenna diodes each time in runs 11 and 12). The
+held-wire router (``flow/route_held.py``) does that. In a scratch database
+read from the patched DEF, every other signal and clock net becomes a
+special net with its wire shapes, so the router must route around it. Held
+nets with wires on li1 to met2 within 2 um of a changed cell are routed too,
+since they would crowd its new pin access, and where the router still leaves
+a violation against a held wire, the held nets within 1.5 um of it are
+released and the nets routed again. The routed nets' wiring and any new
+diodes are then spliced into the patched DEF. Held clock nets keep their
+shapes but lose their non-default spacing in the scratch database.
+
+The held-wire router passed its test on run 12's base (20 upsized cells and
+2 buffers, 46 nets routed and 77,107 held nets unchanged), but it did not
+converge on run 13's first repair round or on the patch: the routed nets
+found no way round the special wires in the centre channel (the run 13
+record). Until it does, the repair rounds and the ECO route every net again
+in their own session, from its incremental global routes (``GCP_FIX_ROUTER``
+and ``ECO_ROUTER`` in the flow's settings).
 
 ``scripts/compare_routes`` then compares the routed databases before and
 after the stage net by net, and fails if a net that the stage did not route
-changed its wires, pins or connectivity, or if a supply net changed.
+changed its wires, pins or connectivity, or if a supply net changed. While
+the stage routes every net, the comparison fails and says so.
 
 
 Protocol models

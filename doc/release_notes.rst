@@ -1,5 +1,40 @@
-Wattlebird-GCP release notes, 1.0
-=================================
+Wattlebird-GCP release notes
+============================
+
+1.0.1, in preparation
+---------------------
+
+Release 1.0.1 is to carry the same design as 1.0 (same RTL, outline, pins,
+pin order, macros, grid and register map) from a flow that rebuilds it. It
+has not been made yet: no layout of the flow below has been through
+``signoff``, and release 1.0 stays the signed-off release. Against 1.0 the
+flow changes as follows, each for a finding of the review of release 1.0
+(the design review, Review of release 1.0):
+
+- Every layout stage runs at seven threads, held in its stamp (F1). Two
+  builds wrote the same DEF through global routing, and different ones after
+  detailed routing (run 13), so a rebuild still differs from the committed
+  views and records. This stays open.
+- Each terrain bank's clock buffers hang one trunk level up, so the banks are
+  clocked ahead of the registers (F4). Bank 1's C3 read reads +0.342 ns
+  after detailed routing in run 13, against +0.122 ns in 1.0 and -0.051 ns
+  in the clean rebuild of 1.0.
+- The routed-database repair is one stage of bounded rounds that sizes or
+  adds a repeater and fails on a miss left (F3).
+- The held-wire router and the net-by-net comparison of routed databases
+  (F2). The router did not converge on run 13's repair round or on the patch,
+  so every routed-database change still routes every net again. This stays
+  open.
+- The own clock check judges each SRAM clock pin against a window derived
+  from its paths (F5). Release 1.0's layouts pass it.
+- The hand-off SDCs are self-contained, one per mode and corner, and the
+  integration notes give each clock's insertion delay (F6). The views of 1.0
+  carry them.
+- ``make model`` repeats, and the beat-order assertion fails alone in
+  ``fault_reversed_beats`` (F7).
+
+1.0
+---
 
 Release 1.0 is commit ``77d1c1e`` (tag ``v1.0``). It contains two revisions of the ground-clutter predictor ``gcp``
 on one outline (4,371.8 x 1,484.3 um die), with the same pins, pin order,
@@ -15,7 +50,7 @@ result depends on the thread count, so a rebuild at other counts gives an
 equivalent layout, not the same one.
 
 Revision 0 (base)
------------------
+~~~~~~~~~~~~~~~~~
 
 Tile-fill writes always yield a bank's read-write port to gathers. ``ID``
 reads 0x4743_0004. The layout is run 12: run 08's routed database (scripts
@@ -51,7 +86,7 @@ stage (commits ``d2298f4`` and ``978117c``) and finishing, rebuilt by
 release run with 31.
 
 Revision 1 (fill preemption)
-----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A fill preempts a bank's gather once the fill buffer holds three of its four
 entries, and the gather's lanes replay. ``ID`` reads 0x4743_0104. The layout
@@ -91,7 +126,7 @@ dropped the placement estimates of the patch's own nets, so they were sized
 with pin loads alone. Run 12 sizes them with their estimated wire.
 
 Known limits
-------------
+~~~~~~~~~~~~
 
 - The SRAM clock pins miss the plan's window of 0.384 ns at ss by up to
   0.19 ns in both revisions (own clock check, pending after runs 06, 08 and

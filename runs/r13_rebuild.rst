@@ -68,6 +68,12 @@ bank        C3 read, ss      inputs, ss       inputs, hold ff
 3           +0.741 ns        +1.203 ns        +0.837 ns
 ==========  ===============  ===============  ================
 
+The own clock check passes at ss and ff on run 13's routed database
+(``scripts/check_clocks.tcl`` with the derived windows). At ss the bank
+clock pins sit 0.55 to 1.32 ns before the registers' mean of 4.583 ns, and
+the nearest edge is bank 1's port 0, whose window ends at -0.258 ns, set by
+its C3 read, with the pin at -0.550 ns.
+
 After global routing the block's worst setup path is an input budget path
 (``fill_tvalid`` to ``u_seq.tile_mark[2]_reg``, +0.145 ns), and no C3 read
 is among the five worst of its group (all above +0.247 ns). After detailed

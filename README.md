@@ -20,13 +20,38 @@ of run 08, whose global route run 12 shares.
 
 ## Status
 
-Both revisions end `signoff` at SIGNOFF PASS, and `signoff run --release` passes for both.
-One target of the plan stays open in both: the own clock check fails at ss on four SRAM clock
-pins (0.572 ns early against the plan's 0.384 ns), in [signoff/pending](signoff/pending) after
-three attempts with what limits it, so `make signoff`, which runs the own checks too, ends with that
-check's failure. `make signoff` was not run from a clean checkout for run 12: its stages were
-run one at a time through make over runs 08 to 12, and every stage's inputs still match the
-committed scripts.
+Release 1.0 (commit `77d1c1e`, run 12) is the signed-off release: both revisions end `signoff` at
+SIGNOFF PASS, and `signoff run --release` passes for both. A rebuild of it from a clean checkout did
+not come back to SIGNOFF PASS, and the work towards release 1.0.1 on the same RTL, outline and pins
+is under way in the flow of this commit. It is not signed off. What changed, with the run that shows
+it:
+
+- Every layout stage runs at 7 threads, held in its stamp. Placement, clock tree and global route
+  then repeat exactly (the same DEF in two builds, run 13). Detailed routing does not, which is in
+  the pending list (`route_repeat`).
+- The terrain banks are clocked one trunk level ahead of the registers, which the derived SRAM clock
+  windows allow. Bank 1's C3 read, the worst setup path of run 12 (+0.122 ns, and -0.051 ns in the
+  clean rebuild), reads +0.342 ns after detailed routing in run 13, whose worst setup slack is then
+  +0.256 ns at ss.
+- The own clock check judges each SRAM clock pin against a window derived from the paths that its
+  clock trades, with 0.05 ns margins (the plan, SRAM clock windows). Run 12's base and revision 1
+  pass it at ss and ff, so its pending row is gone.
+- The routed-database repair is one stage of at most four rounds and a judging round, which sizes,
+  puts a repeater on an RC-limited net, and fails on a miss left.
+- The held-wire router (`flow/route_held.py`) routes only the changed nets and holds every other
+  net's wires, and `scripts/compare_routes` compares two routed databases net by net. It passed its
+  own test on run 12's base but did not converge on run 13's first repair round or on the patch, so
+  the repair rounds and the ECO still route every net again (pending `held_routing`).
+- The hand-off SDCs are self-contained, one per mode and corner, and `make handoff-sdc-check` shows
+  every port's slack equal to the sign-off way's (run 12, both revisions).
+- `make model` pins the verifier's threads, and `fault_reversed_beats` shows the beat-order
+  assertion failing alone. `fault_set_with_write` still fails and stays a listed miss.
+
+Run 13 (base; placement to detailed routing with the scripts of commit `11ea3a0`, the repair stage
+with those of commit `c4adf9b`) was in its first repair round when this commit was made.
+Revision 1 has not been made again on it, and neither revision of the flow of this commit has been
+through `signoff`. The [run 13 record](runs/r13_rebuild.rst) has its figures so far. The rest of
+this section and the table describe release 1.0.
 
 The base design is run 12: run 08's routed database (scripts of commit `e0433fe`) through two
 rounds of the routed-database repair stage, `make fix` (run 11, commit `d2298f4`) and `make fix2`
@@ -65,7 +90,7 @@ RTL freeze stands at the outline of run 06: a core of 4,331.8 x 1,444.3 um (die 
 | port registers within 0.5 ns of the mean clock arrival (sign-off clocks check) | 0.5 ns | 0.396 ns at ss | 0.392 ns at ss |
 | clock-pin slew at tt (sign-off clocks check) | 150 ps | 114.1 ps | 114.2 ps |
 | slew and capacitance at every corner (electrical check) | 0.75 ns, views' limits | met (worst 0.488 ns at ss) | met |
-| SRAM clock pins against the mean arrival (the plan's target, own check) | 0.384 ns | 0.572 ns at ss (4 pins, pending), met at ff (0.233 ns) | 0.568 ns at ss (4 pins, pending), met at ff |
+| SRAM clock pins inside the window derived from their own paths, 0.05 ns margins (the plan, own check) | per pin | pass at ss and ff (bank 1 clk0 nearest, 0.072 ns inside its late edge at ss) | pass at ss and ff (bank 1 clk0, 0.051 ns inside) |
 | antenna, DRC, LVS | 0 | 0 antenna nets, 0 DRC markers, LVS clean | 0 antenna nets, 0 DRC markers, LVS clean |
 | static IR drop per rail, SRAMs at 6 mW | <= 3% | 0.051% (estimate) | 0.051% (estimate) |
 | SRAM pin-access violations and global-route overflow | 0 | 0 and 0 | 0 and 0 (incremental global route) |
@@ -88,7 +113,7 @@ revisions.
 | own: latency bound, stall reach, four-state reset (Icarus) | pass | `make own-checks` |
 | own: scan shift through all four chains of the final netlist | pass in both revisions (1,668, 1,668, 1,667 and 1,667 registers) | `make scan-shift`, `make eco-checks` |
 | own: global-route overflow and SRAM pin access | pass in both revisions | `make check-routing`, `make eco-checks` |
-| own: clock insertion delay and skew at port registers and SRAM clock pins | fails at ss in both revisions (SRAM pins 0.572 and 0.568 ns, pending), passes at ff | `make check-clocks`, `make eco-checks` |
+| own: SRAM clock pins against their derived windows, port registers and the lockup latch reported | pass at ss and ff in both revisions (checked on run 12 with the derived windows); a bank clock delayed by two delay cells fails it | `make check-clocks`, `check-clocks-fault`, `make eco-checks` |
 | own: final utilisation | pass, 46.4% | `make check-utilisation` |
 | reference model self-checks and committed cases equal to the generator's | pass | `make model-test cases-check` |
 | Murphi models of the fill, gather and replay protocol, both rules, with fault runs | fails (25 and 26 min, two runs on the working tree of commit `126dca7` with the thread counts pinned and `fault_reversed_beats` added): every protocol run passes and every other fault is caught, but `fault_set_with_write` reports another of the fault's violations than the one that the run expects (listed miss, below) | `make model` (outside CI) |
@@ -96,6 +121,8 @@ revisions.
 | revision 1: own proof that the revisions agree wherever preemption cannot fire | pass on run 12 (103.3 s against the base synthesis, 104.8 s against the base's layout netlist); the two-entry fault fails it (run 08) | `make eco-proof` (and `eco-proof-fault`, `eco-proof-undecided`, which must fail inside) |
 | flow gate on the placed design, floorplan check, `signoff --early` | pass | `make flow-gate check-floorplan early` |
 | hand-off folders and manifests; committed LEF, Liberty and SDC equal to the built ones | pass on run 12, both revisions (`rebuilt`, 6 of 6 each) | `make handoff`, then `signoff` |
+| hand-off SDCs read without any file of the sign-off command: every port's setup and hold slack against the sign-off way | pass on run 12, both revisions, func and shift at ss and ff (0.000 ns difference on 211 ports); a changed budget and a hidden `source` fail it | `make handoff-sdc-check` |
+| net-by-net comparison of two routed databases | a database against itself passes; run 11's repair against run 12's, with no net listed as touched, fails on 28,378 nets | `make compare-routes`, `compare-routes-fault` |
 
 Known limits and open items, besides the pending list: `make model` fails on the fault run
 `fault_set_with_write`, which expects "fill writes out of beat order" and gets "tag set before every
@@ -118,8 +145,11 @@ did not converge on this block (pending `held_routing`); detailed routing does n
 thread count (pending `route_repeat`); the Liberty models cover functional mode only, and the hand-off
 SDCs name register clock pins as the budgets' references, so they serve the netlist with its SPEF.
 
-The figures of this README come from run 12: the base from commit `978117c` (second repair round
-and finish on run 11's repaired database), revision 1 from commit `9247b43`.
+The figures of the two tables come from run 12 (release 1.0): the base from commit `978117c`
+(second repair round and finish on run 11's repaired database), revision 1 from commit `9247b43`.
+The clock-window, hand-off SDC and comparison rows were run on run 12's layouts with the scripts
+of commits `ba398e8` and `5fdb120`. The Status section's run 13 figures up to detailed routing come
+from the scripts of commit `11ea3a0`.
 
 ## Layout of the repository
 
@@ -153,12 +183,14 @@ This runs the model self-checks, the cases check, `signoff run --only
 lock,design,bench,coverage,mutants` on both revisions, the own checks, the flow through
 placement, the flow gate, the floorplan check and `signoff run --early` on the placed database,
 three jobs side by side. `.ci/run` installs what it uses and calls it. From a clean clone of
-commit `b86117d`, with THREADS=2, it took 14 minutes.
+commit `5392e9e` it took 15 minutes (892 s) on this machine.
 
     make signoff THREADS=12
 
 builds every stage from a clean checkout to GDS and the hand-off folder build/handoff/rev0, runs
 `signoff run signoff/gcp.toml` and every own script, then builds revision 1 on that layout
-and its hand-off folder (`make eco-gds handoff-rev1`), runs `signoff run signoff/gcp_eco.toml`, its own checks and the ECO proof, and
-fails if any fails. In run 12 the base's stages took 3.2 hours in all (7 to 14 threads), revision 1's
-stage 69 minutes at 8 threads, and the two sign-offs 20 and 40 minutes.
+and its hand-off folder (`make eco-gds handoff-rev1`), runs `signoff run signoff/gcp_eco.toml`, its own
+checks, the ECO proof and the hand-off SDC checks, and fails if any fails. Every layout stage runs at
+7 threads whatever `THREADS` says, which sets only make's jobs and the sign-off's. In run 12 the base's
+stages took 3.2 hours in all, revision 1's stage 69 minutes, and the two sign-offs 20 and 40 minutes;
+a clean-checkout run of release 1.0 at THREADS=12 took 5 h 19 min.
