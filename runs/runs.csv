@@ -13,3 +13,7 @@ r11-eco,6e55b6c,sign-off,4,-0.266,-0.475,0.088,,0,,revision 1: patch sized on th
 r12,978117c,sign-off,4,0.122,0.000,0.078,0,0,643689,base: make fix2 (second repair round on run 11 fix.odb; 4 slew drivers upsized; 121 diodes); SIGNOFF PASS; port skew 0.396 ns; SRAM clock pins 0.572 ns early at ss (own check)
 r12-try,978117c,ECO on run 11 base,4,0.072,0.000,0.102,,0,,revision 1 trial: patch nets sized with their placement estimate merged into the base SPEF; sizing5 +0.507 ns; routed through the patch +0.209 ns; 39 added and 16 moved by the stage (110 diodes aside); not signed off
 r12-eco,9247b43,sign-off,4,0.100,0.000,0.080,0,0,644328,revision 1 on run 12 base: SIGNOFF PASS; patch sized with its nets' placement estimates merged into the base SPEF; 39 added and 15 moved by sign-off's count (86 diodes aside); 0 overflow in the incremental global route
+r13,11ea3a0,detailed route,4,0.256,0.000,0.072,0,0,,base from synthesis at 7 threads; bank clocks one trunk level up; global route WNS +0.145 ns; C3 read from bank 1 +0.342 ns after detailed route (own extraction); 50 slew pins over 0.75 ns before repair
+r13-repeat,11ea3a0,detailed route,4,,,,0,0,,second build side by side: same DEF after placement clock tree and global route; detailed route differs (39510 against 39507 violations after iteration 0; 3794 against 3788 diodes)
+r13-held,e7fe0c6,repair round 1,4,,,,,,,held-wire router on 34 changed nets in four configurations: 3 to 40 violations left against held wires; not converged
+r13-eco-held,e7fe0c6,ECO on run 12 base,4,,,,,,,held-wire router on 122 patch nets with 583 held nets released: 130 violations after 12 iterations; stopped

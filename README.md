@@ -47,6 +47,10 @@ it:
 - `make model` pins the verifier's threads, and `fault_reversed_beats` shows the beat-order
   assertion failing alone. `fault_set_with_write` still fails and stays a listed miss.
 
+Run 12's base layout with this commit's sign-off configuration, views (the per-corner SDCs) and
+pending list ends `signoff run signoff/gcp.toml -j 7` at SIGNOFF PASS with 31 checks, `rebuilt` 10
+of 10 (commit `2d736ba`).
+
 Run 13 (base; placement to detailed routing with the scripts of commit `11ea3a0`, the repair stage
 with those of commit `c4adf9b`) was in its first repair round when this commit was made.
 Revision 1 has not been made again on it, and neither revision of the flow of this commit has been
