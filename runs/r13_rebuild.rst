@@ -107,5 +107,31 @@ cells and 2 buffers, 42 nets) had converged with 4 nets released, in 640 s.
 The violations are metal spacing and shorts on met1 and met2 between routed
 nets and held ones, where the routed net has no way round the special wires
 in the crowded centre channel. The repair rounds and the ECO therefore route
-every net again (``GCP_FIX_ROUTER`` and ``ECO_ROUTER`` set to full, commit
-``5392e9e``), and the held-wire router stays in the flow as an option.
+every net again (``GCP_FIX_ROUTER`` and ``ECO_ROUTER`` set to full), and the
+held-wire router stays in the flow as an option.
+
+A first version of that full routing (commit ``5392e9e``) read the patched
+database in a session of its own and ran a fresh global route and detailed
+route over the old wires. It ended with 363 violations (332 shorts, 30 metal
+spacing, 1 cut short), many of them against VPWR and VGND, and no check
+stopped it. The round now routes in its own session from the incremental
+global routes that it started before its edits, as the repair stage did
+before run 13, and fails on any violation left (commit ``c4adf9b``).
+
+First repair round
+------------------
+
+::
+
+    fix round 1: 50 slew pins over the limit, 147 over 90%, 0 capacitance pins, setup 0.256 ns, hold 0.072 ns
+    slew drivers upsized: 17, repeaters: 0
+    fix cells: 17 new or resized, 17 moved or resized in all, 34 nets routed again
+
+The round's full routing took up every net again. Its detailed route
+reached 0 violations after about 45 minutes at seven threads, and the
+antenna rounds then inserted 130 and 9 diodes, each followed by another
+detailed route of nearly every net. The stage was still in those rounds when
+the work was committed, so its result, the judging round, finishing and
+sign-off of run 13 are not in this record. What was not run: sign-off of any
+layout of this flow, revision 1 on run 13's base, and a second build of the
+repair stage.

@@ -52,7 +52,8 @@ pending list ends `signoff run signoff/gcp.toml -j 7` at SIGNOFF PASS with 31 ch
 of 10 (commit `2d736ba`).
 
 Run 13 (base; placement to detailed routing with the scripts of commit `11ea3a0`, the repair stage
-with those of commit `c4adf9b`) was in its first repair round when this commit was made.
+with those of commit `c4adf9b`) was in its first repair round when this commit was made: its full
+routing had reached 0 violations and its antenna rounds had added 139 diodes.
 Revision 1 has not been made again on it, and neither revision of the flow of this commit has been
 through `signoff`. The [run 13 record](runs/r13_rebuild.rst) has its figures so far. The rest of
 this section and the table describe release 1.0.
