@@ -130,8 +130,18 @@ First repair round
 The round's full routing took up every net again. Its detailed route
 reached 0 violations after about 45 minutes at seven threads, and the
 antenna rounds then inserted 130 and 9 diodes, each followed by another
-detailed route of nearly every net. The stage was still in those rounds when
-the work was committed, so its result, the judging round, finishing and
-sign-off of run 13 are not in this record. What was not run: sign-off of any
+detailed route of nearly every net (65 minutes for the round). The second
+round's own extraction read:
+
+::
+
+    fix round 2: 0 slew pins over the limit, 39 over 90%, 0 capacitance pins, setup 0.278 ns, hold 0.070 ns
+    slew drivers upsized: 2, repeaters: 0
+
+So the first round cleared every slew pin over the limit, and setup rose
+from +0.256 to +0.278 ns. The second round went on to upsize two drivers
+over 90% of the limit and was routing every net again when the work was
+committed, so its result, finishing and sign-off of run 13 are not in this
+record. What was not run: sign-off of any
 layout of this flow, revision 1 on run 13's base, and a second build of the
 repair stage.

@@ -17,3 +17,4 @@ r13,11ea3a0,detailed route,4,0.256,0.000,0.072,0,0,,base from synthesis at 7 thr
 r13-repeat,11ea3a0,detailed route,4,,,,0,0,,second build side by side: same DEF after placement clock tree and global route; detailed route differs (39510 against 39507 violations after iteration 0; 3794 against 3788 diodes)
 r13-held,e7fe0c6,repair round 1,4,,,,,,,held-wire router on 34 changed nets in four configurations: 3 to 40 violations left against held wires; not converged
 r13-eco-held,e7fe0c6,ECO on run 12 base,4,,,,,,,held-wire router on 122 patch nets with 583 held nets released: 130 violations after 12 iterations; stopped
+r13-fix1,c4adf9b,repair round 1,4,0.278,0.000,0.070,,0,,17 drivers upsized; every net routed again (65 min; 139 diodes); second round's extraction: 0 slew pins over 0.75 ns (50 before), 39 over 90%; second round still routing at the stop

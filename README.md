@@ -47,13 +47,15 @@ it:
 - `make model` pins the verifier's threads, and `fault_reversed_beats` shows the beat-order
   assertion failing alone. `fault_set_with_write` still fails and stays a listed miss.
 
-Run 12's base layout with this commit's sign-off configuration, views (the per-corner SDCs) and
-pending list ends `signoff run signoff/gcp.toml -j 7` at SIGNOFF PASS with 31 checks, `rebuilt` 10
-of 10 (commit `2d736ba`).
+Run 12's layouts with this commit's sign-off configurations, views (the per-corner SDCs) and
+pending list end `signoff run signoff/gcp.toml -j 7` at SIGNOFF PASS with 31 checks and
+`signoff run signoff/gcp_eco.toml -j 7` at SIGNOFF PASS with 32, `rebuilt` 10 of 10 in both
+(commits `2d736ba` and `87e90d2`).
 
 Run 13 (base; placement to detailed routing with the scripts of commit `11ea3a0`, the repair stage
-with those of commit `c4adf9b`) was in its first repair round when this commit was made: its full
-routing had reached 0 violations and its antenna rounds had added 139 diodes.
+with those of commit `c4adf9b`) was in its second repair round when this commit was made. After the
+first round the stage's own extraction read no slew pin over the limit (50 before), setup +0.278 ns
+and hold +0.070 ns.
 Revision 1 has not been made again on it, and neither revision of the flow of this commit has been
 through `signoff`. The [run 13 record](runs/r13_rebuild.rst) has its figures so far. The rest of
 this section and the table describe release 1.0.
