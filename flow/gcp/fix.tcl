@@ -148,6 +148,17 @@ if {[llength $over_margin] == 0 && [llength $capacitance] == 0 && $setup >= $set
     round_result $round_dir clean
     exit 0
 }
+# A round edits only where a limit is missed: a pin over the slew or
+# capacitance limit, setup under its margin, hold under zero or a port
+# register padded. Once it edits, it repairs every pin over 90% of the slew
+# limit, so that the routing after it has room. Each edit costs a detailed
+# routing of every net (GCP_FIX_ROUTER=full), which moves slews and slack
+# again, and pins between 90% and 100% alone do not pay for one (run 13's
+# second round: 0 pins over the limit, 39 over 90%, setup +0.278 ns).
+if {[llength $over_limit] == 0 && [llength $capacitance] == 0 && $setup >= $setup_margin && $hold >= 0 && $padded == 0} {
+    round_result $round_dir within
+    exit 0
+}
 
 # The last round only judges.
 if {[setting GCP_FIX_LAST 0]} {
