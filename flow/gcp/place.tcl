@@ -49,14 +49,20 @@ foreach term [$block getBTerms] {
         $iterm disconnect
         if {[string match {*__buf_*} [[$driver getMaster] getName]]} {
             set input [[$driver findITerm A] getNet]
-            foreach tie [$input getITerms] { if {[$tie isOutputSignal]} { lappend ties [$tie getInst] } }
+            foreach tie [$input getITerms] { if {[$tie isOutputSignal]} { lappend ties [[$tie getInst] getName] } }
             odb::dbInst_destroy $driver
         } elseif {[string match {*__conb_*} [[$driver getMaster] getName]]} {
-            lappend ties $driver
+            lappend ties [$driver getName]
         }
     }
 }
-foreach tie [lsort -unique $ties] {
+
+# The ties go in order of name. A handle's text holds its address, and the
+# order in which cells are destroyed decides the ids of the cells made after
+# them, which the router's order follows (run 13 and its repeat build
+# differed so from here on).
+foreach name [lsort -unique $ties] {
+    set tie [$block findInst $name]
     set used 0
     foreach iterm [$tie getITerms] {
         if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} { set used 1 }
