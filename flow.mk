@@ -9,11 +9,10 @@ GCP_LANES   ?= $(or $(LANES),4)
 GCP_RTL     ?= $(sort $(wildcard rtl/*.sv))
 
 # Thread count of every layout stage
-# Placement and global routing repeat exactly only at a fixed thread count,
-# so the count is part of each stage's settings, and THREADS on make's
-# command line sets only make's own jobs and the sign-off's. Seven lets two
-# builds run side by side on 15 cores. Detailed routing does not repeat even
-# at a fixed count (run 13).
+# Placement and routing repeat exactly only at a fixed thread count, so the
+# count is part of each stage's settings, and THREADS on make's command line
+# sets only make's own jobs and the sign-off's. Seven lets two builds run
+# side by side on 15 cores.
 override GCP_THREADS := 7
 
 YOSYS       ?= yosys
@@ -128,13 +127,11 @@ $(GCP_BUILD)/route.odb: $(GCP_BUILD)/route.stamp
 # miss. The net comparison then shows that no other net's wires changed.
 GCP_FIX_ROUNDS := 4
 
-# The held-wire router did not converge on run 13's first round: with the
-# nets round the 17 resized cells released it still left 26 to 40 violations
-# against held wires after 12 iterations, and releasing the nets named by
-# each violation drew in more neighbours every attempt. The base's repair
-# rounds therefore route every net again in the round's own session, from
-# its incremental global routes, as before run 13.
-GCP_FIX_ROUTER := full
+# The held-wire router routes only the nets of the cells that a round
+# changed, and the nets whose wires lie on those cells' pin access. Every
+# other net keeps its wires. GCP_FIX_ROUTER=full routes every net again in
+# the round's own session instead.
+GCP_FIX_ROUTER := held
 GCP_FIX_IN := $(GCP_BUILD)/route.odb $(GCP_SETUP) flow/fix_rounds.sh flow/gcp/extract.tcl flow/reroute.tcl flow/gcp/fix.tcl flow/route_held.py \
               $(wildcard flow/route_held_*.tcl) constraints/gcp_func.sdc
 GCP_FIXED  := $(GCP_BUILD)/fix.odb

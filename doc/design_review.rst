@@ -427,8 +427,10 @@ named F.
      - Every layout stage runs at seven threads, set in ``flow.mk`` and held
        in each stage's stamp. ``THREADS`` sets only make's jobs and the
        sign-off's.
-     - run 13 and its repeat build: placement, clock tree and global route
-       write the same DEF; detailed routing does not repeat (run 13 record)
+     - run 13 and its repeat build: the same DEF through global routing, but
+       other routes, because placement handed out instance ids in the order
+       of handle addresses (fixed in commit ``8d0f87f``); the detailed route
+       of one database, run twice, gave the same bytes (run 13 record)
    * - F2
      - Every change to a routed database routed nearly every net again, so
        revision 1 was a full routing of the base and did not keep its

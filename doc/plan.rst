@@ -654,13 +654,13 @@ Layout runs
 ~~~~~~~~~~~
 
 Every layout stage runs at seven threads, set in ``flow.mk`` and written
-into each stage's stamp, because the placer and the global router repeat
-exactly only at a fixed thread count. Seven lets two builds run side by side
-on 15 cores. The databases of two builds differ in their bytes but write the
-same DEF through global routing, so a repeat is judged on DEF, GDS and
-netlist checksums. The detailed router does not repeat even at a fixed count
-(run 13), so a rebuild's routed database, views and records differ a little
-from the committed ones.
+into each stage's stamp, because the placer and the routers repeat exactly
+only at a fixed thread count. Seven lets two builds run side by side on 15
+cores. The detailed router gives the same database, byte for byte, from the
+same database (run 13). It follows the database's ids as well as the design,
+so the flow scripts never order cells or nets by their handles, whose text
+holds an address: placement once destroyed the scan_out ties in such an
+order, and two builds with the same DEF then routed differently (run 13).
 
 The last repairs work on the routed database with its own extraction, in
 rounds. A round extracts at ss and ff in a session of its own (the extractor

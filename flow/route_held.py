@@ -14,7 +14,6 @@ DIODE = "sky130_fd_sc_hd__diode_2"
 ATTEMPTS = 5
 EARLY_END_ITERATION = 12
 BIN = 10000
-RELEASE_MARGIN = 2.0
 
 
 class RouteError(Exception):
@@ -187,17 +186,45 @@ def hold_session(args):
             if layer not in layers:
                 sys.exit(f"route_held: patch of net {name} on unknown layer {layer}")
 
-    # Held nets round a changed cell
-    # A wire on li1 to met2 within RELEASE_MARGIN of a new, resized or moved
-    # cell would crowd its pin access, where the router cannot move it, so
-    # such nets are routed too. Releasing only the nets that the router's
-    # violations named, or those over the cell itself, released the
-    # neighbours of the neighbours attempt after attempt (first round of run
-    # 13), since the released nets had no room to move.
+    # Held nets on the pin access of a changed cell
+    # Pin access checks its vias against the cell's own shapes only and
+    # leaves special wires out, so an access point of a new, resized or moved
+    # cell can lie under a held wire, and the router then has no legal way
+    # into the pin. A held net is routed too when one of its shapes comes
+    # within the layer spacing of the cell's signal pins, or of the upper pad
+    # of an access via centred on a track over such a pin. In the first
+    # round of run 13, releasing the nets that the violations named found a
+    # new held wire over the same pins at each attempt, and releasing every
+    # net within 2 um of the cells (253 nets) left 26 violations.
     listed = set(routed)
     bins = {}
+
+    def keep_out(layer, x1, y1, x2, y2):
+        for column in range(x1 // BIN, x2 // BIN + 1):
+            for row in range(y1 // BIN, y2 // BIN + 1):
+                bins.setdefault((column, row), []).append((layer, x1, y1, x2, y2))
+
+    def access_via(layer):
+        """Bottom half size and upper pad half sizes of the narrowest via from layer up."""
+        upper = layer.getUpperLayer().getUpperLayer()
+        horizontal = upper.getDirection() == "HORIZONTAL"
+        best = None
+        for via in tech.getTech().getVias():
+            if via.getBottomLayer() != layer or via.getTopLayer() != upper:
+                continue
+            bottom = [box for box in via.getBoxes() if box.getTechLayer() == layer]
+            top = [box for box in via.getBoxes() if box.getTechLayer() == upper]
+            if len(bottom) != 1 or len(top) != 1:
+                continue
+            size = ((bottom[0].xMax() - bottom[0].xMin()) // 2,
+                    (top[0].xMax() - top[0].xMin()) // 2, (top[0].yMax() - top[0].yMin()) // 2)
+            if best is None or (size[2] if horizontal else size[1]) < (best[2] if horizontal else best[1]):
+                best = size
+        if best is None:
+            sys.exit(f"route_held: no via from {layer.getName()} to {upper.getName()}")
+        return upper, horizontal, best
+
     if args.cells:
-        margin = int(RELEASE_MARGIN * block.getDbUnitsPerMicron())
         with open(args.cells) as handle:
             for line in handle:
                 if not line.strip():
@@ -205,20 +232,44 @@ def hold_session(args):
                 inst = block.findInst(line.strip())
                 if inst is None:
                     sys.exit(f"route_held: changed cell {line.strip()} is not in the DEF")
-                box = inst.getBBox()
-                area = (box.xMin() - margin, box.yMin() - margin, box.xMax() + margin, box.yMax() + margin)
-                for column in range(area[0] // BIN, area[2] // BIN + 1):
-                    for row in range(area[1] // BIN, area[3] // BIN + 1):
-                        bins.setdefault((column, row), []).append(area)
-    pin_layers = {"li1", "mcon", "met1", "via", "met2"}
+                for iterm in inst.getITerms():
+                    if iterm.getSigType() not in ("SIGNAL", "CLOCK"):
+                        continue
+                    pin_shapes = odb.dbITermShapeItr()
+                    pin_shapes.begin(iterm)
+                    pin_shape = odb.dbShape()
+                    while pin_shapes.next(pin_shape):
+                        layer = pin_shape.getTechLayer()
+                        if layer is None or layer.getType() != "ROUTING":
+                            continue
+                        x1, y1, x2, y2 = pin_shape.xMin(), pin_shape.yMin(), pin_shape.xMax(), pin_shape.yMax()
+                        space = layer.getSpacing()
+                        keep_out(layer.getName(), x1 - space + 1, y1 - space + 1, x2 + space - 1, y2 + space - 1)
+                        if layer.getUpperLayer() is None or layer.getUpperLayer().getUpperLayer() is None:
+                            continue
+                        upper, horizontal, (half, pad_x, pad_y) = access_via(layer)
+                        space = upper.getSpacing()
+                        grid = block.findTrackGrid(upper)
+                        if grid is None:
+                            sys.exit(f"route_held: no tracks on {upper.getName()}")
+                        low, high = (y1 + half, y2 - half) if horizontal else (x1 + half, x2 - half)
+                        if low > high:
+                            continue
+                        tracks = [track for track in (grid.getGridY() if horizontal else grid.getGridX())
+                                  if low <= track <= high] or [(low + high) // 2]
+                        for track in tracks:
+                            if horizontal:
+                                keep_out(upper.getName(), x1 + half - pad_x - space + 1, track - pad_y - space + 1,
+                                         x2 - half + pad_x + space - 1, track + pad_y + space - 1)
+                            else:
+                                keep_out(upper.getName(), track - pad_x - space + 1, y1 + half - pad_y - space + 1,
+                                         track + pad_x + space - 1, y2 - half + pad_y + space - 1)
 
-    def over_changed_cell(layer, x1, y1, x2, y2):
-        if layer not in pin_layers:
-            return False
+    def on_pin_access(layer, x1, y1, x2, y2):
         for column in range(x1 // BIN, x2 // BIN + 1):
             for row in range(y1 // BIN, y2 // BIN + 1):
-                for ax1, ay1, ax2, ay2 in bins.get((column, row), ()):
-                    if x2 >= ax1 and x1 <= ax2 and y2 >= ay1 and y1 <= ay2:
+                for area_layer, ax1, ay1, ax2, ay2 in bins.get((column, row), ()):
+                    if area_layer == layer and x2 >= ax1 and x1 <= ax2 and y2 >= ay1 and y1 <= ay2:
                         return True
         return False
 
@@ -246,11 +297,12 @@ def hold_session(args):
                     shape = item.shape
                     if shape.isVia():
                         via = shape.getTechVia() or shape.getVia()
-                        names = [via.getBottomLayer().getName(), via.getTopLayer().getName()]
+                        x, y = shape.getViaXY()
+                        boxes = [(box.getTechLayer().getName(), box.xMin() + x, box.yMin() + y, box.xMax() + x, box.yMax() + y)
+                                 for box in via.getBoxes()]
                     else:
-                        names = [shape.getTechLayer().getName()]
-                    if any(over_changed_cell(layer_name, shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())
-                           for layer_name in names):
+                        boxes = [(shape.getTechLayer().getName(), shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())]
+                    if any(on_pin_access(*box) for box in boxes):
                         over = True
                         break
             if over:
@@ -262,6 +314,10 @@ def hold_session(args):
                 sys.exit(f"route_held: net {name} is neither routed nor listed")
             net.setSpecial()
             continue
+        # The router reads a special box of shape NONE as a path with half
+        # half its width added at both ends, so that every held segment would
+        # stand past its real end (70 nm on met1 and met2). A box of any other
+        # shape keeps its size.
         swire = odb.dbSWire_create(net, "ROUTED")
         paths = odb.dbWirePathItr()
         paths.begin(wire)
@@ -276,10 +332,10 @@ def hold_session(args):
                     odb.dbSBox_create(swire, via, x, y, "NONE")
                 else:
                     odb.dbSBox_create(swire, shape.getTechLayer(), shape.xMin(), shape.yMin(),
-                                      shape.xMax(), shape.yMax(), "NONE")
+                                      shape.xMax(), shape.yMax(), "BLOCKAGEWIRE")
                 shapes += 1
         for layer, x1, y1, x2, y2 in held_patches.get(name, []):
-            odb.dbSBox_create(swire, layers[layer], x1, y1, x2, y2, "NONE")
+            odb.dbSBox_create(swire, layers[layer], x1, y1, x2, y2, "BLOCKAGEWIRE")
             shapes += 1
         odb.dbWire_destroy(wire)
         net.setSpecial()
@@ -289,7 +345,7 @@ def hold_session(args):
     if released:
         with open(args.nets, "w") as handle:
             handle.write("\n".join(sorted(listed | set(released))) + "\n")
-    print(f"route_held: {held} nets held with {shapes} special shapes, {len(released)} over changed cells released")
+    print(f"route_held: {held} nets held with {shapes} special shapes, {len(released)} on changed cells' pin access released: {' '.join(released)}")
     design.writeDef(args.out)
 
 

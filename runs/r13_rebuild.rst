@@ -10,8 +10,8 @@ routing side by side with it.
 Repeat at a fixed thread count
 ------------------------------
 
-The databases of the two builds differ in their bytes at every stage, but
-placement, the clock tree and global routing write the same DEF:
+The databases of the two builds differ in their bytes from placement on,
+but placement, the clock tree and global routing write the same DEF:
 
 ================  ====================  ====================
 stage             DEF md5, run 13       DEF md5, repeat
@@ -22,12 +22,33 @@ global route      8ed41e4cc011bc97...   8ed41e4cc011bc97...
 detailed route    137936ec01049a11...   c9262818cb372174...
 ================  ====================  ====================
 
-Detailed routing does not repeat at seven threads. Its first iteration left
-39,507 violations in run 13 and 39,510 in the repeat, from the same global
-route and the same decap cells, and the two antenna rounds then placed 3,788
-and 3,794 diodes. So a rebuild from a clean checkout gives a different
-routed database, and its views and records differ a little from the
-committed ones. We did not try one thread, which would take several hours.
+Detailed routing itself repeats. Run 13's own global-route database, copied
+byte for byte to another folder and routed there again at seven threads by
+``flow/gcp/detail_route.tcl``, gave a ``route.odb`` equal to run 13's in
+every byte (2,955 s, the same 39,507 violations after the first iteration).
+The two builds' databases first differ after placement (``floorplan.odb``
+and ``global_place.odb`` are equal). A dump of every instance of both
+``place.odb`` files by id shows eight ids taken by other cells:
+
+=======  ==========================  ===============  ===============
+id       before placement's repairs  run 13           repeat
+=======  ==========================  ===============  ===============
+58148    tie ``_115246__41``         ``scan_lockup``  ``input20495``
+117132   tie ``_115247__42``         ``input20495``   ``input20496``
+117133   tie ``_115248__43``         ``input20497``   ``scan_lockup``
+117134   tie ``_115249__44``         ``input20496``   ``input20497``
+=======  ==========================  ===============  ===============
+
+(and the four scan_out buffers' ids 58150 to 58153, taken by ``input20498``
+to ``input20501`` in both). Placement destroys the scan_out ties once the
+chains are to drive the ports, and it sorted their handles, whose text holds
+their address. The database hands freed ids to the next cells made, last
+freed first, so the lockup latch and the port buffers took them in an order
+that changed from build to build. The DEF lists the same cells, but the
+databases hold them at other ids, and the detailed router, which repeats on
+one database, gave different routes from the two. Placement
+now destroys the ties in order of name (commit ``8d0f87f``). Run 14 is built
+with it.
 
 C3 read: bank clocks one level up the trunk
 -------------------------------------------
@@ -139,9 +160,23 @@ round's own extraction read:
     slew drivers upsized: 2, repeaters: 0
 
 So the first round cleared every slew pin over the limit, and setup rose
-from +0.256 to +0.278 ns. The second round went on to upsize two drivers
-over 90% of the limit and was routing every net again when the work was
-committed, so its result, finishing and sign-off of run 13 are not in this
-record. What was not run: sign-off of any
-layout of this flow, revision 1 on run 13's base, and a second build of the
-repair stage.
+from +0.256 to +0.278 ns. The second round first went on to upsize two
+drivers over 90% of the limit and route every net again. A round now edits
+only where a limit is missed, and then repairs every pin over 90% of it
+(commit ``5f5786a``), since a full routing for pins within the limit moves
+other slews and slacks as much as it gains. The stage was run again from
+the routed database with that rule, and round 1 gave the same edits, the
+same 130 and 9 diodes and the same second-round figures as above, which
+then ended the stage (3,698 s):
+
+::
+
+    fix round 2: 0 slew pins over the limit, 39 over 90%, 0 capacitance pins, setup 0.278 ns, hold 0.070 ns
+    fix round round2: within
+    fix: 2 round(s), result within, 34 nets routed again
+
+The net comparison of the repaired database against the routed one lists
+35,026 nets whose wires changed: 33 of the 34 touched nets, 72 nets of new
+diodes and 34,921 nets that no edit touched. Both supply nets keep their
+wiring.
+
