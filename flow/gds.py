@@ -124,5 +124,8 @@ for layer in block.layer_indexes():
     if info.datatype in (5, 16) and shapes.size():
         print(f"top {info.layer}/{info.datatype}: {shapes.size() - texts} shapes, {texts} texts")
 
-block.write(output)
+# Without timestamps, so that two builds of one layout give the same bytes
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+block.write(output, options)
 print(f"wrote {output}")
