@@ -8,6 +8,7 @@ set global_route_log [setting GCP_GRT_LOG $build_dir/global_route.log]
 set congestion_markers [setting GCP_GRT_CONGESTION $build_dir/grt_congestion.rpt]
 set drc_report [setting GCP_ROUTE_DRC $build_dir/route_drc.rpt]
 set route_log [setting GCP_ROUTE_LOG $build_dir/route.log]
+set held_reports [setting GCP_ROUTE_HELD_DRC ""]
 set failures {}
 
 # Each kind of failure prints its first three cases and a count.
@@ -269,8 +270,21 @@ if {![file exists $drc_report]} {
 } else {
     set markers [read_markers $drc_report]
     note "detailed-router markers in $drc_report: [llength $markers]"
+    # A database that the held-wire router wrote comes from its DEF splice
+    # and keeps no markers. Its own rule-check reports stand for them, and
+    # each must be empty.
     set category [$block findMarkerCategory DRC]
-    if {$category eq "NULL"} {
+    if {$category eq "NULL" && [llength $held_reports]} {
+        foreach report $held_reports {
+            if {![file exists $report]} {
+                failure "$report is missing: the held-wire router must write its rule-check report"
+                continue
+            }
+            set held_markers [read_markers $report]
+            note "held-wire router markers in $report: [llength $held_markers]"
+            if {[llength $held_markers]} { failure "$report lists [llength $held_markers] markers left by the held-wire router" }
+        }
+    } elseif {$category eq "NULL"} {
         failure "$db holds no detailed-router markers: it must be written after detailed_route"
     } elseif {[$category getMarkerCount] != [llength $markers]} {
         failure "$drc_report lists [llength $markers] markers, $db holds [$category getMarkerCount]: the report is not this database's"

@@ -9,7 +9,8 @@ OPENROAD  ?= openroad
 layout-checks: check-routing check-clocks check-utilisation
 
 check-routing: $(GCP_BUILD)/fix.odb
-	GCP_ROUTE_DB=$(GCP_BUILD)/fix.odb $(OPENROAD) -exit -no_init scripts/check_routing.tcl
+	GCP_ROUTE_DB=$(GCP_BUILD)/fix.odb GCP_ROUTE_HELD_DRC="$(wildcard $(GCP_BUILD)/fix/round*/route_drc.rpt)" \
+	    $(OPENROAD) -exit -no_init scripts/check_routing.tcl
 
 # One session a corner, and both corners run even when the first fails
 check-clocks: $(GCP_BUILD)/fix.odb
