@@ -38,11 +38,11 @@ $(ECO_BUILD)/layout.stamp: $(ECO_BUILD)/patch.json gcp-force
 	@mkdir -p $(ECO_BUILD)
 	$(call gcp_stamp,$@,$(ECO_LAYOUT_IN),router=$(ECO_ROUTER) threads=$(GCP_THREADS))
 
-# The held-wire router did not converge on the patch either: on run 12's base
-# its first attempt routed the 122 changed nets and 583 held nets round the
-# changed cells and left 130 violations after 12 iterations. The ECO
-# therefore routes every net again, as the repair stage does.
-ECO_ROUTER := full
+# The held-wire router routes the patch's nets and those on its cells' pin
+# access, and every other net keeps the base's wires. On run 13's patch it
+# routed 354 nets in two attempts with 0 violations. ECO_ROUTER=full routes
+# every net again instead.
+ECO_ROUTER := held
 
 # The patch up to a legal placement and, with ECO_ROUTER=full, its routing in
 # one session; otherwise the held-wire router on the changed nets alone. Fill
