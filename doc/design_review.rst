@@ -440,15 +440,18 @@ named F.
        with every other net's wires held by the held-wire router
        (``flow/route_held.py``), and ``scripts/compare_routes`` compares the
        databases net by net.
-     - ``make compare-routes-fault``; the held-wire router's test on run 12
-       (46 nets routed, 77,107 held nets unchanged); run 13 (record)
+     - run 14: the repair round routed 74 nets and the comparison found no
+       untouched net changed; run 13's patch routed with 0 violations, but
+       revision 1 misses setup after it and is not built on the 1.0.1 base
+       (run 14 record); ``make compare-routes-fault``
    * - F3
      - The repair of the routed database only sized, left a net that a
        buf_16 could not drive, and needed a second copy of itself.
      - major
      - One stage of at most four rounds and a judging round. An RC-limited
        net gets a repeater, and the stage fails on a miss left.
-     - run 13 (record)
+     - run 13 and run 14: one round of edits, then a round with no limit
+       missed (records)
    * - F4
      - The C3 read from bank 1 read -0.0015, +0.165, +0.122 and -0.051 ns on
        one netlist, so the router alone decided it.
@@ -456,7 +459,8 @@ named F.
      - The banks' clock buffers hang one level up the trunk, about 0.4 ns
        ahead of the registers, within the windows of F5. A placement region
        for the crossbar's read muxes was tried and refused by the placer.
-     - run 13: C3 read +0.342 ns after detailed routing (record)
+     - C3 read after detailed routing +0.342 ns (run 13), at sign-off
+       +0.278 ns (run 13) and +0.369 ns (run 14)
    * - F5
      - The SRAM clock window of 0.384 ns had no derivation, and the own
        check printed limits that it did not judge.

@@ -48,7 +48,7 @@ and reach the registers through the block's own trees. To the chip's tree
 each clock pin is one sink, with the block's registers one insertion delay
 behind it. The chip has to deliver the clock to the pin that much earlier
 than to the neighbours' port registers, so that both sides line up at the
-block's mean arrival, from which the port budgets count. The figures below come from run 12's base
+block's mean arrival, from which the port budgets count. The figures below come from run 14's base
 database with each corner's Liberty and the hand-off folder's SPEF of that
 corner, without derates, as printed by the hand-off SDC sessions of
 ``make handoff``. Arrivals are in ns after the edge at the clock pin.
@@ -62,36 +62,38 @@ corner, without derates, as printed by the hand-off SDC sessions of
      - SRAM clock pins, min / mean / max
    * - ``core_clk``
      - ss_100C_1v60
-     - 3.629 / 4.154 / 4.446
-     - 3.633 / 3.831 / 4.119
+     - 3.994 / 4.364 / 4.883
+     - 3.114 / 3.757 / 4.592
    * - ``core_clk``
      - tt_025C_1v80
-     - 2.046 / 2.340 / 2.504
-     - 2.048 / 2.167 / 2.336
+     - 2.235 / 2.457 / 2.751
+     - 1.763 / 2.123 / 2.602
    * - ``core_clk``
      - ff_n40C_1v95
-     - 1.363 / 1.551 / 1.660
-     - 1.365 / 1.434 / 1.554
+     - 1.465 / 1.622 / 1.809
+     - 1.164 / 1.400 / 1.717
    * - ``ring_clk``
      - ss_100C_1v60
-     - 1.260 / 1.365 / 1.428
+     - 1.261 / 1.362 / 1.424
      - none
    * - ``ring_clk``
      - tt_025C_1v80
-     - 0.719 / 0.782 / 0.816
+     - 0.719 / 0.780 / 0.813
      - none
    * - ``ring_clk``
      - ff_n40C_1v95
-     - 0.485 / 0.529 / 0.552
+     - 0.486 / 0.528 / 0.549
      - none
 
 ``core_clk`` clocks 6,528 flip-flops and the 18 clock pins of the nine SRAMs,
 and ``ring_clk`` 142 flip-flops. The SRAM pins' loads come from their typical
-view at every corner, so their ss and ff figures are estimates. The scan
-lockup latch opens on the falling edge of ``core_clk`` and arrives 3.368,
-1.909 and 1.297 ns after it at ss, tt and ff. Sign-off times with 5% derates,
-so its late arrivals are 5% above these figures and its early ones 5% below.
-Revision 1's figures are within 8 ps of these.
+view at every corner, so their ss and ff figures are estimates. The terrain
+banks' clock pins come earliest, by design (the plan, SRAM clock windows).
+The scan lockup latch opens on the falling edge of ``core_clk`` and arrives
+3.746, 2.124 and 1.442 ns after it at ss, tt and ff. Sign-off times with 5%
+derates, so its late arrivals are 5% above these figures and its early ones
+5% below. Revision 1 has not been built on this base. On release 1.0's
+layout its figures were within 8 ps of the base's.
 
 
 Resets

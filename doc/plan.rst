@@ -675,35 +675,35 @@ drops the router's patches from the database in memory), then repairs:
 
 The changed cells are legalised with every other cell locked, and the nets
 of new, resized or moved cells lose their wires. A round that finds nothing
-to repair ends the stage. After four rounds a last one only judges, and the
-stage fails with the pins and paths still over a limit.
+to repair ends the stage, and so does one that finds no limit missed (no
+pin over the slew or capacitance limit, setup at least 0.03 ns, hold at
+least 0), even with pins between 90% and 100% of the slew limit. After four
+rounds a last one only judges, and the stage fails with the pins and paths
+still over a limit.
 
-Each routed-database change should route only the nets that it changes,
-because the detailed router on a routed database takes up nearly every net,
-however small the change (45 to 63 minutes a round, up to 0.2 ns on the C3
-read and about 100 new antenna diodes each time in runs 11 and 12). The
-held-wire router (``flow/route_held.py``) does that. In a scratch database
-read from the patched DEF, every other signal and clock net becomes a
-special net with its wire shapes, so the router must route around it. Held
-nets with wires on li1 to met2 within 2 um of a changed cell are routed too,
-since they would crowd its new pin access, and where the router still leaves
-a violation against a held wire, the held nets within 1.5 um of it are
+Each routed-database change routes only the nets that it changes, because
+the detailed router on a routed database takes up nearly every net, however
+small the change (45 to 65 minutes a round, up to 0.2 ns on the C3 read and
+about 100 new antenna diodes each time in runs 11 to 13). The held-wire
+router (``flow/route_held.py``) does that. In a scratch database read from
+the patched DEF, every other signal and clock net becomes a special net with
+its wire shapes, of shape BLOCKAGEWIRE, which the router keeps at their real
+size (a special path of shape NONE gets half its width added at both ends).
+Pin access checks its vias against the cells' own shapes and leaves special
+wires out, so a held net is routed too where one of its shapes lies within
+the layer's spacing of a changed cell's signal pin, or of the pad of an
+access via on a track over such a pin. Where the router still leaves a
+violation against a held wire, the held nets within 1.5 um of it are
 released and the nets routed again. The routed nets' wiring and any new
 diodes are then spliced into the patched DEF. Held clock nets keep their
-shapes but lose their non-default spacing in the scratch database.
-
-The held-wire router passed its test on run 12's base (20 upsized cells and
-2 buffers, 46 nets routed and 77,107 held nets unchanged), but it did not
-converge on run 13's first repair round or on the patch: the routed nets
-found no way round the special wires in the centre channel (the run 13
-record). Until it does, the repair rounds and the ECO route every net again
-in their own session, from its incremental global routes (``GCP_FIX_ROUTER``
-and ``ECO_ROUTER`` in the flow's settings).
+shapes but lose their non-default spacing in the scratch database. In run
+14 the first repair round routed 74 nets (30 of them released) in 416 s.
 
 ``scripts/compare_routes`` then compares the routed databases before and
 after the stage net by net, and fails if a net that the stage did not route
-changed its wires, pins or connectivity, or if a supply net changed. While
-the stage routes every net, the comparison fails and says so.
+changed its wires, pins or connectivity, or if a supply net changed.
+``GCP_FIX_ROUTER`` and ``ECO_ROUTER`` set to full route every net again in
+the stage's own session instead, and the comparison then fails and says so.
 
 
 Protocol models

@@ -5,31 +5,31 @@ Wattlebird-GCP release notes
 ---------------------
 
 Release 1.0.1 is to carry the same design as 1.0 (same RTL, outline, pins,
-pin order, macros, grid and register map) from a flow that rebuilds it. It
-has not been made yet: no layout of the flow below has been through
-``signoff``, and release 1.0 stays the signed-off release. Against 1.0 the
-flow changes as follows, each for a finding of the review of release 1.0
-(the design review, Review of release 1.0):
+pin order, macros, grid and register map) from a flow that rebuilds it. Its
+base is run 14, which ends ``signoff`` at SIGNOFF PASS and was built twice
+with the same databases, DEF, netlists and GDS. Its revision 1 is not built,
+so 1.0.1 is not released and release 1.0 stays the signed-off release.
+Against 1.0 the flow changes as follows, each for a finding of the review of
+release 1.0 (the design review, Review of release 1.0):
 
-- Every layout stage runs at seven threads, held in its stamp (F1). Two
-  builds wrote the same DEF through global routing, and different ones after
-  detailed routing (run 13), so a rebuild still differs from the committed
-  views and records. This stays open.
+- Every layout stage runs at seven threads, held in its stamp, and placement
+  takes the scan_out ties by name, so that two builds hand out the same
+  instance ids. The GDS is written without timestamps (F1).
 - Each terrain bank's clock buffers hang one trunk level up, so the banks are
-  clocked ahead of the registers (F4). Bank 1's C3 read reads +0.342 ns
-  after detailed routing in run 13, against +0.122 ns in 1.0 and -0.051 ns
-  in the clean rebuild of 1.0.
+  clocked ahead of the registers (F4). Bank 1's C3 read reads +0.369 ns at
+  sign-off in run 14, against +0.122 ns in 1.0 and -0.051 ns in the clean
+  rebuild of 1.0.
 - The routed-database repair is one stage of bounded rounds that sizes or
   adds a repeater and fails on a miss left (F3).
-- The held-wire router and the net-by-net comparison of routed databases
-  (F2). The router did not converge on run 13's repair round or on the patch,
-  so every routed-database change still routes every net again. This stays
+- The repair rounds route only the nets that they change, with every other
+  net's wires held, and the net-by-net comparison of routed databases shows
+  it (F2). The ECO stage uses the same router, but its routed patch missed
+  setup on run 13, and revision 1 is not built on the new base. This stays
   open.
 - The own clock check judges each SRAM clock pin against a window derived
-  from its paths (F5). Release 1.0's layouts pass it.
+  from its paths (F5).
 - The hand-off SDCs are self-contained, one per mode and corner, and the
-  integration notes give each clock's insertion delay (F6). The views of 1.0
-  carry them.
+  integration notes give each clock's insertion delay (F6).
 - ``make model`` repeats, and the beat-order assertion fails alone in
   ``fault_reversed_beats`` (F7).
 

@@ -180,3 +180,39 @@ The net comparison of the repaired database against the routed one lists
 diodes and 34,921 nets that no edit touched. Both supply nets keep their
 wiring.
 
+Sign-off of the base
+--------------------
+
+Run 13 was finished with the scripts of commit ``5f5786a`` (placement as in
+``11ea3a0``) and signed off with its views in place of run 12's.
+``signoff run signoff/gcp.toml -j 7 --record`` ended SIGNOFF PASS with 30
+checks, and the release run with 31. The own checks pass: scan shift (1,668,
+1,668, 1,667 and 1,667 registers), routing, the SRAM clock windows at ss and
+ff, utilisation (46.4%) and the hand-off SDC check (func and shift at ss and ff).
+
+==========================================  ==========  ==========
+figure                                      run 12      run 13
+==========================================  ==========  ==========
+setup at ss (C3 read, bank 1 to lane 2)     +0.122 ns   +0.278 ns
+hold at ss, tt, ff                          +0.338,     +0.392,
+                                            +0.150,     +0.144,
+                                            +0.078 ns   +0.066 ns
+shift setup at ss                           +6.564 ns   +6.697 ns
+port registers from the mean arrival        0.396 ns    0.369 ns
+worst slew at ss                            0.488 ns    0.477 ns
+power                                       121.1 mW    122.0 mW
+==========================================  ==========  ==========
+
+Revision 1 routed again in full
+-------------------------------
+
+Revision 1 was made on run 13's base with the ECO stage as committed, which
+routes every net again after the patch. The patch's worst path read
++0.293 ns at ss after six sizing rounds on placement estimates, and -0.088 ns
+(``c1_valid_reg`` to ``u_arb.served[0]_reg``) in the stage's own extraction
+after the full routing, which took 64 minutes and added 128 diodes. The net
+comparison against the base lists 28,735 nets changed that the patch did not
+touch. No sign-off was run on it, since the stage's own timing already
+misses setup. This is the cost of routing every net again that the review
+of release 1.0 named: the full routing undoes the base's closure near the
+patch, and no stage repairs it afterwards.

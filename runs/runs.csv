@@ -18,3 +18,10 @@ r13-repeat,11ea3a0,detailed route,4,,,,0,0,,second build side by side: same DEF 
 r13-held,e7fe0c6,repair round 1,4,,,,,,,held-wire router on 34 changed nets in four configurations: 3 to 40 violations left against held wires; not converged
 r13-eco-held,e7fe0c6,ECO on run 12 base,4,,,,,,,held-wire router on 122 patch nets with 583 held nets released: 130 violations after 12 iterations; stopped
 r13-fix1,c4adf9b,repair round 1,4,0.278,0.000,0.070,,0,,17 drivers upsized; every net routed again (65 min; 139 diodes); second round's extraction: 0 slew pins over 0.75 ns (50 before), 39 over 90%; second round still routing at the stop
+r13-fix,5f5786a,repair stage,4,0.278,0.000,0.070,,0,,round 1 as in r13-fix1 (17 drivers; full routing; 130 and 9 diodes); round 2 ends the stage with no limit missed (0 slew pins over 0.75 ns and 39 over 90%); 3698 s; 34921 untouched nets changed
+r13-signoff,5f5786a,sign-off base,4,0.278,0.000,0.066,0,0,645236,SIGNOFF PASS with 30 checks and the release run with 31; C3 read +0.278 ns at ss; own checks pass
+r13-eco,5f5786a,revision 1 full routing,4,-0.088,-0.088,0.060,,,,patch +0.293 ns on placement estimates and -0.088 ns after routing every net again (own extraction); 128 diodes; 28735 untouched nets changed; not signed off
+r13-held2,35d103b,repair round 1,4,,,,,,,held-wire router with pin-access release and real-size held wires: 59 nets (25 released); 0 violations; 1 diode; 748 s; no untouched net changed
+r13-eco-held2,35d103b,revision 1 held routing,4,-0.191,-0.191,0.073,,,,held-wire router on the patch: 354 nets (186 released; two attempts); 0 violations; 7 diodes; 2119 s; repair rounds on the result stopped with a segmentation fault in setup repair
+r14,35d103b,repair stage,4,0.279,0.000,0.074,0,0,,61 slew pins over 0.75 ns; 22 drivers upsized; held-wire router 74 nets (30 released) in 416 s with 3 diodes; round 2 clean; 677 s; no untouched net changed
+r14-signoff,35d103b,sign-off base,4,0.278,0.000,0.065,0,0,644907,SIGNOFF PASS with 30 checks; C3 read +0.369 ns at ss; worst setup read_address[0] to u_regs.miss_count[29]; own checks pass

@@ -5,19 +5,19 @@ gcp,bench_conflict_stalls,0
 gcp,bench_fill_wait,2
 gcp,bench_lanes,4
 gcp,bench_replay_cycles,0
-gcp,cell_area_um2,643689
+gcp,cell_area_um2,644907
 gcp,core_area_um2,6.24409e+06
 gcp,die_area_um2,6.48918e+06
-gcp,excepted_endpoints,5794
+gcp,excepted_endpoints,5722
 gcp,exceptions,13
-gcp,hold_slack_ns,0.078234
+gcp,hold_slack_ns,0.064549
 gcp,max_delays_ns,12.8
 gcp,period_ns,12.8
-gcp,power_mw,121.057
-gcp,setup_slack_ns,0.122139
+gcp,power_mw,121.964
+gcp,setup_slack_ns,0.277941
 gcp,synth_cells,65026
-gcp,timed_endpoints,37125
-gcp,wire_length_um,3.28287e+06
+gcp,timed_endpoints,37089
+gcp,wire_length_um,3.28712e+06
 gcp_eco,beam_cycles_over_ideal,0
 gcp_eco,bench_beam_cycles,1024
 gcp_eco,bench_conflict_stalls,0

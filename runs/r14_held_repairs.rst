@@ -1,0 +1,161 @@
+Run 14: repeatable builds and repairs that keep the untouched wires
+===================================================================
+
+Run 14 builds the base with the scripts of commit ``35d103b``. Two changes
+from run 13 matter here. Placement destroys the scan_out ties in order of
+name, so that two builds hand out the same instance ids (run 13 record). The
+repair stage routes only the nets that it changes, with the held-wire router,
+and every other net keeps its wires. Synthesis and the floorplan are run
+13's, whose databases are equal in both builds. A second build of the same
+commit in another folder (the repeat build) ran beside it.
+
+Second build
+------------
+
+Both builds ran from the floorplan through the repair stage and finishing at
+seven threads, each in its own folder, partly side by side with other runs.
+
+=====================  =====================  =====================
+database               run 14                 second build
+=====================  =====================  =====================
+``place.odb``          ``db813efdecc19f68``   equal
+``clock.odb``          ``17d6c2921b70c69c``   equal
+``global_route.odb``   17,264 bytes differ    same DEF and guides
+``route.odb``          ``1a7dbfc57229155a``   equal
+``fix.odb``            ``c8dd79653f4c4cf2``   equal
+``final.odb``          ``bf0d6649a082966c``   equal
+``final.def``          ``706a2707b3d4ecc0``   equal
+``final.v``            ``800e8926cb36f5df``   equal
+``final_pg.v``         ``a0baafb2a86703e3``   equal
+``final.gds``          ``f05c9f6790658f59``   equal
+=====================  =====================  =====================
+
+(md5 for the databases up to ``route.odb``, sha256 from ``final.odb`` on,
+first 16 digits.) The global-route databases differ in 17,264 bytes that
+neither the DEF nor the routing guides show, and the detailed router gave
+the same database from both. The extraction files differ only in their
+``*DATE`` line. The GDS written by KLayout carried the time of writing in its
+library and cell headers, so two GDS files of one layout differed in 3,048
+bytes while KLayout's layout comparison found their content equal. The GDS
+is now written without timestamps (commit ``33042de``), and both builds then wrote the same GDS bytes.
+
+Why the held-wire router did not converge
+-----------------------------------------
+
+The router is given a scratch database read from the patched DEF, with every
+held net made special and its wires turned into special wires. On run 13's
+first repair round (17 upsized drivers, 34 nets) it had left 3 to 40
+violations in every configuration. A look at the violations of one more run
+with the committed script (every net held, one attempt) found two causes.
+
+Pin access does not see special wires. Its via checks skip every wire shape,
+so an access point can lie under a held wire. The input pins of the moved
+buf_4 and buf_6 cells have a single met1 track, and on four of them a held
+met1 wire runs along that track across the whole pin. Eleven of the twelve
+violations were met1 shorts of the access via's pad against those wires:
+
+::
+
+    Short met1 (1355.245, 869.14) - (1355.535, 869.28)   net16475 against _056335_
+    Short met1 (1890.685, 820.18) - (1890.975, 820.32)   net14807 against exponent_c4[0]
+
+Releasing the net that a violation named only moved the short to the next
+held wire over the same pin, which is what the four configurations of run 13
+show.
+
+The router also reads a special wire of shape NONE as a path and adds half
+its width at both ends, so every held segment stood 70 nm past its real end
+on met1 and met2. The other violations were spacing markers at the corners of
+held wires that stop exactly that far short of the wire's real end (held
+net15284 ends at y 839.22, the marker is (1120.72, 839.02) - (1120.86,
+839.15)). By the real geometry these gaps are legal. Every wider release
+routed more nets next to held wires and gave more of them. No sign-off rule
+check was run on those trial layouts, so the markers are judged by their
+geometry alone.
+
+The router now releases a held net when one of its shapes lies within the
+layer's spacing of a changed cell's signal pin, or of the pad of an access via
+on a track over such a pin, and creates the held wires with shape
+BLOCKAGEWIRE, which the router keeps at their real size (commit
+``35d103b``). On run 13's first repair round:
+
+=====================================  ======  ========  ==========  ======
+held-wire router                       nets    diodes    violations  time
+=====================================  ======  ========  ==========  ======
+committed, every net held              34      n/a       12          213 s
+committed, 2 um release                253     n/a       26, 49      stopped
+pin-access release only                59, 86  n/a       2, 14       stopped
+pin-access release, real-size wires    59      1         0           748 s
+real-size wires, 2 um release          253     65        0           1282 s
+=====================================  ======  ========  ==========  ======
+
+The net comparison of the routed database with pin-access release and
+real-size wires against the round's start passes: 77,605 nets unchanged, 56
+changed, all of them routed by the round, and both supply nets keep their
+wiring. Given only the 34 listed nets as touched, the same comparison fails
+on 22 nets, as it should.
+
+Repair stage
+------------
+
+::
+
+    fix round 1: 61 slew pins over the limit, 166 over 90%, 0 capacitance pins, setup 0.246 ns, hold 0.074 ns
+    slew drivers upsized: 22, repeaters: 0
+    held route: 74 nets routed (44 listed, 30 held nets released), 77586 held, 3 diodes added, 374 s in the router, 0 violations (416 s in all)
+    fix round 2: 0 slew pins over the limit, 0 over 90%, 0 capacitance pins, setup 0.279 ns, hold 0.074 ns
+    fix round round2: clean
+
+The stage took 677 s, against 3,698 s for run 13's stage with one full
+routing, and added 3 diodes instead of 139. The net comparison of the
+repaired database against the routed one passes: 77,591 nets unchanged and
+70 changed, all of them touched by the round.
+
+Revision 1 with the held-wire router
+------------------------------------
+
+The router was also given the patch of run 13's revision 1 (168 nets, 89
+changed cells) against run 13's final database. It released 186 held nets
+over two attempts and ended with 0 violations and 7 diodes (2,119 s). The
+patch's worst path then reads -0.191 ns at ss in the ECO stage's own
+extraction (``c1_valid_reg`` to ``u_arb.served[0]_reg``), against +0.293 ns on
+placement estimates before routing and -0.088 ns after run 13's full routing.
+Most of the path is a chain of 23 buffers that setup repair placed on a
+takeover net before routing. So the ECO needs repair rounds after its
+routing, as the base has. The base's repair stage run on that routed
+database stopped with a segmentation fault inside setup repair
+(``grt::GRouteDbCbk::instItermsDirty`` under ``odb::dbInst::swapMaster``) on
+the database that the held-wire router wrote. Its cause was not found. The
+base's own stage would meet the same fault in a second round that has to
+size for setup, which run 14's second round did not. Revision 1 was not
+built on run 14.
+
+Sign-off of the base
+--------------------
+
+Run 14 was finished, written to GDS and given its hand-off views, which
+replace run 12's under views/rev0. ``signoff run signoff/gcp.toml -j 7
+--record`` ended SIGNOFF PASS with 30 checks, and the release run with 31 on
+the GDS with timestamps. The own checks pass: scan shift (1,668, 1,668,
+1,667 and 1,667 registers), routing, the SRAM clock windows at ss and ff
+(nearest bank 1 clk0, 0.322 ns inside its late edge at ss), utilisation
+(46.4%) and the hand-off SDC check (func and shift at ss and ff, 211 ports
+equal to the sign-off way).
+
+==========================================  ===========  ===========
+figure                                      run 13       run 14
+==========================================  ===========  ===========
+setup at ss                                 +0.278 ns    +0.278 ns
+C3 read at ss (bank 1 to lane 2)            +0.278 ns    +0.369 ns
+hold at ss, tt, ff                          +0.392,      +0.393,
+                                            +0.144,      +0.151,
+                                            +0.066 ns    +0.065 ns
+shift setup at ss                           +6.697 ns    +6.699 ns
+port registers from the mean arrival        0.369 ns     0.341 ns
+worst slew at ss                            0.477 ns     0.481 ns
+diodes added by the repair stage            139          3
+repair stage run time                       3,698 s      677 s
+==========================================  ===========  ===========
+
+Run 14's worst setup path at ss is ``read_address[0]_reg`` to
+``u_regs.miss_count[29]_reg`` (+0.278 ns).
