@@ -13,17 +13,17 @@ read_sdc $sdc(func)
 set block [ord::get_db_block]
 set_placement_padding -masters [list $tie_cell sky130_fd_sc_hd__and2_0] -left 1 -right 1
 
-# Full routing, where the held-wire router is not used, works incrementally
-# from the database's own global routes, so it starts before any edit.
+# The incremental global route starts before any edit. Full routing works
+# from it, and the resizer's moves call into it even when the held-wire
+# router routes: on a database that the held-wire router wrote, setup repair
+# without it stopped with a segmentation fault (run 13's patch).
 set router [setting GCP_FIX_ROUTER held]
-if {$router eq "full"} {
-    set_global_routing_layer_adjustment met1 0.45
-    set_global_routing_layer_adjustment met2 0.35
-    set_global_routing_layer_adjustment met3 0.10
-    set_global_routing_layer_adjustment met4 0.10
-    set_routing_layers -signal $signal_layers -clock $clock_layers
-    global_route -start_incremental
-}
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.10
+set_global_routing_layer_adjustment met4 0.10
+set_routing_layers -signal $signal_layers -clock $clock_layers
+global_route -start_incremental
 
 set start_cells {}
 foreach inst [$block getInsts] {
