@@ -123,12 +123,15 @@ placement estimates before routing and -0.088 ns after run 13's full routing.
 Most of the path is a chain of 23 buffers that setup repair placed on a
 takeover net before routing. So the ECO needs repair rounds after its
 routing, as the base has. The base's repair stage run on that routed
-database stopped with a segmentation fault inside setup repair
-(``grt::GRouteDbCbk::instItermsDirty`` under ``odb::dbInst::swapMaster``) on
-the database that the held-wire router wrote. Its cause was not found. The
-base's own stage would meet the same fault in a second round that has to
-size for setup, which run 14's second round did not. Revision 1 was not
-built on run 14.
+database first stopped with a segmentation fault inside setup repair
+(``grt::GRouteDbCbk::instItermsDirty`` under ``odb::dbInst::swapMaster``).
+The resizer's moves call into the incremental global router, which the
+round had started only for full routing. With the incremental global route
+started in every round (commit ``f40bcf5``), the same round sized 9 cells and
+read +0.039 ns at ss before routing. Run 14's repair stage, run again with
+that change, wrote the same database (md5 ``c8dd79653f4c4cf2``). The ECO
+stage does not run the repair rounds yet, and revision 1 was not built on
+run 14.
 
 Sign-off of the base
 --------------------

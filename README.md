@@ -59,8 +59,9 @@ Run 14 (commit `35d103b`; synthesis and floorplan of run 13, which are equal in 
 pass (scan shift, routing, SRAM clock windows, utilisation, hand-off SDCs at ss and ff). Its figures are in the
 table below. Revision 1 is not built on it: with the held-wire router its patch routes clean, but
 on run 13 the routed patch read -0.191 ns at ss in the ECO stage's own extraction (+0.293 ns before
-routing), and the repair rounds that should follow it stopped with a segmentation fault inside
-setup repair. Run 13's revision 1, routed again in full as in release 1.0, read -0.088 ns and was
+routing), and the ECO stage does not yet run the repair rounds after its routing. A repair round on
+that database, with the incremental global route now started in every round (commit `f40bcf5`),
+sized it to +0.039 ns before routing. Run 13's revision 1, routed again in full as in release 1.0, read -0.088 ns and was
 not signed off ([run 13 record](runs/r13_rebuild.rst)). So revision 1 stands at release 1.0's
 (run 12), whose committed views are kept.
 
@@ -158,14 +159,14 @@ input reaches (run 04); in the base rule a fill can wait without bound while gat
 the fill port (2 cycles in both revisions), since the bench sees only the ports; the Murphi
 models do not reach a lane refused twice in one group (finding E1), which rests on the reference
 model and the bench; revision 1 is not built on the 1.0.1 base, because its routed patch misses
-setup and the repair rounds after it stop with a segmentation fault in setup repair (pending
-`held_routing`), and a repair round after a held-wire routing that had to size for setup would meet
-the same fault in the base; the Liberty models cover functional mode only, and the hand-off SDCs
+setup and the ECO stage does not yet run the repair rounds after its routing (pending
+`held_routing`); the Liberty models cover functional mode only, and the hand-off SDCs
 name register clock pins as the budgets' references, so they serve the netlist with its SPEF.
 
 The base figures of run 14 come from the scripts of commit `35d103b` (every layout stage, on the
 synthesis and floorplan of run 13, whose databases are equal in both builds), with its GDS written
-by commit `33042de`. Run 12's figures
+by commit `33042de`. Its repair stage, run again with the scripts of commit `f40bcf5`, wrote the same
+database. Run 12's figures
 (release 1.0) come from commit `978117c` for the base (second repair round and finish on run 11's
 repaired database) and `9247b43` for revision 1, with the clock-window, hand-off SDC and
 comparison rows run on its layouts with the scripts of commits `ba398e8` and `5fdb120`. Run 13's
@@ -203,7 +204,7 @@ This runs the model self-checks, the cases check, `signoff run --only
 lock,design,bench,coverage,mutants` on both revisions, the own checks, the flow through
 placement, the flow gate, the floorplan check and `signoff run --early` on the placed database,
 three jobs side by side. `.ci/run` installs what it uses and calls it. From a clean clone of
-commit `5392e9e` it took 15 minutes (892 s) on this machine.
+commit `f1e380f` it took about 14 minutes on this machine, beside a sign-off run.
 
     make signoff THREADS=12
 
