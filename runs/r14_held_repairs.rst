@@ -138,8 +138,9 @@ Sign-off of the base
 
 Run 14 was finished, written to GDS and given its hand-off views, which
 replace run 12's under views/rev0. ``signoff run signoff/gcp.toml -j 7
---record`` ended SIGNOFF PASS with 30 checks, and the release run with 31 on
-the GDS with timestamps. The own checks pass: scan shift (1,668, 1,668,
+--record`` ended SIGNOFF PASS with 30 checks. The release run ended SIGNOFF
+PASS with 31 checks, once on the GDS with timestamps and once on the GDS
+written without them (commit ``f1e380f``). The own checks pass: scan shift (1,668, 1,668,
 1,667 and 1,667 registers), routing, the SRAM clock windows at ss and ff
 (nearest bank 1 clk0, 0.322 ns inside its late edge at ss), utilisation
 (46.4%) and the hand-off SDC check (func and shift at ss and ff, 211 ports

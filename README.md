@@ -55,7 +55,8 @@ built yet. What changed, with the run that shows it:
   assertion failing alone. `fault_set_with_write` still fails and stays a listed miss.
 
 Run 14 (commit `35d103b`; synthesis and floorplan of run 13, which are equal in both builds) is the
-1.0.1 base. `signoff run signoff/gcp.toml -j 7 --record` ends SIGNOFF PASS with 30 checks, and the own checks
+1.0.1 base. `signoff run signoff/gcp.toml -j 7 --record` ends SIGNOFF PASS with 30 checks, the release run
+(`--release`, on the GDS without timestamps) SIGNOFF PASS with 31, and the own checks
 pass (scan shift, routing, SRAM clock windows, utilisation, hand-off SDCs at ss and ff). Its figures are in the
 table below. Revision 1 is not built on it: with the held-wire router its patch routes clean, but
 on run 13 the routed patch read -0.191 ns at ss in the ECO stage's own extraction (+0.293 ns before
