@@ -129,9 +129,16 @@ The resizer's moves call into the incremental global router, which the
 round had started only for full routing. With the incremental global route
 started in every round (commit ``f40bcf5``), the same round sized 9 cells and
 read +0.039 ns at ss before routing. Run 14's repair stage, run again with
-that change, wrote the same database (md5 ``c8dd79653f4c4cf2``). The ECO
-stage does not run the repair rounds yet, and revision 1 was not built on
-run 14.
+that change, wrote the same database (md5 ``c8dd79653f4c4cf2``).
+
+The whole repair stage was then run on the routed patch in a folder of its
+own. Its first round sized 9 cells (+0.039 ns before routing), and the
+held-wire router routed 46 nets with 0 violations in 227 s. The second
+round's extraction read -0.245 ns at ss and 4 slew pins over the limit, so
+the sizing on extracted wires did not hold once the resized cells' nets were
+routed again. The second round added a repeater and sized again; it had not
+ended when this record was written. The ECO stage does not run the repair
+rounds yet, and revision 1 was not built on run 14.
 
 Sign-off of the base
 --------------------
