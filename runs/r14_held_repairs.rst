@@ -136,9 +136,22 @@ own. Its first round sized 9 cells (+0.039 ns before routing), and the
 held-wire router routed 46 nets with 0 violations in 227 s. The second
 round's extraction read -0.245 ns at ss and 4 slew pins over the limit, so
 the sizing on extracted wires did not hold once the resized cells' nets were
-routed again. The second round added a repeater and sized again; it had not
-ended when this record was written. The ECO stage does not run the repair
-rounds yet, and revision 1 was not built on run 14.
+routed again. The worst endpoint of every round was the recovery check of
+``tag_value[58]_reg`` against ``u_core_reset.synced_reg``:
+
+=====  ==================  ==============  ==========================
+round  extracted, at ss    sized, at ss    edits
+=====  ==================  ==============  ==========================
+1      -0.191 ns           +0.039 ns       9 cells, 46 nets routed
+2      -0.245 ns           +0.068 ns       16 cells, 1 repeater
+3      -0.329 ns           not used        stopped
+=====  ==================  ==============  ==========================
+
+Each round's sizing, on the extraction with placement estimates for the
+nets that it changed, was undone by the held routing of those nets, and the
+stage was stopped after the third round's extraction as not converging.
+The ECO stage does not run the repair rounds yet, and revision 1 was not
+built on run 14.
 
 Sign-off of the base
 --------------------

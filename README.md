@@ -63,7 +63,8 @@ on run 13 the routed patch read -0.191 ns at ss in the ECO stage's own extractio
 routing), and the ECO stage does not yet run the repair rounds after its routing. A repair round on
 that database, with the incremental global route now started in every round (commit `f40bcf5`),
 sized it to +0.039 ns before routing, but the next round's extraction, after the held-wire router
-had routed the resized cells' nets, read -0.245 ns. Run 13's revision 1, routed again in full as in release 1.0, read -0.088 ns and was
+had routed the resized cells' nets, read -0.245 ns, and the third -0.329 ns (a reset recovery
+check), so the rounds were stopped as not converging. Run 13's revision 1, routed again in full as in release 1.0, read -0.088 ns and was
 not signed off ([run 13 record](runs/r13_rebuild.rst)). So revision 1 stands at release 1.0's
 (run 12), whose committed views are kept.
 
