@@ -47,7 +47,8 @@ ECO_ROUTER := held
 # The patch up to a legal placement and, with ECO_ROUTER=full, its routing in
 # one session; otherwise the held-wire router on the changed nets alone. Fill
 # and the final database come in a session of their own. The net comparison
-# then lists the nets whose wires changed.
+# then lists the nets whose wires changed, against the nets that the router
+# routed and those that the patch removed with its dead gates.
 $(ECO_BUILD)/final.odb: $(ECO_BUILD)/layout.stamp
 	@echo "eco: $(ECO_BUILD)/eco.log"
 	@start=$$(date +%s); \
@@ -73,8 +74,9 @@ $(ECO_BUILD)/final.odb: $(ECO_BUILD)/layout.stamp
 	        TOUCHED=$(ECO_BUILD)/nets.txt REPORT=$(ECO_BUILD)/compare.rpt \
 	        || echo "eco: the net comparison fails, as a full routing must (pending: held_routing)"; \
 	else \
+	    cat $(ECO_BUILD)/route/routed_nets.txt $(ECO_BUILD)/removed_nets.txt > $(ECO_BUILD)/touched_nets.txt; \
 	    $(MAKE) --no-print-directory compare-routes BASE_DB=$(GCP_BUILD)/final.odb NEW_DB=$@ \
-	        TOUCHED=$(ECO_BUILD)/route/routed_nets.txt REPORT=$(ECO_BUILD)/compare.rpt; \
+	        TOUCHED=$(ECO_BUILD)/touched_nets.txt REPORT=$(ECO_BUILD)/compare.rpt; \
 	fi
 
 ECO_GDS_ARGS = -rd def_path=$(ECO_BUILD)/final.def -rd lef_paths="$(GCP_LEFS)" -rd gds_paths="$(GCP_GDS)" \

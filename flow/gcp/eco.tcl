@@ -140,13 +140,20 @@ while {$sweep} {
 set channel [open $eco_dir/removed.txt w]
 puts $channel [join [lsort $removed] \n]
 close $channel
+# Nets left without a pin are removed too, and written to removed_nets.txt,
+# so that the net comparison counts them as touched by the stage.
+set removed_nets {}
 foreach net [dict keys $touched] {
     set found [$block findNet $net]
     if {$found ne "NULL" && [llength [$found getITerms]] == 0 && [llength [$found getBTerms]] == 0} {
         dict unset touched $net
         odb::dbNet_destroy $found
+        lappend removed_nets $net
     }
 }
+set channel [open $eco_dir/removed_nets.txt w]
+puts -nonewline $channel [join [lsort $removed_nets] \n]
+close $channel
 step sweep
 
 # Placement of the new cells
@@ -294,15 +301,21 @@ proc restore_base_masters {} {
 puts "ECO repair: [restore_base_masters] base cells given back their masters"
 patch_parasitics
 
-# Setup repair then works on the new cells alone, with every base cell held.
-# It can stop where a path's only remedy is a base cell.
+# Setup repair then sizes the new cells alone, with every base cell held.
+# It can stop where a path's only remedy is a base cell. It inserts no
+# buffer: on run 13's patch, with buffering, it isolated the load of eco_23
+# from the critical loads of the net after _075554_ again and again, and
+# left 23 single-fanout buffers in a row within 60 um (about 5 ns at ss), so
+# that the path to u_arb.served[0] became the worst one and read -0.191 ns
+# once routed. The rounds below buffer under a cap.
 foreach inst [$block getInsts] {
     if {[dict exists $base_cells [$inst getName]] && ![$inst isDoNotTouch]} {
         $inst setDoNotTouch 1
         lappend held $inst
     }
 }
-if {[catch {repair_timing -setup -setup_margin [setting GCP_SETUP_MARGIN 0.05] -skip_pin_swap} message]} {
+if {[catch {repair_timing -setup -setup_margin [setting GCP_SETUP_MARGIN 0.05] -skip_pin_swap \
+        -skip_buffering} message]} {
     puts "ECO repair: setup repair stopped: $message"
 }
 foreach object $held { $object setDoNotTouch 0 }
