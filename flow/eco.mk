@@ -90,13 +90,33 @@ eco-signoff: $(ECO_BUILD)/final.gds
 	signoff run signoff/gcp_eco.toml --out build/signoff-eco -j $(THREADS)
 
 # The own layout checks on revision 1: routing (pin access, overflow), clocks at
-# ss and ff, and the scan shift through the unchanged chains
+# ss and ff, and the scan shift through the unchanged chains. With the
+# held-wire router, the global and detailed routing of its last attempt are
+# in that attempt's log, and its rule-check report stands for the markers
+# that its database does not keep. The log's part up to the end of global
+# routing is judged as the global-route log, as the base's global-route stage
+# writes its own; the antenna repair after detailed routing routes its
+# diodes' nets globally again (2 nets in run 14's revision 1), as the base's
+# route stage does in its own log.
+ECO_ROUTE_LAST = $(or $(lastword $(sort $(wildcard $(ECO_BUILD)/route/route_*.log))),$(ECO_BUILD)/route/no_attempt_log)
+ifeq ($(ECO_ROUTER),full)
+ECO_ROUTE_CHECK = GCP_GRT_LOG=$(ECO_BUILD)/global_route.log GCP_GRT_CONGESTION=$(ECO_BUILD)/grt_congestion.rpt \
+    GCP_ROUTE_DRC=$(ECO_BUILD)/route_drc.rpt GCP_ROUTE_LOG=$(ECO_BUILD)/eco.log
+else
+ECO_ROUTE_CHECK = GCP_GRT_LOG=$(ECO_BUILD)/route/global_route.log GCP_GRT_CONGESTION=$(ECO_BUILD)/route/congestion.rpt \
+    GCP_ROUTE_DRC=$(ECO_BUILD)/route_drc.rpt GCP_ROUTE_HELD_DRC=$(ECO_BUILD)/route_drc.rpt GCP_ROUTE_LOG=$(ECO_ROUTE_LAST)
+endif
 .PHONY: eco-checks
 eco-checks: $(ECO_BUILD)/final.odb
 	@status=0; \
-	env GCP_ROUTE_DB=$(ECO_BUILD)/final.odb GCP_GRT_LOG=$(ECO_BUILD)/global_route.log \
-	    GCP_GRT_CONGESTION=$(ECO_BUILD)/grt_congestion.rpt GCP_ROUTE_DRC=$(ECO_BUILD)/route_drc.rpt \
-	    GCP_ROUTE_LOG=$(ECO_BUILD)/eco.log $(OPENROAD) -exit -no_init scripts/check_routing.tcl || status=1; \
+	if [ "$(ECO_ROUTER)" != full ]; then \
+	    rm -f $(ECO_BUILD)/route/global_route.log; \
+	    if grep -q "^step global_route " $(ECO_ROUTE_LAST); then \
+	        sed '/^step global_route /q' $(ECO_ROUTE_LAST) > $(ECO_BUILD)/route/global_route.log; \
+	    else echo "eco-checks: $(ECO_ROUTE_LAST) does not show the end of global routing"; status=1; fi; \
+	fi; \
+	env GCP_ROUTE_DB=$(ECO_BUILD)/final.odb $(ECO_ROUTE_CHECK) \
+	    $(OPENROAD) -exit -no_init scripts/check_routing.tcl || status=1; \
 	for corner in ss ff; do \
 	    env GCP_CLOCKS_DB=$(ECO_BUILD)/final.odb GCP_CHECKS_DIR=$(ECO_BUILD)/checks GCP_CLOCKS_CORNER=$$corner \
 	        $(OPENROAD) -exit -no_init scripts/check_clocks.tcl || status=1; \

@@ -136,8 +136,12 @@ own. Its first round sized 9 cells (+0.039 ns before routing), and the
 held-wire router routed 46 nets with 0 violations in 227 s. The second
 round's extraction read -0.245 ns at ss and 4 slew pins over the limit, so
 the sizing on extracted wires did not hold once the resized cells' nets were
-routed again. The worst endpoint of every round was the recovery check of
-``tag_value[58]_reg`` against ``u_core_reset.synced_reg``:
+routed again. The worst endpoint of every round was the setup check of
+``u_arb.served[0]_reg`` from ``c1_valid_reg``, through the chain of 23
+buffers (the record first named a recovery check of ``tag_value[58]_reg``,
+which heads each round's report with +5.5 ns, as the worst endpoint; the
+rounds' reports read in full give the setup check), and the next was
+``u_regs.beam_count[28]_reg`` (-0.136 and -0.125 ns in rounds 2 and 3):
 
 =====  ==================  ==============  ==========================
 round  extracted, at ss    sized, at ss    edits

@@ -27,4 +27,4 @@ r14,35d103b,repair stage,4,0.279,0.000,0.074,0,0,,61 slew pins over 0.75 ns; 22 
 r14-signoff,35d103b,sign-off base,4,0.278,0.000,0.065,0,0,644907,SIGNOFF PASS with 30 checks; C3 read +0.369 ns at ss; worst setup read_address[0] to u_regs.miss_count[29]; own checks pass
 r14-repeat,35d103b,second build,4,0.279,0.000,0.074,0,0,,second build from the floorplan: place clock route fix and final databases and final.def final.v final_pg.v equal to run 14's; global_route.odb differs in 17264 bytes with the same DEF and guides; GDS equal once written without timestamps (33042de)
 r14-release,f1e380f,sign-off base release,4,0.278,0.000,0.065,0,0,644907,signoff --release SIGNOFF PASS with 31 checks on the GDS without timestamps; own checks and hand-off SDC check pass; CI on a clean clone passed
-r13-eco-fix,f40bcf5,revision 1 repair rounds,4,-0.245,,0.073,,,,repair stage on the held-routed patch of run 13: round 1 sized 9 cells (+0.039 ns before routing) and routed 46 nets held; round 2 read -0.245 ns and 4 slew pins over the limit and round 3 -0.329 ns (recovery check of tag_value[58] from u_core_reset); stopped as not converging
+r13-eco-fix,f40bcf5,revision 1 repair rounds,4,-0.245,,0.073,,,,repair stage on the held-routed patch of run 13: round 1 sized 9 cells (+0.039 ns before routing) and routed 46 nets held; round 2 read -0.245 ns and 4 slew pins over the limit and round 3 -0.329 ns (setup of u_arb.served[0] from c1_valid_reg through the 23-buffer chain); stopped as not converging

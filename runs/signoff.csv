@@ -24,17 +24,17 @@ gcp_eco,bench_conflict_stalls,0
 gcp_eco,bench_fill_wait,2
 gcp_eco,bench_lanes,4
 gcp_eco,bench_replay_cycles,0
-gcp_eco,cell_area_um2,644328
+gcp_eco,cell_area_um2,645314
 gcp_eco,core_area_um2,6.24409e+06
 gcp_eco,die_area_um2,6.48918e+06
-gcp_eco,eco_cells,54
-gcp_eco,excepted_endpoints,5794
+gcp_eco,eco_cells,47
+gcp_eco,excepted_endpoints,5722
 gcp_eco,exceptions,13
-gcp_eco,hold_slack_ns,0.079567
+gcp_eco,hold_slack_ns,0.064564
 gcp_eco,max_delays_ns,12.8
 gcp_eco,period_ns,12.8
-gcp_eco,power_mw,121.075
-gcp_eco,setup_slack_ns,0.100439
+gcp_eco,power_mw,121.97
+gcp_eco,setup_slack_ns,0.21689
 gcp_eco,synth_cells,65045
-gcp_eco,timed_endpoints,37125
-gcp_eco,wire_length_um,3.28647e+06
+gcp_eco,timed_endpoints,37089
+gcp_eco,wire_length_um,3.29085e+06
