@@ -146,7 +146,7 @@ $(GCP_BUILD)/fix.odb: $(GCP_BUILD)/fix.stamp $(GCP_SRAM_LIBS) $(GCP_SRAM_LEFS)
 	    echo "fix: rounds $$(cat $(GCP_BUILD)/fix_full_route_rounds.txt) routed every net again (held-wire routing failed)"; \
 	    $(MAKE) --no-print-directory compare-routes BASE_DB=$(GCP_BUILD)/route.odb NEW_DB=$@ \
 	        TOUCHED=$(GCP_BUILD)/fix_nets.txt REPORT=$(GCP_BUILD)/fix_compare.rpt \
-	        || echo "fix: the net comparison fails, as a full routing round must (pending: held_routing)"; \
+	        || echo "fix: the net comparison fails, as a full routing round must (GCP_FIX_ROUTER=full)"; \
 	else \
 	    $(MAKE) --no-print-directory compare-routes BASE_DB=$(GCP_BUILD)/route.odb NEW_DB=$@ \
 	        TOUCHED=$(GCP_BUILD)/fix_nets.txt REPORT=$(GCP_BUILD)/fix_compare.rpt; \

@@ -440,10 +440,10 @@ named F.
        with every other net's wires held by the held-wire router
        (``flow/route_held.py``), and ``scripts/compare_routes`` compares the
        databases net by net.
-     - run 14: the repair round routed 74 nets and the comparison found no
-       untouched net changed; run 13's patch routed with 0 violations, but
-       revision 1 misses setup after it and is not built on the 1.0.1 base
-       (run 14 record); ``make compare-routes-fault``
+     - run 14: the repair round routed 74 nets, and revision 1's ECO 216
+       nets with 3 diodes, and the comparison found no untouched net changed
+       in either; revision 1 on run 14 ends SIGNOFF PASS with [frozen]
+       (run 14 record, Revision 1 on run 14); ``make compare-routes-fault``
    * - F3
      - The repair of the routed database only sized, left a net that a
        buf_16 could not drive, and needed a second copy of itself.

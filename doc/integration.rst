@@ -289,10 +289,11 @@ arbitration rule and in the revision field of ``ID``:
      - 0x4743_0104
    * - layout
      - the base database
-     - the base database with the patch's 24 cells, 15 buffers and 86
-       antenna diodes added, 15 base cells on the patch's paths resized and
-       moved, 5 gates without loads removed, and the design routed again by
-       the detailed router (run 12)
+     - the base database with the patch's 24 cells, 11 buffers and 3
+       antenna diodes added, 12 base cells on the patch's paths resized and
+       moved, 5 gates without loads removed, and only the 216 nets of the
+       changed cells routed again, every other net keeping the base's wires
+       (run 14)
 
 Software tells the revisions apart by ``ID[15:8]``. The terrain DMA of the
 next stepping, with its faster bursts, needs revision 1 to keep its bursts
@@ -368,7 +369,7 @@ own with nothing but the hand-off netlist and SPEF, the PDK's Liberty and
 LEF, and no file of the sign-off command, and compares every port's worst
 setup and hold slack with a session that reads the project's constraints the
 sign-off way, and with the slacks in sign-off's own timing facts. On run 12
-it passed for both revisions in both modes at ss and ff. Every one of the
+and on run 14 it passed for both revisions in both modes at ss and ff. Every one of the
 211 ports matched the sign-off way exactly at the reports' 0.1 ps. Of the 411
 timed setup and hold lines in functional mode (412 in shift), 401 (402) equal
 sign-off's own slacks. The other 10 are inputs whose worst path ends at a

@@ -985,16 +985,28 @@ serves, and every other new cell at the median of the pins that it connects
 to. Each keeps a free site on each side, and they are legalised with every
 base cell locked. The patch is then sized at ss on one SPEF a corner, which
 holds the base's extraction for the nets that the patch leaves alone and
-placement estimates for the nets that it adds or rewires. While a path
-through the patch has less than 0.5 ns of slack, at most six rounds, setup
-repair resizes the new cells and the base's combinational cells on the worst
-such paths, with at most 0.05% of buffers. A resized base cell that no
-longer fits its place may move, up to 30 of them, and these are listed under
-``[frozen].except``. The nets whose pins changed lose their wires and are
-routed again, with up to three antenna rounds, and the fill cells go back
-in. The stage's log gives the cells added, moved, resized and removed,
-and the sign-off configuration ``gcp_eco`` holds the patched layout to the
-base under ``[frozen]`` with a goal of at most 150 cells added or moved.
+placement estimates for the nets that it adds or rewires. Setup repair first
+sizes the new cells alone, with no buffering: on run 13's patch, with
+buffering, it isolated one load of a takeover net again and again and left
+23 single-fanout buffers in a row within 72 um of the net's driver, about
+5 ns at ss, and that path read -0.191 ns once routed. While a path through
+the patch then has
+less than 0.5 ns of slack, at most six rounds, setup repair resizes the new
+cells and the base's combinational cells on the worst such paths, with at
+most 0.05% of buffers. A resized base cell that no longer fits its place may
+move, up to 30 of them, and these are listed under ``[frozen].except``. The
+nets whose pins changed lose their wires and are routed by the held-wire
+router (Layout runs), with up to three antenna rounds, while every other net
+keeps the base's wires, and the fill cells go back in. The net comparison
+then counts the nets that the router routed and those removed with the dead
+gates as the stage's own. The stage's log gives the cells added, moved,
+resized and removed, and the sign-off configuration ``gcp_eco`` holds the
+patched layout to the base under ``[frozen]`` with a goal of at most 150
+cells added or moved. On run 14 the stage added 24 patch cells and 11
+buffers, resized and moved 12 base cells, removed 5 gates and routed 216
+nets (106 of them held nets released) with 3 diodes, and the routed patch
+reads +0.218 ns at ss in the stage's own extraction (run 14 record,
+Revision 1 on run 14).
 
 The proof that the two revisions agree wherever preemption cannot fire
 (``make eco-proof``) is a miter of the base and revision-1 netlists, whose

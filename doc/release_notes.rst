@@ -7,8 +7,12 @@ Wattlebird-GCP release notes
 Release 1.0.1 is to carry the same design as 1.0 (same RTL, outline, pins,
 pin order, macros, grid and register map) from a flow that rebuilds it. Its
 base is run 14, which ends ``signoff`` at SIGNOFF PASS and was built twice
-with the same databases, DEF, netlists and GDS. Its revision 1 is not built,
-so 1.0.1 is not released and release 1.0 stays the signed-off release.
+with the same databases, DEF, netlists and GDS. Its revision 1 is run 14's
+final database through the ECO stage of commit ``630a2b6``, and ends
+``signoff`` at SIGNOFF PASS too (setup +0.217 ns at ss, 47 cells added or
+moved, 217 nets routed again). ``make signoff`` from a clean checkout of
+1.0.1 has not ended yet, so 1.0.1 is not released and release 1.0 stays the
+signed-off release.
 Against 1.0 the flow changes as follows, each for a finding of the review of
 release 1.0 (the design review, Review of release 1.0):
 
@@ -23,9 +27,13 @@ release 1.0 (the design review, Review of release 1.0):
   adds a repeater and fails on a miss left (F3).
 - The repair rounds route only the nets that they change, with every other
   net's wires held, and the net-by-net comparison of routed databases shows
-  it (F2). The ECO stage uses the same router, but its routed patch missed
-  setup on run 13, and revision 1 is not built on the new base. This stays
-  open.
+  it (F2). The ECO stage uses the same router: revision 1 differs from the
+  base in the 110 nets of the cells that the patch added, resized, moved or
+  removed, in 106 held nets that the router released because they lay on
+  those cells' pin access or next to a violation, in the 5 nets of the
+  removed gates and in 3 antenna diodes, against a full routing and 86
+  diodes in 1.0. Its first setup repair sizes only, since with buffering it
+  strung 23 buffers on one net of run 13's patch.
 - The own clock check judges each SRAM clock pin against a window derived
   from its paths (F5).
 - The hand-off SDCs are self-contained, one per mode and corner, and the

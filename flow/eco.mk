@@ -72,7 +72,7 @@ $(ECO_BUILD)/final.odb: $(ECO_BUILD)/layout.stamp
 	@if [ -s $(ECO_BUILD)/full_route.txt ]; then \
 	    $(MAKE) --no-print-directory compare-routes BASE_DB=$(GCP_BUILD)/final.odb NEW_DB=$@ \
 	        TOUCHED=$(ECO_BUILD)/nets.txt REPORT=$(ECO_BUILD)/compare.rpt \
-	        || echo "eco: the net comparison fails, as a full routing must (pending: held_routing)"; \
+	        || echo "eco: the net comparison fails, as a full routing must (ECO_ROUTER=full)"; \
 	else \
 	    cat $(ECO_BUILD)/route/routed_nets.txt $(ECO_BUILD)/removed_nets.txt > $(ECO_BUILD)/touched_nets.txt; \
 	    $(MAKE) --no-print-directory compare-routes BASE_DB=$(GCP_BUILD)/final.odb NEW_DB=$@ \

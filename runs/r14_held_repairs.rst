@@ -154,8 +154,8 @@ round  extracted, at ss    sized, at ss    edits
 Each round's sizing, on the extraction with placement estimates for the
 nets that it changed, was undone by the held routing of those nets, and the
 stage was stopped after the third round's extraction as not converging.
-The ECO stage does not run the repair rounds yet, and revision 1 was not
-built on run 14.
+The ECO stage did not run the repair rounds, and revision 1 was not built
+on run 14 at that point (see Revision 1 on run 14 below).
 
 Sign-off of the base
 --------------------
@@ -187,3 +187,101 @@ repair stage run time                       3,698 s      677 s
 
 Run 14's worst setup path at ss is ``read_address[0]_reg`` to
 ``u_regs.miss_count[29]_reg`` (+0.278 ns).
+
+Revision 1 on run 14
+--------------------
+
+The chain of 23 buffers came from the ECO stage's first setup repair, which
+worked on the new cells with every base cell held and with buffering free.
+Its log shows the worst path at ``u_regs.beam_count[30]_reg`` (-0.738 ns),
+and the repair put 24 buffers in, most of them in a row on the net from
+``_075554_`` to ``eco_23``: each isolated the load of ``eco_23`` from the
+critical loads of the net before it, and all 23 lie within 72 um of
+``_075554_``. The path to ``u_arb.served[0]_reg`` then carried about 5 ns of
+buffers. This first repair now sizes only (``-skip_buffering``, commit
+``630a2b6``); the rounds after it, which free the base's combinational cells
+on the patch's paths, keep their cap of 0.05% of buffers.
+
+The ECO stage of commit ``630a2b6`` ran on run 14's final database at seven
+threads (``make eco-layout``, 1,371 s):
+
+==============================================  ==================
+step                                            result
+==============================================  ==================
+patch                                           24 cells, 5 gates
+                                                without loads
+                                                removed
+slew repair of the new nets                     11 buffers
+first setup repair, sizing only                 -0.729 ns at ss
+                                                through the patch
+round 1 (56 base cells free)                    +0.075 ns, 8 base
+                                                cells resized
+round 2 (46 free)                               +0.379 ns, 9
+round 3 (43 free)                               +0.507 ns, 12
+                                                resized, 12 moved
+held-wire router, attempt 1                     190 nets, stopped
+                                                on violations next
+                                                to 26 held nets
+held-wire router, attempt 2                     216 nets, 0
+                                                violations, 3 diodes
+                                                on 2 nets
+routed patch, the stage's own extraction        +0.218 ns at ss,
+                                                hold +0.074 ns at ff
+==============================================  ==================
+
+The router took 1,007 s of the stage. The worst routed path through the
+patch runs from ``gen_lane[1].u_front.c1_hit_reg`` through the stall logic
+to ``u_regs.beam_count[28]_reg``, and the path to ``u_arb.served[0]_reg``
+is no longer among the five worst. No slew or capacitance pin is over its
+limit, so the stage needs no repair round after its routing on this base.
+
+The net comparison first failed on the five nets of the removed gates
+(``_000081_``, ``_000116_``, ``_045605_``, ``_045817_``, ``net15049``): the
+stage had destroyed them without listing them. It now writes them to
+``removed_nets.txt`` and the comparison takes them with the routed nets
+(commit ``630a2b6``). The stage was run again with that change and gave the
+same patch, routing and counts, and the comparison passed: 77,480 of 77,697
+nets unchanged, 217 with changed wiring, all of them routed or removed by
+the stage, no supply net changed, 84 fill cells added and 94 removed. The
+stage counts 38 cells added (24 patch, 11 buffers, 3 diodes), 12 moved, 12
+resized and 5 removed.
+
+The own routing check of revision 1 first failed on the held router's
+last log: the antenna repair after detailed routing routes its diodes'
+nets globally again, after the log's congestion report. The check now reads
+that log up to the end of global routing as the global-route log, as the
+base's global-route stage writes its own, and the router's rule-check report
+for the markers (commit ``3f429d4``). It then passed: no congested tile, 0
+markers, all 1,067 connected SRAM pins reached, 0 macro pins without access.
+
+``signoff run signoff/gcp_eco.toml -j 7 --record`` on this layout ended
+SIGNOFF PASS with 31 checks; [frozen] passes all eight items (pins, pin
+order, outline, clock tree, placement, met5, via4 and the except list). The
+release run (``--release``, at commit ``3f429d4``) ended SIGNOFF PASS with 32
+checks, the record's 22 figures among them.
+
+==========================================  =============  ==============
+figure                                      revision 1,    revision 1,
+                                            run 12 (1.0)   run 14
+==========================================  =============  ==============
+setup at ss                                 +0.100 ns      +0.217 ns
+hold at ss, tt, ff                          +0.343,        +0.393,
+                                            +0.153,        +0.151,
+                                            +0.080 ns      +0.065 ns
+shift setup at ss                           +6.558 ns      +6.699 ns
+port registers from the mean arrival        0.392 ns       0.341 ns
+clock-pin slew at tt                        114.2 ps       115.9 ps
+worst slew at ss                            not recorded   0.481 ns
+cells added and moved (sign-off's count)    54             47
+nets routed again (sign-off's count)        all            217
+antenna diodes added by the ECO             86             3
+power                                       121.1 mW       122.0 mW
+==========================================  =============  ==============
+
+The own checks on revision 1 pass: routing, the SRAM clock windows at ss
+and ff (nearest bank 1 clk0, 0.318 ns inside its late edge at ss; at ff
+lane 3's pattern table clk0, 0.175 ns inside), scan shift through the four
+chains, the latency and stall checks on the patched sources (11 cycles; 751
+and 161 stall cycles), ``make eco-proof`` (68.6 s, no endpoint undecided)
+and the hand-off SDC check (func and shift at ss and ff, 211 ports equal to
+the sign-off way).

@@ -28,3 +28,6 @@ r14-signoff,35d103b,sign-off base,4,0.278,0.000,0.065,0,0,644907,SIGNOFF PASS wi
 r14-repeat,35d103b,second build,4,0.279,0.000,0.074,0,0,,second build from the floorplan: place clock route fix and final databases and final.def final.v final_pg.v equal to run 14's; global_route.odb differs in 17264 bytes with the same DEF and guides; GDS equal once written without timestamps (33042de)
 r14-release,f1e380f,sign-off base release,4,0.278,0.000,0.065,0,0,644907,signoff --release SIGNOFF PASS with 31 checks on the GDS without timestamps; own checks and hand-off SDC check pass; CI on a clean clone passed
 r13-eco-fix,f40bcf5,revision 1 repair rounds,4,-0.245,,0.073,,,,repair stage on the held-routed patch of run 13: round 1 sized 9 cells (+0.039 ns before routing) and routed 46 nets held; round 2 read -0.245 ns and 4 slew pins over the limit and round 3 -0.329 ns (setup of u_arb.served[0] from c1_valid_reg through the 23-buffer chain); stopped as not converging
+r14-eco,630a2b6,revision 1 ECO stage,4,0.218,0.000,0.074,0,0,,first setup repair sizing only (-0.729 ns); three rounds to +0.507 ns on placement estimates; 24 patch cells 11 buffers 12 base cells resized and moved 5 gates removed; held-wire router 216 nets (110 listed 106 released; two attempts) 0 violations 3 diodes 1007 s; stage 1371 s; net comparison passes (217 changed all routed or removed by the stage)
+r14-eco-signoff,3f429d4,sign-off revision 1,4,0.217,0.000,0.065,0,0,645314,SIGNOFF PASS with 31 checks; eco_cells 47 (35 added 12 moved); nets_rerouted 217; frozen passes; own checks eco-checks eco-own-checks eco-proof (68.6 s) and hand-off SDC check pass
+r14-eco-release,3f429d4,sign-off revision 1 release,4,0.217,0.000,0.065,0,0,645314,signoff --release SIGNOFF PASS with 32 checks (record compared: 22 of 22)

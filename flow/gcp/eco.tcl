@@ -305,9 +305,9 @@ patch_parasitics
 # It can stop where a path's only remedy is a base cell. It inserts no
 # buffer: on run 13's patch, with buffering, it isolated the load of eco_23
 # from the critical loads of the net after _075554_ again and again, and
-# left 23 single-fanout buffers in a row within 60 um (about 5 ns at ss), so
-# that the path to u_arb.served[0] became the worst one and read -0.191 ns
-# once routed. The rounds below buffer under a cap.
+# left 23 single-fanout buffers in a row within 72 um of _075554_ (about
+# 5 ns at ss), so that the path to u_arb.served[0] became the worst one and
+# read -0.191 ns once routed. The rounds below buffer under a cap.
 foreach inst [$block getInsts] {
     if {[dict exists $base_cells [$inst getName]] && ![$inst isDoNotTouch]} {
         $inst setDoNotTouch 1
