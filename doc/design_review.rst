@@ -460,7 +460,10 @@ named F.
        ahead of the registers, within the windows of F5. A placement region
        for the crossbar's read muxes was tried and refused by the placer.
      - C3 read after detailed routing +0.342 ns (run 13), at sign-off
-       +0.278 ns (run 13) and +0.369 ns (run 14)
+       +0.278 ns (run 13) and +0.369 ns (run 14); ``make c3-report`` on run
+       14: +0.272 ns after global routing, +0.377 ns after detailed routing,
+       +0.370 ns after the repair stage and +0.368 ns in revision 1, all at
+       ss (run 14 record, C3 read at each stage)
    * - F5
      - The SRAM clock window of 0.384 ns had no derivation, and the own
        check printed limits that it did not judge.

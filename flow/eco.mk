@@ -124,3 +124,24 @@ eco-checks: $(ECO_BUILD)/final.odb
 	SCAN_DB=$(ECO_BUILD)/final.odb SCAN_REPORT=$(GCP_BUILD)/scan_chains.rpt SCAN_DIR=build/owncheck/scan-eco \
 	    tests/scan_shift || status=1; \
 	exit $$status
+
+# The C3 read of each bank at ss after global routing (estimates), after
+# detailed routing (the first repair round's extraction), after the repair
+# stage (its last extraction) and in revision 1 (the ECO stage's extraction),
+# in build/c3/c3.txt
+C3_DIR ?= build/c3
+.PHONY: c3-report
+c3-report: $(GCP_BUILD)/fix.odb $(ECO_BUILD)/final.odb
+	@mkdir -p $(C3_DIR)
+	@rm -f $(C3_DIR)/c3.txt
+	@status=0; \
+	for row in "global_route:$(GCP_BUILD)/global_route.odb:" \
+	           "route:$(GCP_BUILD)/route.odb:$(GCP_BUILD)/fix/round1/extract_ss.spef" \
+	           "fix:$(GCP_BUILD)/fix.odb:$(GCP_BUILD)/fix_after_ss.spef" \
+	           "eco:$(ECO_BUILD)/final.odb:$(ECO_BUILD)/routed_ss.spef"; do \
+	    IFS=: read -r stage db spef <<< "$$row"; \
+	    env GCP_C3_DB=$$db GCP_C3_SPEF=$$spef GCP_C3_STAGE=$$stage GCP_C3_OUT=$(C3_DIR)/c3.txt \
+	        $(OPENROAD) -exit -no_init scripts/c3_report.tcl > $(C3_DIR)/$$stage.log 2>&1 \
+	        || { tail -5 $(C3_DIR)/$$stage.log; echo "c3-report: $$stage failed"; status=1; }; \
+	done; \
+	cat $(C3_DIR)/c3.txt; exit $$status

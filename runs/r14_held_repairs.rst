@@ -285,3 +285,31 @@ chains, the latency and stall checks on the patched sources (11 cycles; 751
 and 161 stall cycles), ``make eco-proof`` (68.6 s, no endpoint undecided)
 and the hand-off SDC check (func and shift at ss and ff, 211 ports equal to
 the sign-off way).
+
+C3 read at each stage
+---------------------
+
+``make c3-report`` (``scripts/c3_report.tcl``) times
+the C3 read of each bank at ss on run 14's databases: after global routing
+on global-route estimates (the database routed globally again in the
+script's own session), after detailed routing and after the repair stage on
+the repair rounds' extractions, and in revision 1 on the ECO stage's
+extraction. Bank 1's read to ``gen_lane[2].u_lane.in_elev[11]_reg`` is the
+worst C3 read at every routed stage; after global routing it is bank 1's
+read to lane 3.
+
+================  ========  ========  ========  ========  ===============
+stage             bank 0    bank 1    bank 2    bank 3    block worst
+================  ========  ========  ========  ========  ===============
+global route      +1.446    +0.272    +1.206    +0.731    +0.101 ns
+detailed route    +1.294    +0.377    +1.179    +0.693    +0.246 ns
+repair stage      +1.295    +0.370    +1.176    +0.689    +0.279 ns
+revision 1        +1.297    +0.368    +1.184    +0.685    +0.218 ns
+================  ========  ========  ========  ========  ===============
+
+(slack in ns at ss.) Sign-off reads bank 1's C3 read at +0.369 ns in the
+base. The global-route stage's own report gave +0.145 ns as the block's
+worst setup; the script's session, which routes the stage's database
+globally again without the stage's repairs in memory, reads +0.101 ns (its
+worst path was not read). The script
+fails on a missing extraction (seen with a misnamed SPEF).
