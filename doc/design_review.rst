@@ -430,7 +430,10 @@ named F.
      - run 13 and its repeat build: the same DEF through global routing, but
        other routes, because placement handed out instance ids in the order
        of handle addresses (fixed in commit ``8d0f87f``); the detailed route
-       of one database, run twice, gave the same bytes (run 13 record)
+       of one database, run twice, gave the same bytes (run 13 record); run
+       14, its second build and the clean checkout of 1.0.1 (``make
+       signoff``, exit status 0) wrote the same final databases, DEF,
+       netlists and GDS (run 14 record, Clean checkout)
    * - F2
      - Every change to a routed database routed nearly every net again, so
        revision 1 was a full routing of the base and did not keep its

@@ -1,18 +1,33 @@
 Wattlebird-GCP release notes
 ============================
 
-1.0.1, in preparation
----------------------
+1.0.1
+-----
 
-Release 1.0.1 is to carry the same design as 1.0 (same RTL, outline, pins,
-pin order, macros, grid and register map) from a flow that rebuilds it. Its
-base is run 14, which ends ``signoff`` at SIGNOFF PASS and was built twice
-with the same databases, DEF, netlists and GDS. Its revision 1 is run 14's
-final database through the ECO stage of commit ``630a2b6``, and ends
-``signoff`` at SIGNOFF PASS too (setup +0.217 ns at ss, 47 cells added or
-moved, 217 nets routed again). ``make signoff`` from a clean checkout of
-1.0.1 has not ended yet, so 1.0.1 is not released and release 1.0 stays the
-signed-off release.
+Release 1.0.1 is commit ``45f4afc`` (tag ``v1.0.1``). It carries the same
+design as 1.0 (same RTL, outline, pins, pin order, macros, grid and register
+map) from a flow that rebuilds it. Its base is run 14, which ends
+``signoff`` at SIGNOFF PASS (setup +0.278 ns at ss) and was built twice with
+the same databases, DEF, netlists and GDS. Its revision 1 is run 14's final
+database through the ECO stage of commit ``630a2b6``, and ends ``signoff``
+at SIGNOFF PASS too (setup +0.217 ns at ss, 47 cells added or moved, 217
+nets routed again). ``signoff run --release`` passes for both. ``make
+signoff THREADS=12`` from a clean checkout ended with SIGNOFF PASS for both
+revisions, every own check passing and exit status 0 after 3 h 11 min, and
+rebuilt both revisions' final databases, DEF, netlists and GDS byte for
+byte (GDS sha256 ``f05c9f6790658f59...`` for the base and
+``e557e8643eac393a...`` for revision 1; the hand-off manifests list the
+rest). The checkout started at commit ``630a2b6`` and was moved on to
+``45f4afc`` before its revision 1 part; the commits between change no file
+that the base's part reads (run 14 record, Clean checkout).
+
+Still open in 1.0.1: ``make model`` fails on the fault run
+``fault_set_with_write`` (listed miss); revision 1's held-wire routing
+also routed 106 held nets next to the changed cells again, whose wires
+therefore differ from the base's although the patch did not touch them;
+and the ECO stage runs no repair round after its routing, which revision 1
+did not need.
+
 Against 1.0 the flow changes as follows, each for a finding of the review of
 release 1.0 (the design review, Review of release 1.0):
 

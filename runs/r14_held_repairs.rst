@@ -313,3 +313,49 @@ worst setup; the script's session, which routes the stage's database
 globally again without the stage's repairs in memory, reads +0.101 ns (its
 worst path was not read). The script
 fails on a missing extraction (seen with a misnamed SPEF).
+
+Clean checkout
+--------------
+
+``make signoff THREADS=12`` ran in a fresh clone with an empty home
+folder, started at commit ``630a2b6`` and fast-forwarded to ``45f4afc`` at
+21:08, while the base's sign-off ran and before the revision 1 part began.
+The commits between them change no file that the base's stages, its
+sign-off or its own checks read: they carry revision 1's views, record and
+except list, the ECO stage's comment, the make rules of revision 1's checks
+and documents. It ran beside the ECO runs of this record.
+
+Every layout stage came back byte for byte. Synthesis, placement, the
+clock tree, global and detailed routing, the repair stage (two rounds,
+74 nets routed by the held-wire router, 3 diodes) and finishing gave the
+same databases as run 14, and revision 1's stage the same as its second and
+third runs here:
+
+=================  ====================  ====================
+file               base                  revision 1
+=================  ====================  ====================
+``final.odb``      ``bf0d6649a082966c``  ``ff927dfe89aebcdc``
+``final.def``      ``706a2707b3d4ecc0``  ``f016bfee12f88747``
+``final.v``        ``800e8926cb36f5df``  ``873632c8c480d94e``
+``final_pg.v``     ``a0baafb2a86703e3``  ``578360e488440a59``
+``final.gds``      ``f05c9f6790658f59``  ``e557e8643eac393a``
+=================  ====================  ====================
+
+(sha256, first 16 digits; equal in run 14, in the clean checkout and, for
+the base, in the second build, and for revision 1 in the stage's second and
+third runs.) The stages took: synthesis 47 s, placement 444 s, clock tree
+127 s, global route 468 s, detailed route 2,745 s, repair stage 545 s,
+revision 1's stage 1,290 s.
+
+``signoff run signoff/gcp.toml -j 12`` ended SIGNOFF PASS with 31 checks,
+the record of run 14 among them (21 figures), and ``signoff run
+signoff/gcp_eco.toml -j 12`` SIGNOFF PASS with 32, its record (22 figures)
+and [frozen] among them; the committed views of both revisions equal the
+rebuilt ones. Every own check passed: latency, stall reach and the
+four-state reset run, scan shift through both revisions' chains, routing,
+the SRAM clock windows at ss and ff and utilisation, the hand-off SDC checks
+of both revisions at ss and ff, the latency and stall checks on the patched
+sources, and ``make eco-proof`` (75.1 s against the base synthesis, 73.4 s
+against the layout netlist, no endpoint undecided). ``make signoff`` ended with
+exit status 0 after 11,449 s (3 h 11 min), against 5 h 19 min and exit
+status 1 for the clean checkout of release 1.0.

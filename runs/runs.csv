@@ -31,3 +31,4 @@ r13-eco-fix,f40bcf5,revision 1 repair rounds,4,-0.245,,0.073,,,,repair stage on 
 r14-eco,630a2b6,revision 1 ECO stage,4,0.218,0.000,0.074,0,0,,first setup repair sizing only (-0.729 ns); three rounds to +0.507 ns on placement estimates; 24 patch cells 11 buffers 12 base cells resized and moved 5 gates removed; held-wire router 216 nets (110 listed 106 released; two attempts) 0 violations 3 diodes 1007 s; stage 1371 s; net comparison passes (217 changed all routed or removed by the stage)
 r14-eco-signoff,3f429d4,sign-off revision 1,4,0.217,0.000,0.065,0,0,645314,SIGNOFF PASS with 31 checks; eco_cells 47 (35 added 12 moved); nets_rerouted 217; frozen passes; own checks eco-checks eco-own-checks eco-proof (68.6 s) and hand-off SDC check pass
 r14-eco-release,3f429d4,sign-off revision 1 release,4,0.217,0.000,0.065,0,0,645314,signoff --release SIGNOFF PASS with 32 checks (record compared: 22 of 22)
+r14-clean,45f4afc,clean-checkout make signoff,4,0.278,0.000,0.065,0,0,644907,make signoff THREADS=12 from a clean clone (630a2b6 moved on to 45f4afc before the revision 1 part): SIGNOFF PASS gcp 31 and gcp_eco 32; every own check passes; exit 0 after 11449 s; final odb def v pg.v and GDS of both revisions equal to run 14 and its revision 1

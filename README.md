@@ -20,12 +20,17 @@ of run 08, whose global route run 12 shares.
 
 ## Status
 
-Release 1.0 (commit `77d1c1e`, run 12) is the signed-off release: both revisions end `signoff` at
-SIGNOFF PASS, and `signoff run --release` passes for both. A rebuild of it from a clean checkout did
-not come back to SIGNOFF PASS, and release 1.0.1, on the same RTL, outline and pins, is built with
-the flow of this commit. Both of its revisions are signed off on run 14: the base (record and release
-runs) and revision 1 (record and release runs). `make signoff` from a clean checkout of 1.0.1
-has not ended yet, so 1.0.1 is not released. What changed, with the run that shows it:
+Release 1.0.1 is the current release. Release 1.0 (commit `77d1c1e`, run 12) signed off both
+revisions, with `signoff run --release` passing for both, but a rebuild of it from a clean checkout
+did not come back to SIGNOFF PASS. Release 1.0.1 (commit `45f4afc`, tag `v1.0.1`, run 14), on the same
+RTL, outline and pins, does: both of its revisions are signed off (record and release runs), and
+`make signoff THREADS=12` from a clean checkout of it ended with SIGNOFF PASS for `gcp` (31 checks)
+and `gcp_eco` (32), every own check passing and exit status 0 after 3 h 11 min. That checkout
+rebuilt both revisions' final databases, DEF, netlists and GDS byte for byte (base GDS sha256
+f05c9f67..., revision 1 e557e864...). It started at commit `630a2b6` and was moved on to `45f4afc`
+during the base's sign-off, before the revision 1 part; the commits between change no file that the
+base's part reads ([run 14 record](runs/r14_held_repairs.rst), Clean checkout). What changed, with
+the run that shows it:
 
 - Builds repeat. Every layout stage runs at 7 threads, held in its stamp. Placement destroyed the
   scan_out ties in the order of their handles' addresses, so two builds handed out other instance
@@ -73,7 +78,9 @@ antenna diodes. Sign-off counts 35 cells added, diodes aside, and 12 moved (47, 
 pin order, outline, clock tree, placement, met5 and via4) among them, and the release run (`--release`) SIGNOFF PASS with 32. The own checks pass on it: routing (from the held router's last
 attempt, commit `3f429d4`), SRAM clock windows at ss and ff, scan shift, latency and stall reach,
 `make eco-proof` and the hand-off SDC check ([run 14 record](runs/r14_held_repairs.rst), Revision 1
-on run 14).
+on run 14). Its stage run again gave the same final database, DEF, netlists and GDS. `make
+c3-report` reads bank 1's C3 read at +0.272 ns after global routing, +0.377 ns after detailed
+routing, +0.370 ns after the repair stage and +0.368 ns in revision 1, at ss.
 
 Run 13 (commit `5f5786a`, placement of `11ea3a0`) is the previous build of this flow: base SIGNOFF
 PASS with 30 checks and the release run with 31, setup +0.278 ns at ss. It cannot be made again
@@ -138,8 +145,8 @@ and 121.1 mW in both revisions of run 12.
 
 | check | result (run) | how |
 |---|---|---|
-| `signoff` on the base: lock, rebuilt, design, size, structure, bench, coverage, mutants, gatesim, equiv, rtl, crossings, grid, placement, macros, routing, antenna, power, ir, corners, parasitics, electrical, sdc, constrained, exceptions, clocks, slack, lvs, drc, goals | run 14: pass (SIGNOFF PASS, 30 checks; release run 31); run 12: pass (30 checks, release run 31); coverage 100% of lines and 98.7% of branches; 28 of 30 and 20 of 20 mutants caught | `make signoff` |
-| `signoff` on revision 1, the same checks and frozen | run 14: pass (SIGNOFF PASS, 31 checks; release run 32); run 12: pass (31 checks, release run 32) | `make signoff` |
+| `signoff` on the base: lock, rebuilt, design, size, structure, bench, coverage, mutants, gatesim, equiv, rtl, crossings, grid, placement, macros, routing, antenna, power, ir, corners, parasitics, electrical, sdc, constrained, exceptions, clocks, slack, lvs, drc, goals | run 14: pass (SIGNOFF PASS, 30 checks with `--record`, 31 in the clean checkout of 1.0.1; release run 31); run 12: pass (30 checks, release run 31); coverage 100% of lines and 98.7% of branches; 28 of 30 and 20 of 20 mutants caught | `make signoff` |
+| `signoff` on revision 1, the same checks and frozen | run 14: pass (SIGNOFF PASS, 31 checks with `--record`, 32 in the clean checkout of 1.0.1; release run 32); run 12: pass (31 checks, release run 32) | `make signoff` |
 | own: latency bound, stall reach, four-state reset (Icarus) | pass | `make own-checks` |
 | own: scan shift through all four chains of the final netlist | pass on both revisions of run 14 and of run 12 (1,668, 1,668, 1,667 and 1,667 registers) | `make scan-shift`, `make eco-checks` |
 | own: global-route overflow, SRAM pin access and the router's markers (the held-wire router's own reports where it wrote the database) | pass on both revisions of run 14 and of run 12; a held-wire report with 12 markers and a missing one fail it, and so did the held router's whole log of revision 1, whose antenna repair routes globally after the congestion report | `make check-routing`, `make eco-checks` |
@@ -231,4 +238,5 @@ and its hand-off folder (`make eco-gds handoff-rev1`), runs `signoff run signoff
 checks, the ECO proof and the hand-off SDC checks, and fails if any fails. Every layout stage runs at
 7 threads whatever `THREADS` says, which sets only make's jobs and the sign-off's. In run 12 the base's
 stages took 3.2 hours in all, revision 1's stage 69 minutes, and the two sign-offs 20 and 40 minutes;
-a clean-checkout run of release 1.0 at THREADS=12 took 5 h 19 min.
+a clean-checkout run of release 1.0 at THREADS=12 took 5 h 19 min and failed, and one of release 1.0.1
+took 3 h 11 min and passed (detailed routing 46 minutes, revision 1's stage 22).
