@@ -228,7 +228,7 @@ This runs the model self-checks, the cases check, `signoff run --only
 lock,design,bench,coverage,mutants` on both revisions, the own checks, the flow through
 placement, the flow gate, the floorplan check and `signoff run --early` on the placed database,
 three jobs side by side. `.ci/run` installs what it uses and calls it. From a clean clone of
-commit `f1e380f` it took about 14 minutes on this machine, beside a sign-off run.
+commit `76c9840`, with an empty home folder, it passed in 652 s (about 11 minutes) on this machine.
 
     make signoff THREADS=12
 
