@@ -339,6 +339,7 @@ module gcp #(
   for (genvar bank = 0; bank < 4; bank++) begin : gen_bank
     gcp_sram_512x32 u_bank (
       .clk           (clk),
+      .test_enable   (test_en),
       .rw_enable     (bank_rw_enable[bank]),
       .rw_write      (bank_rw_write[bank]),
       .rw_byte_mask  (4'hf),

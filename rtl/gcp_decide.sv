@@ -89,6 +89,7 @@ module gcp_decide (
   /* verilator lint_off PINCONNECTEMPTY */
   gcp_sram_512x32 u_retbuf (
     .clk           (clk),
+    .test_enable   (test_en),
     .rw_enable     (ret_valid_q),
     .rw_write      (1'b1),
     .rw_byte_mask  (4'hf),

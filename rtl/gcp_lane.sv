@@ -235,6 +235,7 @@ module gcp_lane (
 
   gcp_sram_256x32 u_pattern (
     .clk           (clk),
+    .test_enable   (test_en),
     .rw_enable     (stage_valid[5] || pattern_write_q),
     .rw_write      (pattern_write_q),
     .rw_byte_mask  (4'hf),
