@@ -22,6 +22,7 @@ PDK_ROOT    ?= /opt/pdk
 export GCP_BUILD GCP_LANES GCP_THREADS GCP_RTL
 export GCP_UTILISATION GCP_CELL_GROWTH GCP_CORE_WIDTH GCP_CORE_HEIGHT GCP_PLACE_DENSITY GCP_BANK_CLOCK_LEVELS
 export GCP_SETUP_MARGIN GCP_HOLD_MARGIN GCP_CLOCK_CLUSTER_SIZE GCP_CLOCK_CLUSTER_DIAMETER GCP_DECAP_PF
+export GCP_CLOCK_GROUP_SIZE GCP_CLOCK_GROUP_DIAMETER
 
 GCP_SRAMS     := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 GCP_SRAM_LIBS := $(foreach sram,$(GCP_SRAMS),$(GCP_BUILD)/lib/$(sram)_TT_1p8V_25C.lib)
@@ -95,7 +96,7 @@ $(GCP_BUILD)/place.png: $(GCP_BUILD)/place.odb flow/image.py
 GCP_CLOCK_IN := $(GCP_BUILD)/place.odb $(GCP_SETUP) flow/gcp/clock.tcl flow/gcp/clock_gates.tcl flow/gcp/macro_buffers.tcl constraints/gcp_func.sdc
 
 $(GCP_BUILD)/clock.stamp: $(GCP_CLOCK_IN) gcp-force
-	$(call gcp_stamp,$@,$(GCP_CLOCK_IN),$(GCP_SETUP_MARGIN) $(GCP_HOLD_MARGIN) $(GCP_CLOCK_CLUSTER_SIZE) $(GCP_CLOCK_CLUSTER_DIAMETER) $(GCP_BANK_CLOCK_LEVELS) threads=$(GCP_THREADS))
+	$(call gcp_stamp,$@,$(GCP_CLOCK_IN),$(GCP_SETUP_MARGIN) $(GCP_HOLD_MARGIN) $(GCP_CLOCK_CLUSTER_SIZE) $(GCP_CLOCK_CLUSTER_DIAMETER) $(GCP_CLOCK_GROUP_SIZE) $(GCP_CLOCK_GROUP_DIAMETER) $(GCP_BANK_CLOCK_LEVELS) threads=$(GCP_THREADS))
 
 $(GCP_BUILD)/clock.odb: $(GCP_BUILD)/clock.stamp
 	$(call gcp_run,clock,$(OPENROAD) -exit -no_init flow/gcp/clock.tcl)

@@ -158,6 +158,17 @@ if {[llength $sram_pins] != 18} {
     failure "[llength $sram_pins] SRAM clock pins, not 18"
 }
 
+# Clock gate that drives an SRAM clock pin alone, or nothing
+proc port_gate {pin} {
+    set net [get_nets -of_objects $pin]
+    set drivers [get_pins -of_objects $net -filter "direction == output"]
+    if {[llength $drivers] != 1} { return "" }
+    set cell [get_cells -of_objects $drivers]
+    if {![string match *sdlclkp* [get_property $cell ref_name]]} { return "" }
+    if {[llength [get_pins -of_objects $net]] != 2} { return "" }
+    return [get_full_name $cell]
+}
+
 # Data pins of one SRAM port: address, write data, mask and controls
 proc port_inputs {pin} {
     set port [string index [get_property $pin lib_pin_name] end]
@@ -278,6 +289,18 @@ dict for {clock_name wanted} $expected {
         if {![llength [lindex [dict get $terms "input setup"] 2]] || ![llength [lindex [dict get $terms "input hold"] 2]]} {
             failure "$clock_name: SRAM clock pin $name has no timed path into its port" "SRAM clock pin without paths"
             continue
+        }
+        # A port clock gate drives the pin alone, so its clock moves with the
+        # pin, and its enable's checks move like the port's inputs.
+        set gate [port_gate $pin]
+        if {$gate ne ""} {
+            set enable [get_pins $gate/GATE]
+            dict set terms "gate setup" [list early $setup_margin [worst_path -to $enable -path_delay max]]
+            dict set terms "gate hold" [list late $hold_margin [worst_path -to $enable -path_delay min]]
+            if {![llength [lindex [dict get $terms "gate setup"] 2]] || ![llength [lindex [dict get $terms "gate hold"] 2]]} {
+                failure "$clock_name: the clock gate $gate of SRAM clock pin $name has no timed enable" "SRAM clock gate without paths"
+                continue
+            }
         }
         set room {early {} late {}}
         foreach term [dict keys $terms] {

@@ -41,23 +41,24 @@ detailed_placement
 set input_locations [lmap input $inputs {$input getLocation}]
 
 # Local clock drivers
-# Every register hangs on one local driver next to it: a copy of its clock
-# gate, or for free registers a clkbuf_4, at most 12 registers within 45 um
-# (the clock plan). Each SRAM clock pin gets a clkbuf_4 of its own.
+# Every register hangs two local drivers below the trunk: a clkbuf_4 for at
+# most 12 registers within 45 um, and above it a copy of its clock gate or,
+# for free registers, a clkbuf_4, each driving at most 8 leaf buffers within
+# 150 um (the clock plan). SRAM clock pins hang on their own clock gate or a
+# clkbuf_4 beside the pin, in the free registers' groups.
 source flow/gcp/clock_gates.tcl
 set cluster_size [setting GCP_CLOCK_CLUSTER_SIZE 12]
 set cluster_diameter [setting GCP_CLOCK_CLUSTER_DIAMETER 45]
-split_clock_gates $cluster_size $cluster_diameter
-foreach root $roots {
-    buffer_macro_clocks $root sky130_fd_sc_hd__clkbuf_4
-    cluster_free_sinks $root sky130_fd_sc_hd__clkbuf_4 $cluster_size $cluster_diameter [$root getName]_leaf
-}
+set group_size [setting GCP_CLOCK_GROUP_SIZE 8]
+set group_diameter [setting GCP_CLOCK_GROUP_DIAMETER 150]
+build_local_drivers $roots $cluster_size $cluster_diameter $group_size $group_diameter
 detailed_placement
 step local_clock_drivers
 
 # Trunk
-# The tree builder buffers only the nets from the clock inputs to the local
-# drivers, whose input pins are its sinks. The gated nets stay as they are.
+# The tree builder buffers only the nets from the clock inputs to the group
+# drivers, whose input pins are its sinks. The nets below them stay as they
+# are.
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
     -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
@@ -78,10 +79,10 @@ step detailed_placement
 # Terrain bank clocks
 # A bank's read data have half a cycle to the C3 registers from its falling
 # edge, while its address and write paths have a whole cycle and over 1.3 ns
-# to spare at ss (run 12). Each bank's clock buffers therefore hang
+# to spare at ss (run 12). Each bank's clock drivers therefore hang
 # GCP_BANK_CLOCK_LEVELS levels up the tree, about 0.4 ns a level at ss ahead
-# of the registers, and the delay padding below leaves them alone. A leaf
-# buffer left without loads is removed.
+# of the registers, and the delay padding below leaves them alone. A group
+# driver left without loads is removed.
 proc net_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { return [$iterm getInst] }
@@ -95,7 +96,7 @@ foreach bank [find_instances $sram_bank {gen_bank*}] {
         set buffer [net_driver [[$bank findITerm $pin] getNet]]
         lappend bank_clock_buffers [$buffer getName]
         for {set level 0} {$level < $levels} {incr level} {
-            set input [$buffer findITerm A]
+            set input [$buffer findITerm [clock_input $buffer]]
             set leaf [net_driver [$input getNet]]
             if {$leaf eq "NULL" || ![string match *clkbuf* [[$leaf getMaster] getName]]} break
             set leaf_net [$input getNet]
@@ -103,6 +104,7 @@ foreach bank [find_instances $sram_bank {gen_bank*}] {
             $input connect [[$leaf findITerm A] getNet]
             if {[llength [$leaf_net getITerms]] == 1} {
                 puts "bank clocks: [$leaf getName] has no loads left and is removed"
+                set ::group_drivers [lsearch -all -inline -exact -not $::group_drivers [$leaf getName]]
                 odb::dbInst_destroy $leaf
                 odb::dbNet_destroy $leaf_net
             }
@@ -131,8 +133,8 @@ read_sdc $sdc(func)
 estimate_parasitics -placement
 step port_budgets
 
-# Register drivers more than 0.12 ns ahead of their clock's mean get a delay
-# cell, and SRAM clock buffers more than 0.33 ns ahead.
+# Groups more than 0.12 ns ahead of their clock's mean get a delay cell, and
+# SRAM clock drivers more than 0.33 ns ahead.
 pad_early_drivers 0.12 0.33 $bank_clock_buffers
 detailed_placement
 estimate_parasitics -placement

@@ -1,11 +1,4 @@
-# Clock gates split by placement cluster
-#
-# Synthesis gives each enable one clock gate, which may serve registers that
-# the placer spread over a millimetre. Each gate is cloned so that every copy
-# drives one cluster of registers, at most gate_cluster_size of them and
-# within gate_cluster_diameter, and sits at that cluster's centre. The copies
-# share the clock, enable and test enable nets, so the function is unchanged
-# and the gated nets become leaf nets of the tree.
+# Local clock drivers: leaf buffers, clock gate copies and group drivers
 
 proc kmeans {points k} {
     set count [llength $points]
@@ -68,96 +61,147 @@ proc sink_clusters {points size diameter} {
     return $result
 }
 
-proc split_clock_gates {size diameter} {
-    set block [ord::get_db_block]
-    set gates 0
-    set copies 0
-    foreach inst [$block getInsts] {
-        if {![string match *sdlclkp* [[$inst getMaster] getName]]} continue
-        incr gates
-        set gated [[$inst findITerm GCLK] getNet]
-        set points {}
-        foreach iterm [$gated getITerms] {
-            if {[$iterm isOutputSignal]} continue
-            set box [[$iterm getInst] getBBox]
-            lappend points [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
-                                 [microns [expr {([$box yMin] + [$box yMax]) / 2}]] $iterm]
-        }
-        if {[llength $points] == 0} continue
-        set clusters [sink_clusters $points $size $diameter]
-        set index 0
-        foreach cluster $clusters {
-            lassign $cluster centre group
-            lassign $centre cx cy
-            if {$index == 0} {
-                set gate $inst
-            } else {
-                set gate [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_$index"]
-                set net [odb::dbNet_create $block "[$gated getName]_$index"]
-                $net setSigType CLOCK
-                foreach pin {CLK GATE SCE} {
-                    [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
-                }
-                [$gate findITerm GCLK] connect $net
-                foreach point $group {
-                    set iterm [lindex $point 2]
-                    $iterm disconnect
-                    $iterm connect $net
-                }
-                incr copies
-            }
-            set master [$gate getMaster]
-            $gate setLocation [dbu [expr {$cx - [microns [$master getWidth]] / 2}]] [dbu $cy]
-            $gate setPlacementStatus PLACED
-            incr index
-        }
-    }
-    puts "clock gates: $gates, copies added: $copies"
-}
-
-# Free registers get a clock buffer of their own per cluster, a clkbuf_4,
-# whose delay tracks the clock gate's within 60 ps at ss and 15 ps at ff for
-# the same load. Every register then sits one local driver below the tree
-# that the tree builder makes.
-proc cluster_free_sinks {root_net cell size diameter prefix} {
-    set block [ord::get_db_block]
-    set master [[ord::get_db] findMaster $cell]
+# Sink points of a net: centre of each load's cell, with the load's iterm
+proc load_points {net} {
     set points {}
-    foreach iterm [$root_net getITerms] {
+    foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        set type [[$inst getMaster] getName]
-        if {[string match *sdlclkp* $type] || [[$inst getMaster] isBlock]} continue
-        if {[string match sram_clock* [$inst getName]]} continue
-        set box [$inst getBBox]
+        set box [[$iterm getInst] getBBox]
         lappend points [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
                              [microns [expr {([$box yMin] + [$box yMax]) / 2}]] $iterm]
     }
-    set index 0
-    foreach cluster [sink_clusters $points $size $diameter] {
-        lassign $cluster centre group
-        lassign $centre cx cy
-        incr index
-        set driver [odb::dbInst_create $block $master ${prefix}_$index]
-        set net [odb::dbNet_create $block ${prefix}_net_$index]
-        $net setSigType CLOCK
-        [$driver findITerm A] connect $root_net
-        [$driver findITerm X] connect $net
-        foreach point $group {
-            set iterm [lindex $point 2]
-            $iterm disconnect
-            $iterm connect $net
-        }
-        $driver setLocation [dbu [expr {$cx - [microns [$master getWidth]] / 2}]] [dbu $cy]
-        $driver setPlacementStatus PLACED
-    }
-    puts "[$root_net getName]: [llength $points] free sinks in $index clusters"
+    return $points
 }
 
-# Each SRAM clock pin gets a clock buffer beside it, so the pin sees a few
-# microns of wire and the same one-driver depth as the registers. The buffer
-# is made in the database like the cluster buffers, because the tree builder
-# skips a net that carries a buffer inserted by the resizer (CTS-0105).
+proc move_loads {group net} {
+    foreach point $group {
+        set iterm [lindex $point 2]
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+
+proc place_at {inst x y} {
+    $inst setLocation [dbu [expr {$x - [microns [[$inst getMaster] getWidth]] / 2}]] [dbu $y]
+    $inst setPlacementStatus PLACED
+}
+
+# One clkbuf_4 for each cluster of a net's loads, at the cluster's centre.
+# Returns the new drivers' input points.
+proc leaf_buffers {net master size diameter prefix} {
+    set block [ord::get_db_block]
+    set inputs {}
+    foreach cluster [sink_clusters [load_points $net] $size $diameter] {
+        lassign $cluster centre group
+        lassign $centre x y
+        incr ::leaf_count
+        set buffer [odb::dbInst_create $block $master ${prefix}_$::leaf_count]
+        set leaf [odb::dbNet_create $block ${prefix}_net_$::leaf_count]
+        $leaf setSigType CLOCK
+        [$buffer findITerm X] connect $leaf
+        move_loads $group $leaf
+        [$buffer findITerm A] connect $net
+        place_at $buffer $x $y
+        lappend inputs [list $x $y [$buffer findITerm A]]
+    }
+    return $inputs
+}
+
+# Two levels of local drivers
+# Every register sits two local drivers below the trunk. The lower level is
+# a clkbuf_4 for each cluster of at most size registers within diameter. The
+# upper level drives the lower one in groups of at most group_size within
+# group_diameter: for gated registers a copy of their clock gate, for free
+# registers a clkbuf_4. A gate thus toggles its whole group's leaves only in
+# enabled cycles, and the trunk reaches one sink a group. A clock gate in
+# front of an SRAM clock pin stays the pin's only driver, beside the pin,
+# and joins the free groups, so the pin is two drivers below the trunk too.
+proc build_local_drivers {roots size diameter group_size group_diameter} {
+    set block [ord::get_db_block]
+    set leaf_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4]
+    set ::leaf_count 0
+    set ::macro_drivers {}
+    set ::group_drivers {}
+    set gates {}
+    foreach inst [$block getInsts] {
+        if {[string match *sdlclkp* [[$inst getMaster] getName]]} { lappend gates $inst }
+    }
+
+    set copies 0
+    foreach gate $gates {
+        set gated [[$gate findITerm GCLK] getNet]
+        set macro_pins {}
+        foreach iterm [$gated getITerms] {
+            if {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} { lappend macro_pins $iterm }
+        }
+        if {[llength $macro_pins] > 0} {
+            if {[llength [$gated getITerms]] != 2} { error "clock gate [$gate getName] drives an SRAM clock pin and other loads" }
+            place_at $gate {*}[beside_pin [lindex $macro_pins 0] 3.0]
+            lappend ::macro_drivers [$gate getName]
+            continue
+        }
+        set leaves [leaf_buffers $gated $leaf_master $size $diameter gated_leaf]
+        set index 0
+        foreach group [sink_clusters $leaves $group_size $group_diameter] {
+            lassign $group centre members
+            if {$index == 0} {
+                set copy $gate
+            } else {
+                set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_$index"]
+                set net [odb::dbNet_create $block "[$gated getName]_$index"]
+                $net setSigType CLOCK
+                foreach pin {CLK GATE SCE} {
+                    [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+                }
+                [$copy findITerm GCLK] connect $net
+                move_loads $members $net
+                incr copies
+            }
+            place_at $copy {*}$centre
+            lappend ::group_drivers [$copy getName]
+            incr index
+        }
+    }
+    puts "clock gates: [llength $gates] ([llength $::macro_drivers] at SRAM clock pins), copies added: $copies"
+
+    foreach root $roots {
+        buffer_macro_clocks $root sky130_fd_sc_hd__clkbuf_4
+        set free {}
+        foreach point [load_points $root] {
+            set inst [[lindex $point 2] getInst]
+            set type [[$inst getMaster] getName]
+            if {[string match *sdlclkp* $type] || [[$inst getMaster] isBlock]} continue
+            lappend free $point
+        }
+        set name [$root getName]
+        set holder [odb::dbNet_create $block ${name}_free]
+        move_loads $free $holder
+        set leaves [leaf_buffers $holder $leaf_master $size $diameter ${name}_leaf]
+        foreach point [load_points $root] {
+            if {[[[lindex $point 2] getInst] getName] in $::macro_drivers} { lappend leaves $point }
+        }
+        set index 0
+        foreach group [sink_clusters $leaves $group_size $group_diameter] {
+            lassign $group centre members
+            incr index
+            set driver [odb::dbInst_create $block $leaf_master ${name}_group_$index]
+            set net [odb::dbNet_create $block ${name}_group_net_$index]
+            $net setSigType CLOCK
+            [$driver findITerm X] connect $net
+            move_loads $members $net
+            [$driver findITerm A] connect $root
+            place_at $driver {*}$centre
+            lappend ::group_drivers [$driver getName]
+        }
+        odb::dbNet_destroy $holder
+        puts "$name: [llength $free] free registers, [llength $leaves] leaf drivers and SRAM drivers in $index groups"
+    }
+}
+
+# An SRAM clock pin that no clock gate drives gets a clkbuf_4 beside it, so
+# the pin sees a few microns of wire and the same depth as the registers. The
+# buffer is made in the database like the leaf buffers, because the tree
+# builder skips a net that carries a buffer inserted by the resizer (CTS-0105).
 proc buffer_macro_clocks {root_net cell} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $cell]
@@ -173,79 +217,97 @@ proc buffer_macro_clocks {root_net cell} {
         [$driver findITerm X] connect $net
         $iterm disconnect
         $iterm connect $net
-        lassign [beside_pin $iterm 3.0] x y
-        $driver setLocation [dbu [expr {$x - [microns [$master getWidth]] / 2}]] [dbu $y]
-        $driver setPlacementStatus PLACED
+        place_at $driver {*}[beside_pin $iterm 3.0]
+        lappend ::macro_drivers [$driver getName]
     }
     puts "[$root_net getName]: $count SRAM clock pins buffered"
 }
 
 # Early local drivers
-# The trunk leaves some local drivers well ahead of the mean arrival of their
-# clock's registers. Each local driver whose loads arrive more than tolerance
-# ahead of that mean gets one delay cell at its input, chosen from the cells'
-# delays at ss. An SRAM clock buffer has a wider tolerance, since the SRAMs
-# are meant to sit on the early side of the window. Late drivers, and the
-# drivers whose skew is planned, are left alone.
-proc pad_early_drivers {tolerance macro_tolerance {planned {}}} {
+# The trunk leaves some groups well ahead of the mean arrival of their
+# clock's registers. Each group driver whose registers arrive more than
+# tolerance ahead of that mean gets one delay cell at its input, chosen from
+# the cells' delays at ss. SRAM clock drivers are then judged alone, with a
+# wider tolerance, since the SRAMs are meant to sit on the early side of the
+# window. Late drivers, and the drivers whose skew is planned, are left alone.
+proc clock_input {inst} {
+    if {[string match *sdlclkp* [[$inst getMaster] getName]]} { return CLK }
+    return A
+}
+
+proc clock_output {inst} {
+    if {[string match *sdlclkp* [[$inst getMaster] getName]]} { return GCLK }
+    return X
+}
+
+# Clock pins of the registers and SRAMs below a local driver
+proc sinks_below {inst} {
+    set sinks {}
+    foreach iterm [[[$inst findITerm [clock_output $inst]] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set load [$iterm getInst]
+        set type [[$load getMaster] getName]
+        if {[string match *sdlclkp* $type] || [string match *clkbuf* $type]} {
+            lappend sinks {*}[sinks_below $load]
+        } else {
+            lappend sinks "[string map {\\ {}} [$load getName]]/[[$iterm getMTerm] getName]"
+        }
+    }
+    return $sinks
+}
+
+proc pad_driver {name early} {
     set delay_cells {
         0.24 sky130_fd_sc_hd__clkbuf_1
         0.42 sky130_fd_sc_hd__clkdlybuf4s15_1
         0.55 sky130_fd_sc_hd__clkdlybuf4s25_1
     }
+    set cell ""
+    foreach {delay candidate} $delay_cells {
+        if {$delay <= $early} { set cell $candidate }
+    }
+    if {$cell eq ""} { set cell [lindex $delay_cells 1] }
+    incr ::padded
+    set inst [[ord::get_db_block] findInst $name]
+    insert_buffer -load_pins [get_pins "[string map {\\ {}} $name]/[clock_input $inst]"] -buffer_cell $cell \
+        -buffer_name clock_pad_$::padded -net_name clock_pad_net_$::padded
+}
+
+proc pad_early_drivers {tolerance macro_tolerance {planned {}}} {
     foreach clock {core_clk ring_clk} {
         set arrivals {}
         foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
-            set arrival [get_property $pin arrival_max_rise]
             set ::clock_of([get_full_name $pin]) $clock
-            if {![string match *u_macro* [get_full_name $pin]]} { lappend arrivals $arrival }
+            if {![string match *u_macro* [get_full_name $pin]]} { lappend arrivals [get_property $pin arrival_max_rise] }
         }
         set mean($clock) [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
     }
-    set padded 0
-    foreach inst [[ord::get_db_block] getInsts] {
-        set type [[$inst getMaster] getName]
-        set name [$inst getName]
-        if {$name in $planned} continue
-        if {[string match *sdlclkp* $type]} {
-            set input CLK
-            set output GCLK
-        } elseif {[string match *_leaf_* $name] || [string match sram_clock* $name]} {
-            set input A
-            set output X
-        } else {
-            continue
+    set block [ord::get_db_block]
+    set ::padded 0
+    foreach pass {groups macros} {
+        set drivers [expr {$pass eq "groups" ? $::group_drivers : $::macro_drivers}]
+        foreach name $drivers {
+            if {$name in $planned} continue
+            set arrivals {}
+            set clock ""
+            foreach sink [sinks_below [$block findInst $name]] {
+                if {![info exists ::clock_of($sink)]} continue
+                if {$pass eq "groups" && [string match *u_macro* $sink]} continue
+                set clock $::clock_of($sink)
+                lappend arrivals [get_property [get_pins $sink] arrival_max_rise]
+            }
+            if {$clock eq ""} continue
+            set early [expr {$mean($clock) - [tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+            if {$pass eq "macros"} {
+                if {$early <= $macro_tolerance} continue
+                set early [expr {$early - $macro_tolerance + $tolerance}]
+            } elseif {$early <= $tolerance} {
+                continue
+            }
+            pad_driver $name $early
         }
-        set loads {}
-        foreach iterm [[[$inst findITerm $output] getNet] getITerms] {
-            if {[$iterm isOutputSignal]} continue
-            lappend loads "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
-        }
-        set arrivals {}
-        set clock ""
-        foreach load $loads {
-            if {![info exists ::clock_of($load)]} continue
-            set clock $::clock_of($load)
-            lappend arrivals [get_property [get_pins $load] arrival_max_rise]
-        }
-        if {$clock eq ""} continue
-        set early [expr {$mean($clock) - [tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-        if {[string match sram_clock* $name]} {
-            if {$early <= $macro_tolerance} continue
-            set early [expr {$early - $macro_tolerance + $tolerance}]
-        } elseif {$early <= $tolerance} {
-            continue
-        }
-        set cell ""
-        foreach {delay candidate} $delay_cells {
-            if {$delay <= $early} { set cell $candidate }
-        }
-        if {$cell eq ""} { set cell [lindex $delay_cells 1] }
-        incr padded
-        insert_buffer -load_pins [get_pins "[string map {\\ {}} $name]/$input"] -buffer_cell $cell \
-            -buffer_name clock_pad_$padded -net_name clock_pad_net_$padded
     }
-    puts [format "local drivers padded: %d (core_clk mean %.3f ns, ring_clk mean %.3f ns at ss)" $padded $mean(core_clk) $mean(ring_clk)]
+    puts [format "local drivers padded: %d (core_clk mean %.3f ns, ring_clk mean %.3f ns at ss)" $::padded $mean(core_clk) $mean(ring_clk)]
 }
 
 # Arrival of each clock's registers and SRAM clock pins at ss
