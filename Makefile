@@ -70,6 +70,7 @@ signoff:
 
 include tests/checks.mk
 include scripts/checks.mk
+include scripts/power.mk
 include flow.mk
 include eco/eco.mk
 include flow/eco.mk
