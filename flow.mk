@@ -178,6 +178,34 @@ check-floorplan: $(GCP_BUILD)/place.odb
 gcp-clean:
 	rm -rf $(GCP_BUILD)
 
+# Clock tree figures at ss, tt and ff, and every enable's gating check at
+# ss, on one stage's database: on placement estimates, or with the sign-off's
+# extractions (REPORT_SPEF_DIR=build/signoff/parasitics)
+REPORT_DB       ?= $(GCP_BUILD)/clock.odb
+REPORT_SPEF_DIR ?=
+REPORT_DIR      ?= $(GCP_BUILD)/reports
+report_spef      = $(if $(REPORT_SPEF_DIR),$(REPORT_SPEF_DIR)/$1.spef)
+
+.PHONY: clock-report gating-report
+
+clock-report:
+	@mkdir -p $(REPORT_DIR)
+	@rm -f $(REPORT_DIR)/clock.txt
+	@for corner in ss:ss_100C_1v60 tt:tt_025C_1v80 ff:ff_n40C_1v95; do \
+	    short=$${corner%%:*}; spef=$(if $(REPORT_SPEF_DIR),$(REPORT_SPEF_DIR)/$${corner#*:}.spef); \
+	    env GCP_CLOCK_REPORT_DB=$(REPORT_DB) GCP_CLOCK_REPORT_CORNER=$$short GCP_CLOCK_REPORT_SPEF=$$spef \
+	        GCP_CLOCK_REPORT_OUT=$(REPORT_DIR)/clock.txt $(OPENROAD) -exit -no_init scripts/clock_report.tcl \
+	        > $(REPORT_DIR)/clock_$$short.log 2>&1 || { tail -5 $(REPORT_DIR)/clock_$$short.log; exit 1; }; \
+	done
+	@cat $(REPORT_DIR)/clock.txt
+
+gating-report:
+	@mkdir -p $(REPORT_DIR)
+	@env GCP_GATING_DB=$(REPORT_DB) GCP_GATING_SPEF=$(call report_spef,ss_100C_1v60) GCP_GATING_STAGE=$(notdir $(basename $(REPORT_DB))) \
+	    GCP_GATING_OUT=$(REPORT_DIR)/gating.txt $(OPENROAD) -exit -no_init scripts/gating_report.tcl > $(REPORT_DIR)/gating.log 2>&1 \
+	    || { tail -5 $(REPORT_DIR)/gating.log; exit 1; }
+	@head -12 $(REPORT_DIR)/gating.txt
+
 # ---------------------------------------------------------------------------
 # Finishing: filler cells, final database, GDS and the hand-off views
 

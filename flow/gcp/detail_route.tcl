@@ -14,7 +14,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # oxide's 8.3 fF/um2.
 set_pdnsim_net_voltage -net $power_net -voltage 1.6
 analyze_power_grid -net $power_net -source_type STRAPS
-insert_decap -target_cap [setting GCP_DECAP_PF 850] -cells {
+insert_decap -target_cap [setting GCP_DECAP_PF 960] -cells {
     sky130_fd_sc_hd__decap_12 0.056 sky130_fd_sc_hd__decap_8 0.034 sky130_fd_sc_hd__decap_6 0.023
     sky130_fd_sc_hd__decap_4 0.012 sky130_fd_sc_hd__decap_3 0.007
 }
