@@ -6,7 +6,14 @@ ECO_SYNTH_IN := eco/gcp_eco.patch $(GCP_SYNTH_IN)
 ECO_BASE_SPEF := $(GCP_BUILD)/fix_after_ss.spef $(GCP_BUILD)/fix_after_ff.spef
 ECO_LAYOUT_IN := $(GCP_BUILD)/final.odb $(ECO_BASE_SPEF) \
                  $(ECO_BUILD)/patch.json $(GCP_SETUP) flow/spef_filter.py flow/gcp/eco.tcl flow/gcp/eco_timing.tcl \
-                 flow/gcp/eco_finish.tcl flow/reroute.tcl flow/route_held.py $(wildcard flow/route_held_*.tcl)
+                 flow/gcp/eco_finish.tcl flow/reroute.tcl flow/route_held.py $(wildcard flow/route_held_*.tcl) \
+                 flow/fix_rounds.sh flow/gcp/extract.tcl flow/gcp/fix.tcl
+
+# The repair after the patch's routing: at most this many editing rounds,
+# each routed by the held-wire router, then a round that only judges and
+# fails the stage on a limit still missed (the base's repair stage, on the
+# routed patch)
+ECO_FIX_ROUNDS := 2
 
 # The base's own extraction of its final database, written by the last
 # round of the routed-database repair stage
@@ -36,7 +43,7 @@ $(ECO_BUILD)/patch.json: $(ECO_BUILD)/synth.v $(GCP_BUILD)/final.odb $(wildcard 
 # The patched layout
 $(ECO_BUILD)/layout.stamp: $(ECO_BUILD)/patch.json gcp-force
 	@mkdir -p $(ECO_BUILD)
-	$(call gcp_stamp,$@,$(ECO_LAYOUT_IN),router=$(ECO_ROUTER) threads=$(GCP_THREADS))
+	$(call gcp_stamp,$@,$(ECO_LAYOUT_IN),router=$(ECO_ROUTER) fix_rounds=$(ECO_FIX_ROUNDS) threads=$(GCP_THREADS))
 
 # The held-wire router routes the patch's nets and those on its cells' pin
 # access, and every other net keeps the base's wires. On run 13's patch it
@@ -45,10 +52,11 @@ $(ECO_BUILD)/layout.stamp: $(ECO_BUILD)/patch.json gcp-force
 ECO_ROUTER := held
 
 # The patch up to a legal placement and, with ECO_ROUTER=full, its routing in
-# one session; otherwise the held-wire router on the changed nets alone. Fill
-# and the final database come in a session of their own. The net comparison
-# then lists the nets whose wires changed, against the nets that the router
-# routed and those that the patch removed with its dead gates.
+# one session; otherwise the held-wire router on the changed nets alone. The
+# repair rounds follow on the routed patch (ECO_FIX_ROUNDS), then fill and
+# the final database in a session of their own. The net comparison then lists
+# the nets whose wires changed, against the nets that the router and the
+# repair rounds routed and those that the patch removed with its dead gates.
 $(ECO_BUILD)/final.odb: $(ECO_BUILD)/layout.stamp
 	@echo "eco: $(ECO_BUILD)/eco.log"
 	@start=$$(date +%s); \
@@ -64,7 +72,12 @@ $(ECO_BUILD)/final.odb: $(ECO_BUILD)/layout.stamp
 	    > $(ECO_BUILD)/route.log 2>&1; then \
 	    tail -30 $(ECO_BUILD)/route.log; exit 1; \
 	else grep "^held route" $(ECO_BUILD)/route.log; fi; \
-	if ! env GCP_ECO_BUILD=$(ECO_BUILD) $(OPENROAD) -exit -no_init flow/gcp/eco_finish.tcl > $(ECO_BUILD)/eco_finish.log 2>&1; then \
+	if ! env GCP_FIX_FROM=$(ECO_BUILD)/routed.odb GCP_FIX_WORK=$(ECO_BUILD)/fix GCP_FIX_OUT=$(ECO_BUILD)/fix.odb \
+	    GCP_FIX_ROUNDS=$(ECO_FIX_ROUNDS) GCP_FIX_ROUTER=held OPENROAD=$(OPENROAD) PYTHON=$(PYTHON) \
+	    flow/fix_rounds.sh > $(ECO_BUILD)/fix.log 2>&1; then \
+	    tail -30 $(ECO_BUILD)/fix.log; exit 1; \
+	else grep -E "^fix" $(ECO_BUILD)/fix.log; fi; \
+	if ! env GCP_ECO_BUILD=$(ECO_BUILD) GCP_ECO_FINISH_DB=$(ECO_BUILD)/fix.odb $(OPENROAD) -exit -no_init flow/gcp/eco_finish.tcl > $(ECO_BUILD)/eco_finish.log 2>&1; then \
 	    tail -30 $(ECO_BUILD)/eco_finish.log; exit 1; fi; \
 	echo "eco $$(( $$(date +%s) - start )) s" | tee $(ECO_BUILD)/eco.runtime
 	@grep "^ECO cells" $(ECO_BUILD)/eco_finish.log
@@ -74,7 +87,7 @@ $(ECO_BUILD)/final.odb: $(ECO_BUILD)/layout.stamp
 	        TOUCHED=$(ECO_BUILD)/nets.txt REPORT=$(ECO_BUILD)/compare.rpt \
 	        || echo "eco: the net comparison fails, as a full routing must (ECO_ROUTER=full)"; \
 	else \
-	    cat $(ECO_BUILD)/route/routed_nets.txt $(ECO_BUILD)/removed_nets.txt > $(ECO_BUILD)/touched_nets.txt; \
+	    cat $(ECO_BUILD)/route/routed_nets.txt $(ECO_BUILD)/removed_nets.txt $(ECO_BUILD)/fix_nets.txt > $(ECO_BUILD)/touched_nets.txt; \
 	    $(MAKE) --no-print-directory compare-routes BASE_DB=$(GCP_BUILD)/final.odb NEW_DB=$@ \
 	        TOUCHED=$(ECO_BUILD)/touched_nets.txt REPORT=$(ECO_BUILD)/compare.rpt; \
 	fi

@@ -1,16 +1,26 @@
 #!/bin/bash
 # Rounds of the routed-database repair, each routed by the held-wire router
+#
+# The base's repair stage runs them on the routed database into fix.odb.
+# Revision 1's ECO stage runs them on its routed patch as well, with its own
+# database, work folder and output (GCP_FIX_FROM, GCP_FIX_WORK, GCP_FIX_OUT).
+# The output's SPEF, timing report and net list are named after it: fix.odb
+# gives fix_after_ss.spef, fix_after_ff.spef, fix_after_timing.rpt and
+# fix_nets.txt beside it.
 set -euo pipefail
 
 build=${GCP_BUILD:-build/gcp}
 rounds=${GCP_FIX_ROUNDS:-4}
 openroad=${OPENROAD:-openroad}
 python=${PYTHON:-python3}
-work=$build/fix
+work=${GCP_FIX_WORK:-$build/fix}
+out=${GCP_FIX_OUT:-$build/fix.odb}
+prefix=${out%.odb}
 rm -rf "$work"
 mkdir -p "$work"
 
-database=$build/route.odb
+database=${GCP_FIX_FROM:-$build/route.odb}
+test -s "$database" || { echo "fix: $database missing"; exit 1; }
 : > "$work/nets.txt"
 for round in $(seq 1 $((rounds + 1))); do
     last=0
@@ -61,14 +71,14 @@ for round in $(seq 1 $((rounds + 1))); do
     esac
 done
 
-cp "$database" "$build/fix.odb"
-cp "$round_dir/extract_ss.spef" "$build/fix_after_ss.spef"
-cp "$round_dir/extract_ff.spef" "$build/fix_after_ff.spef"
-cp "$round_dir/fix_round${round}_before_timing.rpt" "$build/fix_after_timing.rpt"
-sort -u "$work/nets.txt" > "$build/fix_nets.txt"
+cp "$database" "$out"
+cp "$round_dir/extract_ss.spef" "${prefix}_after_ss.spef"
+cp "$round_dir/extract_ff.spef" "${prefix}_after_ff.spef"
+cp "$round_dir/fix_round${round}_before_timing.rpt" "${prefix}_after_timing.rpt"
+sort -u "$work/nets.txt" > "${prefix}_nets.txt"
 if [ -s "$work/full_route_rounds.txt" ]; then
-    cp "$work/full_route_rounds.txt" "$build/fix_full_route_rounds.txt"
+    cp "$work/full_route_rounds.txt" "${prefix}_full_route_rounds.txt"
 else
-    rm -f "$build/fix_full_route_rounds.txt"
+    rm -f "${prefix}_full_route_rounds.txt"
 fi
-echo "fix: $round round(s), result $result, $(wc -l < "$build/fix_nets.txt") nets routed again"
+echo "fix: $round round(s), result $result, $(wc -l < "${prefix}_nets.txt") nets routed again"

@@ -345,6 +345,9 @@ def hold_session(args):
     if released:
         with open(args.nets, "w") as handle:
             handle.write("\n".join(sorted(listed | set(released))) + "\n")
+    # The released nets by cause, for the stage's report
+    with open(os.path.join(os.path.dirname(os.path.abspath(args.nets)), "released_pin_access.txt"), "w") as handle:
+        handle.write("".join(name + "\n" for name in sorted(released)))
     print(f"route_held: {held} nets held with {shapes} special shapes, {len(released)} on changed cells' pin access released: {' '.join(released)}")
     design.writeDef(args.out)
 
@@ -600,6 +603,7 @@ def route(args):
     supplies = set(by_name(sections["SPECIALNETS"][2]))
     routed = read_net_list(args.nets, nets)
     listed = len(routed)
+    listed_nets = set(routed)
     for name in routed:
         if name in supplies:
             raise RouteError(f"listed net {name} is a special net")
@@ -624,6 +628,11 @@ def route(args):
     antenna_report = args.antenna_report or os.path.join(work, "route_antennas.rpt")
     router_time = 0.0
     released = []
+    # Each held net that is routed again, with its cause: a held wire on a
+    # changed cell's pin access (found before the router starts), a pin of it
+    # without an access point (DRT-1231), or a held wire that the violations
+    # of an attempt named (in the way)
+    causes = {}
     for attempt in range(1, args.attempts + 1):
         for stale in ("blocking.txt", "route_summary.txt", "routed.def"):
             if os.path.isfile(os.path.join(work, stale)):
@@ -640,6 +649,10 @@ def route(args):
             raise RouteError(f"scratch database failed, see {log}:\n{log_tail(log)}")
         with open(os.path.join(work, "routed_nets.txt")) as handle:
             routed = [line.strip() for line in handle if line.strip()]
+        with open(os.path.join(work, "released_pin_access.txt")) as handle:
+            for line in handle:
+                if line.strip():
+                    causes.setdefault(line.strip(), "pin access")
 
         # Attempts that can still release nets stop the router early.
         log = os.path.join(work, f"route_{attempt}.log")
@@ -664,11 +677,13 @@ def route(args):
             if net is None or net in routed:
                 raise RouteError(f"DRT-1231 on {access.group(1)}, which no held net owns, see {log}")
             release = [net]
+            cause = "no access point"
         elif os.path.isfile(blocking):
             with open(blocking) as handle:
                 release = sorted(set(line.strip() for line in handle if line.strip()) - set(routed))
             if not release:
                 raise RouteError(f"violations between routed nets alone, see {drc_report} and {log}")
+            cause = "in the way"
         else:
             raise RouteError(f"routing failed, see {log}:\n{log_tail(log)}")
         if attempt == args.attempts:
@@ -676,7 +691,9 @@ def route(args):
         for net in release:
             if net not in nets:
                 raise RouteError(f"the router names net {net}, which is not in the DEF")
-        print(f"route_held: held nets routed again: {' '.join(release)}")
+        print(f"route_held: held nets routed again ({cause}): {' '.join(release)}")
+        for net in release:
+            causes.setdefault(net, cause)
         released.extend(release)
         routed = sorted(set(routed) | set(release))
 
@@ -703,7 +720,15 @@ def route(args):
 
     if released:
         print(f"route_held: {len(released)} held nets were routed again: {' '.join(released)}")
-    print(f"held route: {len(routed)} nets routed ({listed} listed, {len(routed) - listed} held nets released), "
+    if sorted(causes) != sorted(set(routed) - listed_nets):
+        raise RouteError(f"{len(set(routed) - listed_nets)} held nets released, {len(causes)} of them with a cause")
+    with open(os.path.join(work, "released.txt"), "w") as handle:
+        handle.write("".join(f"{net} {causes[net]}\n" for net in sorted(causes)))
+    by_cause = {cause: sum(1 for value in causes.values() if value == cause)
+                for cause in ("pin access", "no access point", "in the way")}
+    print(f"held route: {len(routed)} nets routed ({listed} listed, {len(routed) - listed} held nets released: "
+          f"{by_cause['pin access']} on changed cells' pin access, {by_cause['no access point']} without an access point, "
+          f"{by_cause['in the way']} in the way of the router), "
           f"{len(nets) - len(supplies) - len(routed)} held, {diodes} diodes added, "
           f"{router_time:.0f} s in the router, {violations} violations ({time.time() - start:.0f} s in all)")
 

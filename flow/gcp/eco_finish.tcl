@@ -5,7 +5,8 @@ source flow/common.tcl
 source flow/gcp/eco_timing.tcl
 
 set eco_dir [setting GCP_ECO_BUILD build/eco]
-open_stage $eco_dir/routed.odb
+# The routed patch after its repair rounds (flow/fix_rounds.sh)
+open_stage [setting GCP_ECO_FINISH_DB $eco_dir/fix.odb]
 set ::clock_tree_built 1
 read_sdc $sdc(func)
 set block [ord::get_db_block]
@@ -41,7 +42,7 @@ while {[gets $channel line] >= 0} {
 }
 close $channel
 if {$patch_cells eq ""} { error "$eco_dir/added.txt has no patch count" }
-set moved 0
+set moved {}
 set resized 0
 set removed 0
 dict for {name place} $base_cells {
@@ -53,16 +54,28 @@ dict for {name place} $base_cells {
     }
     if {$master ne [[$inst getMaster] getName]} { incr resized }
     lassign [$inst getLocation] nx ny
-    if {$nx != $x || $ny != $y} { incr moved }
+    if {$nx != $x || $ny != $y} { lappend moved $name }
 }
+# The base cells moved by the patch's legalisation and by the repair rounds,
+# for [frozen].except (flow/gcp/eco.tcl wrote the first part)
+set channel [open $eco_dir/moved.txt w]
+puts -nonewline $channel [join [lsort $moved] \n]
+close $channel
+set added_names {}
+foreach inst $added { dict set added_names [$inst getName] 1 }
 set new_cells 0
+set diodes 0
+set routed_repair 0
 foreach inst [$block getInsts] {
-    if {[dict exists $base_cells [$inst getName]] || [string match {*__fill_*} [[$inst getMaster] getName]]} continue
+    set master [[$inst getMaster] getName]
+    if {[dict exists $base_cells [$inst getName]] || [string match {*__fill_*} $master]} continue
     incr new_cells
+    if {[dict exists $added_names [$inst getName]]} continue
+    if {$master eq "sky130_fd_sc_hd__diode_2"} { incr diodes } else { incr routed_repair }
 }
-puts [format "ECO cells: %d added (%d patch, %d repair, %d diodes), %d moved, %d resized, %d removed" \
-    $new_cells $patch_cells [expr {[llength $added] - $patch_cells}] [expr {$new_cells - [llength $added]}] \
-    $moved $resized $removed]
+puts [format "ECO cells: %d added (%d patch, %d repair, %d repair after routing, %d diodes), %d moved, %d resized, %d removed" \
+    $new_cells $patch_cells [expr {[llength $added] - $patch_cells}] $routed_repair $diodes \
+    [llength $moved] $resized $removed]
 
 # Database, DEF and netlists
 write_db $eco_dir/final.odb
