@@ -490,3 +490,68 @@ named F.
        breaks only the beat order.
      - two runs of ``make model``; ``fault_set_with_write`` still fails
        (listed miss)
+
+
+Review of release 1.0.1 for power
+---------------------------------
+
+Release 1.0.1 (run 14) was read for where its 122.0 mW go, from the
+sign-off's own power figures and its per-instance power at tt over the
+workload. Its findings are named P.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - No split of the power existed, so no change could be judged against
+       it. Run 14 spends 21.2 mW in the clock network, 5.5 mW in the
+       registers' clock pins, 33.6 mW in the SRAMs' clock edges and 7.0 mW
+       in the logic.
+     - major
+     - ``make power-split`` splits a sign-off's power into each SRAM, the
+       clock network by level, the registers' clock pins, the registers and
+       the logic, and counts the SRAM clock edges that clock a deselected
+       port; ``make power-predict`` gives the same split for a stage before
+       routing.
+     - run 14's split and count (run 15 record); the prediction against run
+       14's sign-off
+   * - P2
+     - Every gated cluster of 12 registers had its own gate copy on the
+       trunk: 1,947 copies and about 2,400 trunk sinks toggled on every
+       edge, although the enables are high in at most a quarter of the
+       cycles.
+     - major
+     - Two levels of local drivers: leaf buffers below gate copies, one copy
+       for each group of 8 leaves within 150 um, and free leaves under
+       clkbuf_4 group drivers (the plan, Clock trees). Every enable's gating
+       check is listed at each stage.
+     - run 15: 527 gates and copies, 602 trunk sinks, insertion delay and
+       spread at ss, tt and ff (``make clock-report``), gating checks
+       (``make gating-report``)
+   * - P3
+     - The delay-mapping script grew the logic from 35,560 to 65,026 cells.
+     - minor
+     - No change in 1.1. The logic's own power (gates 7.0 mW, registers'
+       data pins 0.6 mW of 122.0 mW in run 14) is too small for area
+       recovery to reach any target, and the multiply-adds need the delay
+       mapping.
+     - run 14's split; run 15's cell count
+   * - P4
+     - The SRAMs' power view charges every clock edge of each port, and the
+       ports are deselected in 73 to 97% of the workload's cycles (28.9 mW).
+     - major
+     - Each SRAM clock pin is gated by its port's enable (the plan, SRAM port
+       clocks), with the gate's checks in the SRAM clock windows.
+     - the locked bench, coverage and mutants (12 of 12, 28 of 30, 20 of 20);
+       revision 1's bench; ``make check-clocks`` and ``check-clocks-fault``
+   * - P5
+     - The ECO stage had no repair round after its routing.
+     - minor
+     - Open.
+     - revision 1 on run 15 (not run yet)

@@ -210,54 +210,79 @@ check flushes every chain of the gate-level netlist against it.
 Clock trees
 ~~~~~~~~~~~
 
-Each clock port drives one buf_16 beside its pin, and every register, clock
-gate leaf and SRAM clock pin sits one local driver below a buffered trunk.
-The local drivers are of three kinds, and they are built before the trunk,
-from the placed registers:
+Each clock port drives one buf_16 beside its pin. Below it a buffered trunk
+reaches the group drivers, and every register and SRAM clock pin sits two
+local drivers below the trunk:
 
 .. list-table::
    :header-rows: 1
 
-   * - local driver
+   * - level
+     - cell
      - drives
      - placed
-   * - a copy of the register's clock gate (sdlclkp_4), sharing its enable
-       and test enable
-     - one cluster of that gate's registers
+   * - group driver
+     - a copy of the registers' clock gate (sdlclkp_4), or a clkbuf_4 for
+       free registers
+     - at most 8 leaf drivers within 150 um
+     - at the group's centre
+   * - leaf driver
+     - a clkbuf_4
+     - at most 12 registers within 45 um
      - at the cluster's centre
-   * - a clkbuf_4
-     - one cluster of free registers (no clock gate)
-     - at the cluster's centre
-   * - a clkbuf_4
+   * - SRAM clock driver, in a free group
+     - the port's own clock gate (sdlclkp_4)
      - one SRAM clock pin
-     - 3 um outside the pin, itself a sink of the nearest free-register
-       cluster's clkbuf_4
+     - 3 um outside the pin
 
-Synthesis gives each enable one clock gate, and the placer spreads a gate's
-registers as their data pulls them. In run 06 one gate of lane 0 drove 59
-registers across 1.4 mm, through a tree of its own whose root net had a slew
-of 1.15 ns. Copying the gate per cluster keeps the gated nets short, and the
-enable net, which now drives several copies, gets its buffers from the
-design repair that follows. A copy is functionally the gate itself, so the
-netlist's registers and their enables are unchanged.
+The drivers are built before the trunk, from the placed registers. Each
+clock gate of the netlist first gets a leaf driver for each cluster of its
+registers, and the leaf drivers are then grouped, with one copy of the gate
+per group. A copy shares the gate's clock, enable and test enable, so the
+netlist's registers and their enables are unchanged. Free registers are
+clustered the same way, and their leaf drivers are grouped together with the
+SRAM clock drivers under clkbuf_4 group drivers.
 
-A cluster holds at most 12 registers within 45 um. The figure comes from
-the clock-pin slew limit of 150 ps at tt. Both sdlclkp_4 and clkbuf_4 reach
-150 ps at tt with about 47 fF of load. Twelve scan flop clock pins take
-about 22 fF, and the wire of a 45 um cluster about 20 fF, at the extraction
-rules' 0.14 to 0.21 fF per um. The same load sets the two drivers' delays
-within 60 ps of each other at ss (0.45 against 0.51 ns at 50 fF) and 15 ps
-at ff, so free and gated registers arrive together at every corner without
-any delay cell.
+The structure comes from where the clock power goes. In release 1.0.1 a
+copy of the gate drove each cluster of at most 12 of its registers
+directly, so 1,947 copies sat on the trunk, and the trunk and the copies
+toggled on every edge, while the gated nets below them mostly did not (the
+enables are high in at most a quarter of the workload's cycles). Run 14
+spent 21.2 mW in the clock network, of which about 10.9 mW in the trunk's
+clkbuf_16 and 5.2 mW in the copies themselves. With the gates one level up,
+the leaf drivers of gated registers toggle only in enabled cycles, and the
+trunk reaches 571 group drivers of core_clk in place of about 2,400 local
+drivers. A gate is copied only where its registers lie more than 150 um
+apart or it has more than 8 leaf drivers, because a group driver then keeps
+the same load as a free one and the same delay. Keeping each enable's
+registers together in placement would need fewer copies still, but the
+registers of one gate follow their data across a lane (the crossbar's group
+gate serves 252 registers over 1.2 mm), so a region per enable would move
+the data paths for little gain once the copies are this few.
+
+Gated and free registers reach the same depth because both have one group
+driver and one leaf driver of the same kinds below the trunk. At the same
+load, sdlclkp_4 and clkbuf_4 come within 60 ps of each other at ss (0.45
+against 0.51 ns at 50 fF) and 15 ps at ff, and a group driver's load is
+bounded like a leaf's, so no delay cell is needed for the gate. The trunk
+leaves some groups early, so any group driver whose registers arrive more
+than 0.12 ns before the clock's mean gets one delay cell at its input
+(clkbuf_1, clkdlybuf4s15_1 or clkdlybuf4s25_1, chosen by its delay at ss).
+Late groups are left as they are.
+
+A gate one level above its registers is clocked one leaf driver earlier
+(about 0.3 ns at ss) than in 1.0.1, and that time comes from its enable.
+Every enable's clock-gating check at ss is therefore listed by ``make
+gating-report`` at each stage. In run 14 at sign-off the least of them was
++1.336 ns in the base and +1.332 ns in revision 1 (the output queue's gates,
+whose enables come from ``out_ready``), and the stall-enabled gates of the
+front ends and the issue stage had +3.886 and +2.656 ns at least. So every
+gate, including those, moves up one level.
 
 The trunk is built by the tree builder from the input buffer's net to the
-local drivers' inputs (about 2,400 sinks for core_clk), with clkbuf_4 to
-clkbuf_16, leaf clusters of 20 within 60 um, and wires on met3 and met4. The
-gated nets below the copies get no tree of their own. The tree builder
-leaves some trunk leaves early, so any local driver whose registers arrive
-more than 0.2 ns before the clock's mean gets one delay cell at its input
-(clkbuf_1, clkdlybuf4s15_1 or clkdlybuf4s25_1, chosen by its delay at ss).
-Late leaves are left as they are.
+group drivers' inputs, with clkbuf_4 to clkbuf_16, leaf clusters of 20
+within 60 um, and wires on met3 and met4. The nets below the group drivers
+get no tree of their own.
 
 Targets at ss, with extracted wires, and the window that they come from:
 
@@ -272,7 +297,7 @@ Targets at ss, with extracted wires, and the window that they come from:
      - OCV of 5% on the clock paths below the common point; about 0.1 ns
        of pessimism on a path whose launch and capture split three levels
        above the registers
-   * - core_clk registers and clock gate leaves
+   * - core_clk registers
      - mean arrival plus or minus 0.5 ns
      - sign-off's window for registers on port paths in a block with macros
    * - SRAM clock pins
@@ -283,22 +308,51 @@ Targets at ss, with extracted wires, and the window that they come from:
      - 150 ps at tt
      - sign-off's limit
 
-Each SRAM clock pin is clocked like a register, through its own local
-driver. The two lightly loaded clkbuf_4 in front of an SRAM pin (about 0.40
-and 0.26 ns at ss) come to about the delay of one loaded register driver
-plus a cluster's wire, so the SRAM pins need no delay cells. They arrived
-0.20 ns early to 0.30 ns late at the clock stage of run 07, and 0.04 to
-0.55 ns early on run 12's routed base at ss.
+Each SRAM clock pin is driven by its port's clock gate, placed beside the
+pin, which hangs on a free group driver like a leaf driver, so the pin is
+two drivers below the trunk like the registers. The lightly loaded gate in
+front of the pin is faster than a loaded leaf driver with its cluster's
+wire, so the SRAM pins arrive a little early and need no delay cells. At the
+clock stage of run 15 the pattern SRAMs and the return buffer arrived 0.43
+ns early to 0.08 ns late at ss.
 
 The four terrain banks are the exception. Their read data leave on the
 falling edge and have half a cycle to the C3 registers, while their address,
 control and write paths have a whole cycle. Once the trunk is built, each
-bank's two clock buffers are moved one level up the trunk, which clocks the
-banks about one trunk stage (0.4 to 0.5 ns at ss) before the registers, and
-the delay cells leave them alone. In run 12, with the banks clocked with the
-registers, the C3 read from bank 1 was the worst setup path of the block at
-+0.122 ns, and a rebuild of the same netlist read -0.051 ns there. The
-windows below bound how early a bank may be.
+bank's two port gates are moved one level up, from their group driver onto
+the trunk leaf above it, which clocks the banks one group driver (0.3 to
+0.4 ns at ss) before the registers, and the delay cells leave them alone.
+In run 12, with the banks clocked with the registers, the C3 read from bank
+1 was the worst setup path of the block at +0.122 ns, and a rebuild of the
+same netlist read -0.051 ns there. The windows below bound how early a bank
+may be.
+
+SRAM port clocks
+~~~~~~~~~~~~~~~~
+
+The SRAMs' power view charges a whole access (13.81 pJ on the 512x32
+macros, 9.59 pJ on the 256x32 ones, on each clock edge) whatever the port's
+select says, so a port clocked in a cycle that it does not use costs as much
+as one that reads. In run 14's workload the ports were deselected in most
+cycles: port 0 of each terrain bank in 96.8% and port 1 in 91 to 92%, both
+ports of the return buffer in 87.5%, and the pattern SRAMs' ports in 73.3
+and 74.9%. Those cycles cost 28.9 mW of the SRAMs' 33.6 mW.
+
+Each of the 18 SRAM clock pins is therefore gated by its port's enable,
+through the clock gate wrapper in the SRAM wrapper, and the select pins are
+driven as before. A cycle with no clock edge does nothing in the macro. Its
+inputs are registered on the rising edge, and the write and the read take
+place after the falling edge, so without an edge nothing is written or read
+and the read data of the last access stay on the pins. Port 1 is also
+clocked in the cycles in which port 0 writes. The simulation model checks a
+write against port 1's registered select and address, and with port 1 left
+unclocked those would still hold its last read.
+
+A port gate drives its pin alone, so its clock moves with the pin, and the
+enable's gating check moves like the port's address and select inputs. The
+SRAM clock windows below therefore take the gate's setup check on the early
+side and its hold check on the late side. At the clock stage of run 15 the
+least gating slack of a port gate was +2.009 ns at ss (bank 2, port 0).
 
 Once the tree exists, both modes' SDC are read again, so the port budgets
 count from the registers' mean arrival, and setup and hold are repaired with
@@ -642,11 +696,13 @@ so it is an estimate.
 
 Decap cells are placed before detailed routing, where the static analysis
 of the grid shows the most drop, and plain fill takes the rest of the rows.
-The logic draws 21.4 mW at tt over the workload (run 06, clock, registers
-and gates without the SRAMs), which at 1.8 V and 78 MHz is 85 pF switched
-in each cycle. The decap target is ten times that, 850 pF, so a cycle's
-charge alone would move the local supply by about 9% even if the grid gave
-nothing back within the cycle. A cell's capacitance is taken as its gate
+The decap target is ten times the capacitance that the logic (clock
+network, registers and gates, without the SRAMs) switches in each cycle at
+tt over the workload, so a cycle's charge alone would move the local supply
+by about 9% even if the grid gave nothing back within the cycle. For
+release 1.1 the logic was predicted at about 24 mW on run 15's global route
+(placement wires), which at 1.8 V and 78 MHz is 96 pF a cycle, so the target
+is 960 pF. Release 1.0.1 used 850 pF, from run 06's 21.4 mW. A cell's capacitance is taken as its gate
 area times the thin oxide's 8.3 fF per um2 (decap_12 56 fF, decap_8 34 fF,
 decap_6 23 fF, decap_4 12 fF, decap_3 7 fF).
 
@@ -997,9 +1053,18 @@ most 0.05% of buffers. A resized base cell that no longer fits its place may
 move, up to 30 of them, and these are listed under ``[frozen].except``. The
 nets whose pins changed lose their wires and are routed by the held-wire
 router (Layout runs), with up to three antenna rounds, while every other net
-keeps the base's wires, and the fill cells go back in. The net comparison
-then counts the nets that the router routed and those removed with the dead
-gates as the stage's own. The stage's log gives the cells added, moved,
+keeps the base's wires. The routed patch then goes through the base's
+repair rounds (Layout runs), with at most two editing rounds and a last
+round that only judges: a round edits only where a slew or capacitance
+limit, setup under 0.03 ns at ss or hold at ff is missed, routes what it
+changed with the held-wire router, and the judging round fails the stage on
+any limit still missed, so that a patch that misses after routing stops in
+the stage and not at sign-off. The fill cells then go back in. The router
+reports each held net that it released by cause: a held wire on the pin
+access of a changed cell, a pin without an access point, or a held wire in
+the way of a violation of its attempt. The net comparison then counts the
+nets that the router and the repair rounds routed and those removed with
+the dead gates as the stage's own. The stage's log gives the cells added, moved,
 resized and removed, and the sign-off configuration ``gcp_eco`` holds the
 patched layout to the base under ``[frozen]`` with a goal of at most 150
 cells added or moved. On run 14 the stage added 24 patch cells and 11
