@@ -30,9 +30,8 @@ layers = ["met5", "via4"]
 reason = "the ECO patches the routed base database; met5 and its vias carry only the power grid, which the patch does not touch; the cells under except are gates that lost every load to the patch and were removed, and base cells on the patch's paths that were resized for its timing and moved by legalisation"
 # begin: removed gates, written by scripts/eco_except.py from the ECO stage's removed.txt
 except = [
-    '_102348_', '_102352_', '_102633_', '_102634_', 'place15050', '_075554_', '_075572_', '_075590_',
-    '_079242_', '_079307_', '_079337_', '_079338_', 'place14881', 'place14882', 'place15167', 'place16692',
-    'place18821',
+    '_084322_', '_084323_', '_084324_', '_084325_', '_084327_', '_084332_', '_084333_', '_084334_',
+    '_102867_', '_103148_', '_103149_', 'place13979', '_084394_', 'place14507', 'place16698', 'place18358',
 ]
 # end: removed gates
 
