@@ -6,7 +6,7 @@ THREADS ?= 4
 LANES   ?= 4
 SIGNOFF := signoff run signoff/gcp.toml
 
-.PHONY: pin-order all ci check eco-check model-test cases cases-check model bench-fast mutants early signoff clean help
+.PHONY: pin-order all ci check eco-check model-test cases cases-check model bench-fast mutants early signoff signoff-rev0 signoff-rev1 clean help
 
 all: ci
 
@@ -56,17 +56,29 @@ pin-order: place
 # Every stage from a clean checkout to GDS and the hand-off views, then the
 # whole sign-off in both modes and the own scripts: the scan shift through
 # every chain, the four-state reset run, the latency and stall checks and the
-# layout targets that the sign-off does not measure. Every check runs even
-# when an earlier one fails, and the target fails if any did.
+# layout targets that the sign-off does not measure. Once the base is
+# finished, its sign-off and own checks (signoff-rev0) run beside revision
+# 1's layout, sign-off and own checks (signoff-rev1), which read only the
+# base's final database. Every check runs even when an earlier one fails,
+# and the target fails if any did.
 signoff:
 	$(MAKE) gds views THREADS=$(THREADS)
 	@status=0; \
+	$(MAKE) --no-print-directory -j2 -k signoff-rev0 signoff-rev1 THREADS=$(THREADS) || status=1; \
+	echo "make signoff: exit $$status"; exit $$status
+
+signoff-rev0:
+	@status=0; \
 	$(SIGNOFF) --out build/signoff -j $(THREADS) || status=1; \
 	for check in own-checks scan-shift layout-checks handoff-sdc-check-rev0; do $(MAKE) -k $$check THREADS=$(THREADS) || status=1; done; \
+	echo "make signoff-rev0: exit $$status"; exit $$status
+
+signoff-rev1:
+	@status=0; \
 	$(MAKE) eco-gds handoff-rev1 THREADS=$(THREADS) || status=1; \
 	signoff run signoff/gcp_eco.toml --out build/signoff-eco -j $(THREADS) || status=1; \
 	for check in eco-own-checks eco-checks eco-proof handoff-sdc-check-rev1; do $(MAKE) -k $$check THREADS=$(THREADS) || status=1; done; \
-	echo "make signoff: exit $$status"; exit $$status
+	echo "make signoff-rev1: exit $$status"; exit $$status
 
 include tests/checks.mk
 include scripts/checks.mk
