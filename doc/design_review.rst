@@ -519,8 +519,9 @@ workload. Its findings are named P.
        the logic, and counts the SRAM clock edges that clock a deselected
        port; ``make power-predict`` gives the same split for a stage before
        routing.
-     - run 14's split and count (run 15 record); the prediction against run
-       14's sign-off
+     - run 14's and run 15's splits (run 15 record, Power split of run 14
+       and Sign-off) and the count of deselected SRAM clock edges; the prediction
+       against run 14's sign-off (within 0.25 mW)
    * - P2
      - Every gated cluster of 12 registers had its own gate copy on the
        trunk: 1,947 copies and about 2,400 trunk sinks toggled on every
@@ -533,7 +534,8 @@ workload. Its findings are named P.
        check is listed at each stage.
      - run 15: 527 gates and copies, 602 trunk sinks, insertion delay and
        spread at ss, tt and ff (``make clock-report``), gating checks
-       (``make gating-report``)
+       (``make gating-report``); clock network 11.550 mW at sign-off
+       against run 14's 21.180 mW
    * - P3
      - The delay-mapping script grew the logic from 35,560 to 65,026 cells.
      - minor
@@ -550,8 +552,19 @@ workload. Its findings are named P.
        clocks), with the gate's checks in the SRAM clock windows.
      - the locked bench, coverage and mutants (12 of 12, 28 of 30, 20 of 20);
        revision 1's bench; ``make check-clocks`` and ``check-clocks-fault``
+       (four delay cells on bank 2's port gate enable fail it by the gate's
+       setup check); run 15's SRAMs draw 5.450 mW in their typical view
+       against 33.733 mW
    * - P5
-     - The ECO stage had no repair round after its routing.
+     - The ECO stage had no repair round after its routing, so a patch that
+       missed a limit once routed would fail only at sign-off; and the
+       held nets that its router released were counted, not explained.
      - minor
-     - Open.
-     - revision 1 on run 15 (not run yet)
+     - The routed patch goes through the base's repair rounds, at most two
+       editing rounds and a judging round that fails the stage on a limit
+       missed (the plan, ECO); the held-wire router writes each released
+       net with its cause.
+     - revision 1 on run 15: the first round found every limit met (+0.273
+       ns at ss), 81 held nets released, all on changed cells' pin access;
+       ``make eco-fix-fault`` (ten buf_12 and buf_16 made buf_1: 163 slew
+       pins over the limit, the judging round fails)

@@ -48,7 +48,7 @@ and reach the registers through the block's own trees. To the chip's tree
 each clock pin is one sink, with the block's registers one insertion delay
 behind it. The chip has to deliver the clock to the pin that much earlier
 than to the neighbours' port registers, so that both sides line up at the
-block's mean arrival, from which the port budgets count. The figures below come from run 14's base
+block's mean arrival, from which the port budgets count. The figures below come from run 15's base
 database with each corner's Liberty and the hand-off folder's SPEF of that
 corner, without derates, as printed by the hand-off SDC sessions of
 ``make handoff``. Arrivals are in ns after the edge at the clock pin.
@@ -62,27 +62,27 @@ corner, without derates, as printed by the hand-off SDC sessions of
      - SRAM clock pins, min / mean / max
    * - ``core_clk``
      - ss_100C_1v60
-     - 3.994 / 4.364 / 4.883
-     - 3.114 / 3.757 / 4.592
+     - 4.067 / 4.599 / 5.055
+     - 3.685 / 4.089 / 4.677
    * - ``core_clk``
      - tt_025C_1v80
-     - 2.235 / 2.457 / 2.751
-     - 1.763 / 2.123 / 2.602
+     - 2.286 / 2.569 / 2.814
+     - 2.059 / 2.289 / 2.616
    * - ``core_clk``
      - ff_n40C_1v95
-     - 1.465 / 1.622 / 1.809
-     - 1.164 / 1.400 / 1.717
+     - 1.508 / 1.690 / 1.844
+     - 1.355 / 1.506 / 1.722
    * - ``ring_clk``
      - ss_100C_1v60
-     - 1.261 / 1.362 / 1.424
+     - 1.649 / 1.736 / 1.824
      - none
    * - ``ring_clk``
      - tt_025C_1v80
-     - 0.719 / 0.780 / 0.813
+     - 0.927 / 0.980 / 1.037
      - none
    * - ``ring_clk``
      - ff_n40C_1v95
-     - 0.486 / 0.528 / 0.549
+     - 0.621 / 0.657 / 0.701
      - none
 
 ``core_clk`` clocks 6,528 flip-flops and the 18 clock pins of the nine SRAMs,
@@ -90,10 +90,14 @@ and ``ring_clk`` 142 flip-flops. The SRAM pins' loads come from their typical
 view at every corner, so their ss and ff figures are estimates. The terrain
 banks' clock pins come earliest, by design (the plan, SRAM clock windows).
 The scan lockup latch opens on the falling edge of ``core_clk`` and arrives
-3.746, 2.124 and 1.442 ns after it at ss, tt and ff. Sign-off times with 5%
+3.989, 2.275 and 1.541 ns after it at ss, tt and ff. Sign-off times with 5%
 derates, so its late arrivals are 5% above these figures and its early ones
-5% below. Revision 1 has not been built on this base. On release 1.0's
-layout its figures were within 8 ps of the base's.
+5% below. Revision 1 of run 15, printed the same way, is within 3 ps of
+these figures at every corner. Against release 1.0.1 (run 14) the
+registers' mean arrival of ``core_clk`` is 0.235 ns later at ss, 0.112 ns
+at tt and 0.068 ns at ff, since the clock gates now sit one level above
+their registers (the plan, Clock trees), and the chip's tree has to start
+that much earlier.
 
 
 Resets
@@ -289,11 +293,11 @@ arbitration rule and in the revision field of ``ID``:
      - 0x4743_0104
    * - layout
      - the base database
-     - the base database with the patch's 24 cells, 11 buffers and 3
-       antenna diodes added, 12 base cells on the patch's paths resized and
-       moved, 5 gates without loads removed, and only the 216 nets of the
-       changed cells routed again, every other net keeping the base's wires
-       (run 14)
+     - the base database with the patch's 26 cells, 17 buffers and 4
+       antenna diodes added, 8 base cells on the patch's paths resized (4
+       of them moved), 12 gates without loads removed, and only the 198
+       nets of the changed cells routed again, every other net keeping the
+       base's wires (run 15)
 
 Software tells the revisions apart by ``ID[15:8]``. The terrain DMA of the
 next stepping, with its faster bursts, needs revision 1 to keep its bursts
@@ -368,8 +372,8 @@ pins.
 own with nothing but the hand-off netlist and SPEF, the PDK's Liberty and
 LEF, and no file of the sign-off command, and compares every port's worst
 setup and hold slack with a session that reads the project's constraints the
-sign-off way, and with the slacks in sign-off's own timing facts. On run 12
-and on run 14 it passed for both revisions in both modes at ss and ff. Every one of the
+sign-off way, and with the slacks in sign-off's own timing facts. On runs 12,
+14 and 15 it passed for both revisions in both modes at ss and ff. Every one of the
 211 ports matched the sign-off way exactly at the reports' 0.1 ps. Of the 411
 timed setup and hold lines in functional mode (412 in shift), 401 (402) equal
 sign-off's own slacks. The other 10 are inputs whose worst path ends at a

@@ -5,36 +5,36 @@ gcp,bench_conflict_stalls,0
 gcp,bench_fill_wait,2
 gcp,bench_lanes,4
 gcp,bench_replay_cycles,0
-gcp,cell_area_um2,644907
+gcp,cell_area_um2,617392
 gcp,core_area_um2,6.24409e+06
 gcp,die_area_um2,6.48918e+06
-gcp,excepted_endpoints,5722
+gcp,excepted_endpoints,5724
 gcp,exceptions,13
-gcp,hold_slack_ns,0.064549
+gcp,hold_slack_ns,0.065259
 gcp,max_delays_ns,12.8
 gcp,period_ns,12.8
-gcp,power_mw,121.964
-gcp,setup_slack_ns,0.277941
-gcp,synth_cells,65026
-gcp,timed_endpoints,37089
-gcp,wire_length_um,3.28712e+06
+gcp,power_mw,83.9989
+gcp,setup_slack_ns,0.522576
+gcp,synth_cells,65233
+gcp,timed_endpoints,34286
+gcp,wire_length_um,3.23799e+06
 gcp_eco,beam_cycles_over_ideal,0
 gcp_eco,bench_beam_cycles,1024
 gcp_eco,bench_conflict_stalls,0
 gcp_eco,bench_fill_wait,2
 gcp_eco,bench_lanes,4
 gcp_eco,bench_replay_cycles,0
-gcp_eco,cell_area_um2,645314
+gcp_eco,cell_area_um2,617729
 gcp_eco,core_area_um2,6.24409e+06
 gcp_eco,die_area_um2,6.48918e+06
 gcp_eco,eco_cells,47
-gcp_eco,excepted_endpoints,5722
+gcp_eco,excepted_endpoints,5728
 gcp_eco,exceptions,13
-gcp_eco,hold_slack_ns,0.064564
+gcp_eco,hold_slack_ns,0.065259
 gcp_eco,max_delays_ns,12.8
 gcp_eco,period_ns,12.8
-gcp_eco,power_mw,121.97
-gcp_eco,setup_slack_ns,0.21689
-gcp_eco,synth_cells,65045
-gcp_eco,timed_endpoints,37089
-gcp_eco,wire_length_um,3.29085e+06
+gcp_eco,power_mw,84.0053
+gcp_eco,setup_slack_ns,0.272141
+gcp_eco,synth_cells,65347
+gcp_eco,timed_endpoints,34288
+gcp_eco,wire_length_um,3.24095e+06
