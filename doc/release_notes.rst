@@ -1,6 +1,111 @@
 Wattlebird-GCP release notes
 ============================
 
+1.1 (signed off, not yet released)
+----------------------------------
+
+Release 1.1 is built and signed off at commit ``6832041``; it is released
+once its clean-checkout run passes, and has no tag yet. It gives back power that
+release 1.0.1 spent where no path needed it, on the same outline, pins, pin
+order, macros, register map and function. Its base is run 15, whose record
+run of ``signoff`` ends SIGNOFF PASS (setup +0.523 ns at ss); its revision 1
+is run 15's final database through the ECO stage, and ends SIGNOFF PASS too
+(setup +0.272 ns at ss, 47 cells added or moved). ``signoff run
+--release`` passes for both. ``make signoff THREADS=12`` from a clean checkout of ``6832041`` is still
+open (run 15 record, Second build and clean checkout).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.0.1 (run 14)
+     - 1.1 target
+     - 1.1 base (run 15)
+     - 1.1 revision 1 (run 15)
+   * - clock network power, without the registers' clock pins
+     - 21.180 mW
+     - at most 15.885 mW and at most 12.3 mW
+     - 11.550 mW
+     - 11.551 mW
+   * - total power
+     - 121.964 mW
+     - at most 116 mW
+     - 83.999 mW
+     - 84.005 mW
+   * - core_clk setup at ss
+     - +0.278 / +0.217 ns
+     - at least +0.15 ns
+     - +0.523 ns
+     - +0.272 ns
+   * - C3 read at ss after global route
+     - +0.272 ns
+     - at least +0.2 ns
+     - +0.468 ns
+     - (the base's global route)
+   * - C3 read at ss after detailed routing, the repair stage and in revision 1
+     - +0.377, +0.370 and +0.368 ns
+     - positive
+     - +0.523 and +0.523 ns
+     - +0.524 ns
+
+Run 14's figures come from commits ``35d103b`` and ``630a2b6`` (release
+1.0.1); run 15's from a build with the stage inputs of commit ``e8ff320``,
+equal to those of ``6832041``. The 12.3
+mW bound is ``make power-predict`` on run 15's global route with run 14's
+workload activity. Every other figure of 1.0.1 holds (the README's table):
+hold, shift, port budgets, port-register window (0.453 ns at ss, limit 0.5),
+clock-pin slew (116.8 ps), slew and capacitance, SRAM clock windows, 0
+antenna, DRC and LVS, IR drop, no overflow or pin-access violation, latency
+11 cycles, stall reach, beam cycles, outline, and the ECO within 150.
+
+Power split at tt over the sign-off's workload, in mW (``make power-split``):
+
+=================================================  ========  ========  ==========
+part                                               run 14    run 15    run 15
+                                                                       revision 1
+=================================================  ========  ========  ==========
+SRAMs, typical view                                33.733    5.450     5.450
+SRAMs, 6 mW each added by the limits               54.000    54.000    54.000
+clock trunk and input buffers                      11.808    6.530     6.530
+clock gates and copies                             5.221     1.628     1.628
+buffers below the clock gates                      0         0.942     0.942
+free local drivers                                 1.993     1.896     1.896
+delay cells                                        2.158     0.555     0.555
+registers' clock pins                              5.519     5.520     5.520
+registers, clock pins aside                        0.568     0.577     0.578
+combinational cells                                6.964     6.902     6.906
+total                                              121.964   83.999    84.005
+=================================================  ========  ========  ==========
+
+What changed, each for a finding of the design review (Review of release
+1.0.1 for power):
+
+- Each of the 18 SRAM clock pins is gated by its port's enable through the
+  clock gate wrapper (P4). The locked bench, its cases, coverage and
+  mutants pass unchanged, and revision 1's patch applies unchanged.
+- The clock gates sit one level above their registers: a gate copy drives
+  up to 8 leaf buffers within 150 um, a leaf up to 12 registers within 45
+  um, and free registers hang under clkbuf_4 group drivers (P2). 527 gates
+  and copies against 1,947, 206 delay cells against 875.
+- The decap target is 960 pF, from the logic power predicted on run 15.
+- The ECO stage ends with the base's repair rounds on its routed patch, and
+  the held-wire router reports each released held net by cause (P5).
+- ``make power-split``, ``power-predict``, ``clock-report`` and
+  ``gating-report`` (P1, P2).
+- Synthesis is unchanged (P3): the logic's own power is 7.5 mW of 122.0.
+- ``make signoff`` runs the two revisions' sign-offs side by side.
+
+Still open in 1.1: the clean-checkout run of ``make signoff``, and with it
+the release; ``make model`` fails on the fault run
+``fault_set_with_write`` (listed miss, as in 1.0.1); revision 1's held-wire
+routing also routed 81 held nets on its changed cells' pin access again,
+whose wires therefore differ from the base's although the patch did not
+touch them; the trial of the clock structure on run 14's placement had no
+power prediction, and the bound of the clock power target comes from run
+15's global route instead; the insertion delay of ``core_clk`` grew by
+0.235 ns at ss, which the chip's tree must allow for (integration notes,
+Clocks).
+
 1.0.1
 -----
 

@@ -32,3 +32,13 @@ r14-eco,630a2b6,revision 1 ECO stage,4,0.218,0.000,0.074,0,0,,first setup repair
 r14-eco-signoff,3f429d4,sign-off revision 1,4,0.217,0.000,0.065,0,0,645314,SIGNOFF PASS with 31 checks; eco_cells 47 (35 added 12 moved); nets_rerouted 217; frozen passes; own checks eco-checks eco-own-checks eco-proof (68.6 s) and hand-off SDC check pass
 r14-eco-release,3f429d4,sign-off revision 1 release,4,0.217,0.000,0.065,0,0,645314,signoff --release SIGNOFF PASS with 32 checks (record compared: 22 of 22)
 r14-clean,45f4afc,clean-checkout make signoff,4,0.278,0.000,0.065,0,0,644907,make signoff THREADS=12 from a clean clone (630a2b6 moved on to 45f4afc before the revision 1 part): SIGNOFF PASS gcp 31 and gcp_eco 32; every own check passes; exit 0 after 11449 s; final odb def v pg.v and GDS of both revisions equal to run 14 and its revision 1
+r15-place,e8ff320,placement,4,0.184,0.000,0.094,,,,63982 synthesised cells without buffers (65233 with); 221 clock gates (18 of them SRAM port gates); 642 s
+r15-clock,e8ff320,clock tree,4,0.749,0.000,0.100,,,,two levels of local drivers: 527 gates and copies 2271 leaf buffers 75 group buffers 206 delay cells 257 trunk buffers; 602 core_clk trunk sinks; insertion 4.351/4.688/5.095 ns at ss (run 14 4.011/4.323/4.810); least gating slack +1.186 ns
+r15-groute,e8ff320,global route,4,0.463,0.000,0.084,0,,,C3 read +0.468 ns at ss (bank 3); power-predict 12.3 mW clock network with run 14's activity
+r15-route,e8ff320,detailed route,4,,,,0,0,,three antenna rounds; 0 violations 0 antennas; 3532 s
+r15,e8ff320,repair stage,4,0.523,0.000,0.065,0,0,,round 1: 59 slew pins over 0.75 ns; 15 upsized 1 repeater; held route 68 nets (37 released on pin access) 25 diodes; round 2: 18 pins; 1 repeater; 7 nets 15 diodes; round 3 within; 894 s; no untouched net changed
+r15-signoff,e8ff320,sign-off base,4,0.523,0.000,0.065,0,0,617392,SIGNOFF PASS with 30 checks; power 83.999 mW (run 14 121.964); clock network 11.550 mW (run 14 21.180); port skew 0.453 ns; own checks pass; check-clocks-fault fails as it must
+r15-eco,7a11d03,revision 1 ECO stage,4,0.273,0.000,0.065,0,0,,26 patch cells 17 buffers 4 diodes; 8 base cells resized (4 moved) 12 gates removed; held route 198 nets (117 listed 81 released on pin access) 0 violations; repair round 1 within (0 nets); 1302 s; net comparison passes; eco-fix-fault fails as it must
+r15-eco-signoff,7a11d03,sign-off revision 1,4,0.272,0.000,0.065,0,0,617730,SIGNOFF PASS with 31 checks; eco_cells 47; power 84.005 mW; clock network 11.551 mW; own checks eco-checks eco-own-checks eco-proof (102.3 and 104.0 s) and hand-off SDC check pass
+r15-release,6832041,sign-off base release,4,0.523,0.000,0.065,0,0,617392,signoff --release SIGNOFF PASS with 31 checks (record compared: 21 of 21)
+r15-eco-release,6832041,sign-off revision 1 release,4,0.272,0.000,0.065,0,0,617730,signoff --release SIGNOFF PASS with 32 checks (record compared: 22 of 22)
