@@ -251,8 +251,13 @@ enables are high in at most a quarter of the workload's cycles). Run 14
 spent 21.2 mW in the clock network, of which about 10.9 mW in the trunk's
 clkbuf_16 and 5.2 mW in the copies themselves. With the gates one level up,
 the leaf drivers of gated registers toggle only in enabled cycles, and the
-trunk reaches 571 group drivers of core_clk in place of about 2,400 local
-drivers. A gate is copied only where its registers lie more than 150 um
+trunk reaches 602 group drivers of core_clk in run 15 (571 in the trial on
+run 14's placement) in place of about 2,400 local drivers. On run 15's
+global route, with run 14's workload activity, ``make power-predict`` gave
+12.3 mW for the clock network without the registers' clock pins, against
+run 14's 21.180 mW at sign-off; that figure bounds the release's clock
+power target, and run 15 signed off at 11.550 mW. The trial itself was
+judged on its sinks and slack, and no power was predicted on it. A gate is copied only where its registers lie more than 150 um
 apart or it has more than 8 leaf drivers, because a group driver then keeps
 the same load as a free one and the same delay. Keeping each enable's
 registers together in placement would need fewer copies still, but the
