@@ -11,8 +11,12 @@ order, macros, register map and function. Its base is run 15, whose record
 run of ``signoff`` ends SIGNOFF PASS (setup +0.523 ns at ss); its revision 1
 is run 15's final database through the ECO stage, and ends SIGNOFF PASS too
 (setup +0.272 ns at ss, 47 cells added or moved). ``signoff run
---release`` passes for both. ``make signoff THREADS=12`` from a clean checkout of ``6832041`` is still
-open (run 15 record, Second build and clean checkout).
+--release`` passes for both. ``make signoff THREADS=12`` from a clean checkout of ``6832041``
+rebuilt both revisions' final databases, DEF, netlists and GDS byte for
+byte (GDS sha256 ``eb01fce59b2a3328...`` for the base and
+``c11f9e7e8baae2c2...`` for revision 1), but its verdicts are still open:
+the run was stopped during its sign-offs (run 15 record, Second build and
+clean checkout).
 
 .. list-table::
    :header-rows: 1

@@ -27,7 +27,7 @@ needed it, on the same outline, pins, pin order, macros, register map and functi
 15 and its revision 1 is run 15's final database through the ECO stage. Both end `signoff run` at
 SIGNOFF PASS (record runs: 30 checks for the base, 31 for revision 1), `signoff run --release`
 passes for both (31 and 32 checks, the record compared), and every own check passes. Every target
-of the release is met (below). A clean-checkout `make signoff THREADS=12` of `6832041`, held at that commit, was started on this machine and had not ended when this session closed; its layout stages are compared with run 15's in the [run 15 record](runs/r15_clock_power.rst), Second build and clean checkout.
+of the release is met (below). A clean-checkout `make signoff THREADS=12` of `6832041`, held at that commit, rebuilt both revisions' final databases, DEF, netlists and GDS byte for byte (base GDS sha256 eb01fce5..., revision 1 c11f9e7e...), but its sign-offs had not ended when it was stopped, so its verdicts and time are open ([run 15 record](runs/r15_clock_power.rst), Second build and clean checkout).
 
 What changed, each for a finding of the design review (Review of release 1.0.1 for power), with the
 run that shows it ([run 15 record](runs/r15_clock_power.rst)):
