@@ -257,7 +257,9 @@ global route, with run 14's workload activity, ``make power-predict`` gave
 12.3 mW for the clock network without the registers' clock pins, against
 run 14's 21.180 mW at sign-off; that figure bounds the release's clock
 power target, and run 15 signed off at 11.550 mW. The trial itself was
-judged on its sinks and slack, and no power was predicted on it. A gate is copied only where its registers lie more than 150 um
+judged on its sinks and slack; its power was predicted only after run 15's
+sign-off (``make clock-trial``, with run 15's workload activity, run 14's
+being lost), at 12.527 mW, which bounds the target too. A gate is copied only where its registers lie more than 150 um
 apart or it has more than 8 leaf drivers, because a group driver then keeps
 the same load as a free one and the same delay. Keeping each enable's
 registers together in placement would need fewer copies still, but the

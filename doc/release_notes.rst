@@ -28,7 +28,7 @@ clean checkout).
      - 1.1 revision 1 (run 15)
    * - clock network power, without the registers' clock pins
      - 21.180 mW
-     - at most 15.885 mW and at most 12.3 mW
+     - at most 15.885 mW, at most 12.527 mW (trial) and at most 12.3 mW
      - 11.550 mW
      - 11.551 mW
    * - total power
@@ -56,7 +56,9 @@ Run 14's figures come from commits ``35d103b`` and ``630a2b6`` (release
 1.0.1); run 15's from a build with the stage inputs of commit ``e8ff320``,
 equal to those of ``6832041``. The 12.3
 mW bound is ``make power-predict`` on run 15's global route with run 14's
-workload activity. Every other figure of 1.0.1 holds (the README's table):
+workload activity; the 12.527 mW bound is ``make clock-trial``, the clock
+structure on run 14's placement with run 15's activity (run 14's was lost),
+made after run 15's sign-off. Every other figure of 1.0.1 holds (the README's table):
 hold, shift, port budgets, port-register window (0.453 ns at ss, limit 0.5),
 clock-pin slew (116.8 ps), slew and capacitance, SRAM clock windows, 0
 antenna, DRC and LVS, IR drop, no overflow or pin-access violation, latency
@@ -94,7 +96,7 @@ What changed, each for a finding of the design review (Review of release
 - The decap target is 960 pF, from the logic power predicted on run 15.
 - The ECO stage ends with the base's repair rounds on its routed patch, and
   the held-wire router reports each released held net by cause (P5).
-- ``make power-split``, ``power-predict``, ``clock-report`` and
+- ``make power-split``, ``power-predict``, ``clock-trial``, ``clock-report`` and
   ``gating-report`` (P1, P2).
 - Synthesis is unchanged (P3): the logic's own power is 7.5 mW of 122.0.
 - ``make signoff`` runs the two revisions' sign-offs side by side.
@@ -104,9 +106,9 @@ the release; ``make model`` fails on the fault run
 ``fault_set_with_write`` (listed miss, as in 1.0.1); revision 1's held-wire
 routing also routed 81 held nets on its changed cells' pin access again,
 whose wires therefore differ from the base's although the patch did not
-touch them; the trial of the clock structure on run 14's placement had no
-power prediction, and the bound of the clock power target comes from run
-15's global route instead; the insertion delay of ``core_clk`` grew by
+touch them; the trial of the clock structure on run 14's placement was given
+its power prediction only after run 15's sign-off, and with run 15's
+workload activity; the insertion delay of ``core_clk`` grew by
 0.235 ns at ss, which the chip's tree must allow for (integration notes,
 Clocks).
 

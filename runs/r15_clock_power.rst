@@ -67,8 +67,48 @@ run 14, and it read +0.167 ns of setup at ss after global routing, against
 run 14's +0.145 ns. It was judged on those two figures and on its gating
 checks. Its clock power was not predicted before the full layout, and the
 trial's databases were lost with the machine; the first prediction was made
-on run 15's global route (below), and the release's target takes that
-figure.
+on run 15's global route (below).
+
+The trial was made again after run 15's sign-off, as ``make clock-trial``
+(added after the release commit; it runs the clock stage and global route
+of ``6832041``, whose stage scripts it leaves unchanged, on the placement of
+``45f4afc``): run 14's
+placement rebuilt at 7 threads (+0.233 ns at ss, as in run 14; its
+``place.odb`` sha256 ``4986ee1fa01dcfa8`` differs from run 14's
+``db813efdecc19f68``), then the clock stage (+0.614 ns, 203 gates and 295
+copies, 571 core_clk trunk sinks) and global routing (+0.167 ns at ss,
+hold +0.090 ns at ff, no overflow). Made twice, once by hand and once
+by the make target, it gave the same placed and clock databases and the
+same figures; the global-route databases differ, as in the second builds
+of runs 14 and 15. Run 14's
+workload activity was lost with its sign-off folder, so the prediction
+takes run 15's (the same workload on the 1.1 netlist): 10,930 clock-network
+pins were named in it, 882 took an activity propagated from named pins and
+1,525 the clock port's. Its register clock pins read 6.193 mW, 12% above
+run 15's sign-off; the activities that the file did not name count in
+that, but how much of it they make was not measured. ``make power-predict`` on the trial's global route, in mW
+(committed as the trial's prediction beside this record):
+
+=========================================  =========  ==========  ===========
+part                                       trial      run 15 GR   run 15
+                                                                  sign-off
+=========================================  =========  ==========  ===========
+input buffers and trunk                    6.566      6.854       6.530
+clock gates and copies                     1.746      1.648       1.628
+buffers below the clock gates              1.437      1.039       0.942
+free local drivers                         2.199      2.079       1.896
+delay cells                                0.578      0.629       0.555
+clock network without register clock pins  12.527     12.250      11.550
+=========================================  =========  ==========  ===========
+
+The middle column is the same prediction on run 15's global route with run
+15's own activity (committed beside this record as run 15's global-route
+prediction); with run 14's activity it gave 12.3 mW (below). The trial
+predicts 12.527 mW, so the clock power target of the release is at most
+15.885 mW (25% below run 14), at most the trial's 12.527 mW, and at most
+the 12.3 mW of run 15's global route; run 15 signed off at 11.550 mW,
+under all three. The trial's prediction was written after the full layout,
+not before it as the plan's order asked.
 
 Stages of run 15
 ----------------

@@ -35,6 +35,7 @@ r14-clean,45f4afc,clean-checkout make signoff,4,0.278,0.000,0.065,0,0,644907,mak
 r15-place,e8ff320,placement,4,0.184,0.000,0.094,,,,63982 synthesised cells without buffers (65233 with); 221 clock gates (18 of them SRAM port gates); 642 s
 r15-clock,e8ff320,clock tree,4,0.749,0.000,0.100,,,,two levels of local drivers: 527 gates and copies 2271 leaf buffers 75 group buffers 206 delay cells 257 trunk buffers; 602 core_clk trunk sinks; insertion 4.351/4.688/5.095 ns at ss (run 14 4.011/4.323/4.810); least gating slack +1.186 ns
 r15-groute,e8ff320,global route,4,0.463,0.000,0.084,0,,,C3 read +0.468 ns at ss (bank 3); power-predict 12.3 mW clock network with run 14's activity
+r15-trial,6832041,clock trial on run 14's placement,4,0.167,0.000,0.090,0,,,make clock-trial after run 15's sign-off: stage scripts of 6832041 on the placement of 45f4afc; 203 gates 295 copies; 571 core_clk trunk sinks; power-predict 12.527 mW clock network with run 15's activity (run 14's lost)
 r15-route,e8ff320,detailed route,4,,,,0,0,,three antenna rounds; 0 violations 0 antennas; 3532 s
 r15,e8ff320,repair stage,4,0.523,0.000,0.065,0,0,,round 1: 59 slew pins over 0.75 ns; 15 upsized 1 repeater; held route 68 nets (37 released on pin access) 25 diodes; round 2: 18 pins; 1 repeater; 7 nets 15 diodes; round 3 within; 894 s; no untouched net changed
 r15-signoff,e8ff320,sign-off base,4,0.523,0.000,0.065,0,0,617392,SIGNOFF PASS with 30 checks; power 83.999 mW (run 14 121.964); clock network 11.550 mW (run 14 21.180); port skew 0.453 ns; own checks pass; check-clocks-fault fails as it must

@@ -54,7 +54,8 @@ run that shows it ([run 15 record](runs/r15_clock_power.rst)):
   on a changed cell's pin access.
 - `make power-split` splits a sign-off's power into each SRAM, the clock network by level, the
   registers' clock pins, the registers and the logic with no residual (P1); `make power-predict`
-  gives the same split on a stage before routing; `make clock-report` and `make gating-report` give
+  gives the same split on a stage before routing, and `make clock-trial` does so for this
+  structure's clock stage and global route on run 14's placement; `make clock-report` and `make gating-report` give
   the tree's drivers, insertion delay, spread and clock-pin slew at ss, tt and ff, and each
   enable's clock-gating check.
 - No change to synthesis (P3): the logic's own power is 7.5 mW of run 14's 122.0 (gates 6.96,
@@ -68,7 +69,7 @@ run that shows it ([run 15 record](runs/r15_clock_power.rst)):
 
 | figure | 1.0.1 (run 14, commit `45f4afc`) | 1.1 target | 1.1 base (run 15) | 1.1 revision 1 (run 15) |
 |---|---|---|---|---|
-| clock network power (power split, without the registers' clock pins; sign-off's `clock_power_mw`) | 21.180 mW | at least 25% below run 14 (at most 15.885 mW) and at most the prediction, 12.3 mW | 11.550 mW (45.5% below) | 11.551 mW (45.5% below) |
+| clock network power (power split, without the registers' clock pins; sign-off's `clock_power_mw`) | 21.180 mW | at least 25% below run 14 (at most 15.885 mW) and at most the predictions, 12.527 mW (trial) and 12.3 mW (run 15's global route) | 11.550 mW (45.5% below) | 11.551 mW (45.5% below) |
 | total `power_mw` | 121.964 mW (both revisions) | at most 116 mW | 83.999 mW | 84.005 mW |
 | core_clk setup at ss | +0.278 / +0.217 ns | at least +0.15 ns | +0.523 ns | +0.272 ns |
 | C3 read at ss (`make c3-report`) | +0.272 ns after global route | at least +0.2 ns after global route, positive at every routed stage | +0.468 ns after global route, +0.523 after detailed routing, +0.523 after the repair stage | +0.524 ns |
@@ -77,7 +78,10 @@ The figures are those of the record runs (`signoff run --record`) on run 15, bui
 inputs of commit `e8ff320`, which equal those of the release commit `6832041` (up to detailed routing
 they equal those of commit `0cb1955`, with which a first build of run 15 gave the same figures); the 12.3 mW prediction is `make power-predict` on run 15's global
 route with run 14's workload activity ([run 15 record](runs/r15_clock_power.rst), Clock power
-predicted). The trial of the structure on run 14's placement was not given a power prediction.
+predicted). The 12.527 mW is `make clock-trial`: the structure's clock stage and global route on run
+14's placement, with run 15's workload activity, since run 14's was lost; it was made after run 15's
+sign-off, not before the full layout ([run 15 record](runs/r15_clock_power.rst), Trial on run 14's
+placement; the committed [trial prediction](runs/power_trial_r14.txt)).
 
 ### Power split of both releases
 
@@ -185,8 +189,8 @@ model and the bench; revision 1 differs from its base in more nets than the patc
 nets that the held-wire router routed on run 15, 81 are held nets that it released because they lay
 on a changed cell's pin access, so their wires changed although the patch did not touch them (the
 comparison counts them as the stage's); the trial of the two-level clock structure on run 14's
-placement was judged on its trunk sinks and slack and had no power prediction, so the clock power
-target's bound (12.3 mW) comes from run 15's own global route; the deselected-port count of
+placement was judged on its trunk sinks and slack, and its power prediction (12.527 mW) was made
+only after run 15's sign-off and with run 15's workload activity, run 14's being lost; the deselected-port count of
 `make power-split` takes a port's select as independent of its clock gate, so on a gated pin it only
 estimates (0.070 to 0.473 mW a pin on run 15); the insertion delay of `core_clk` is 0.235 ns longer at
 ss than in 1.0.1 (integration notes, Clocks); the Liberty models cover functional mode only, and the
