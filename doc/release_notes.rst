@@ -1,22 +1,22 @@
 Wattlebird-GCP release notes
 ============================
 
-1.1 (signed off, not yet released)
-----------------------------------
+1.1
+---
 
-Release 1.1 is built and signed off at commit ``6832041``; it is released
-once its clean-checkout run passes, and has no tag yet. It gives back power that
+Release 1.1 is commit ``6832041`` (tag ``v1.1``). It gives back power that
 release 1.0.1 spent where no path needed it, on the same outline, pins, pin
 order, macros, register map and function. Its base is run 15, whose record
 run of ``signoff`` ends SIGNOFF PASS (setup +0.523 ns at ss); its revision 1
 is run 15's final database through the ECO stage, and ends SIGNOFF PASS too
 (setup +0.272 ns at ss, 47 cells added or moved). ``signoff run
---release`` passes for both. ``make signoff THREADS=12`` from a clean checkout of ``6832041``
-rebuilt both revisions' final databases, DEF, netlists and GDS byte for
-byte (GDS sha256 ``eb01fce59b2a3328...`` for the base and
-``c11f9e7e8baae2c2...`` for revision 1), but its verdicts are still open:
-the run was stopped during its sign-offs (run 15 record, Second build and
-clean checkout).
+--release`` passes for both. ``make signoff THREADS=12`` from a clean clone
+of ``6832041``, held at that commit, ended with exit status 0 after 3 h 02
+min: SIGNOFF PASS for ``gcp`` (31 checks) and ``gcp_eco`` (32), each
+figure of the record equal, and every own check passing. It rebuilt both
+revisions' final databases, DEF, netlists and GDS byte for byte (GDS sha256
+``eb01fce59b2a3328...`` for the base and ``c11f9e7e8baae2c2...`` for
+revision 1; run 15 record, Second build and clean checkout).
 
 .. list-table::
    :header-rows: 1
@@ -96,13 +96,13 @@ What changed, each for a finding of the design review (Review of release
 - The decap target is 960 pF, from the logic power predicted on run 15.
 - The ECO stage ends with the base's repair rounds on its routed patch, and
   the held-wire router reports each released held net by cause (P5).
-- ``make power-split``, ``power-predict``, ``clock-trial``, ``clock-report`` and
-  ``gating-report`` (P1, P2).
+- ``make power-split``, ``power-predict``, ``clock-report`` and
+  ``gating-report`` (P1, P2). ``make clock-trial``, which predicts the trial's
+  clock power, came after the release commit.
 - Synthesis is unchanged (P3): the logic's own power is 7.5 mW of 122.0.
 - ``make signoff`` runs the two revisions' sign-offs side by side.
 
-Still open in 1.1: the clean-checkout run of ``make signoff``, and with it
-the release; ``make model`` fails on the fault run
+Still open in 1.1: ``make model`` fails on the fault run
 ``fault_set_with_write`` (listed miss, as in 1.0.1); revision 1's held-wire
 routing also routed 81 held nets on its changed cells' pin access again,
 whose wires therefore differ from the base's although the patch did not

@@ -343,51 +343,66 @@ record compared, 21 of 21 figures within its bounds) and 32 for revision 1
 Second build and clean checkout
 -------------------------------
 
-``make signoff THREADS=12`` was started at 05:35 UTC in a clean clone of
-commit ``6832041``, with an empty home folder, beside the release runs
-above. Its databases, as far as it had come, against run 15's (sha256, first
-16 digits):
+``make signoff THREADS=12`` ran twice in a clean clone of commit
+``6832041``, with an empty home folder. The first (started at 05:35 UTC,
+beside the release runs above) lay in a folder without the locked files
+beside it and was ended with its session during the sign-offs. The second
+(started at 08:39 UTC on the next day, in a clone beside the locked files,
+held at ``6832041`` from start to end) ran to its end. Their databases
+against run 15's (sha256, first 16 digits):
 
-==========================  ====================  ====================
-database                    run 15                second build
-==========================  ====================  ====================
-``place.odb``               ``457daacddc9252a7``  3 cells mirrored
-``clock.odb``               ``19dc3d6db8199422``  equal
-``global_route.odb``        ``6d52269a6ef68dda``  differs
-``route.odb``               ``98d633a6e6d8a863``  equal
-``fix.odb``                 ``724250c5481ce419``  equal
-``final.odb``               ``e5da9ebe326194d7``  equal
-``final.def``               ``db077e8fcc90b85c``  equal
-``final.v``                 ``80c5f320e023b928``  equal
-``final_pg.v``              ``6efa7145ea3a6e17``  equal
-``final.gds``               ``eb01fce59b2a3328``  equal
-revision 1 ``final.odb``    ``3757fc63c4f498b8``  equal
-revision 1 ``final.def``    ``302c910841bd280f``  equal
-revision 1 ``final.v``      ``b8f6ee497cd9820d``  equal
-revision 1 ``final_pg.v``   ``fe372c5ad277da1d``  equal
-revision 1 ``final.gds``    ``c11f9e7e8baae2c2``  equal
-==========================  ====================  ====================
+==========================  ====================  ================  ================
+database                    run 15                first clean run   second clean run
+==========================  ====================  ================  ================
+``place.odb``               ``457daacddc9252a7``  3 cells mirrored  3 cells mirrored
+``clock.odb``               ``19dc3d6db8199422``  equal             equal
+``global_route.odb``        ``6d52269a6ef68dda``  differs           equal
+``route.odb``               ``98d633a6e6d8a863``  equal             equal
+``fix.odb``                 ``724250c5481ce419``  equal             equal
+``final.odb``               ``e5da9ebe326194d7``  equal             equal
+``final.def``               ``db077e8fcc90b85c``  equal             equal
+``final.v``                 ``80c5f320e023b928``  equal             equal
+``final_pg.v``              ``6efa7145ea3a6e17``  equal             equal
+``final.gds``               ``eb01fce59b2a3328``  equal             equal
+revision 1 ``final.odb``    ``3757fc63c4f498b8``  equal             equal
+revision 1 ``final.def``    ``302c910841bd280f``  equal             equal
+revision 1 ``final.v``      ``b8f6ee497cd9820d``  equal             equal
+revision 1 ``final_pg.v``   ``fe372c5ad277da1d``  equal             equal
+revision 1 ``final.gds``    ``c11f9e7e8baae2c2``  equal             equal
+==========================  ====================  ================  ================
 
-The placed databases differ in nine bytes: ``optimize_mirroring`` gave three
-cells (``_078382_``, ``wire20189``, ``wire20248``) the other orientation at
-the same place, which run 14's two builds did not show. The clock stage's
-legalisation gives the same database in both, and every later stage of the
-base is equal. The global-route databases differ, as they did in run 14's
-second build; their DEF and guides were not compared this time, and the
-detailed router gave the same database from both. The second build's
-stages ran slower than run 15's beside the release runs and CI (detailed
-route 4,121 s, repair stage 1,019 s).
+In both clean runs the placed database differs from run 15's in three
+cells that ``optimize_mirroring`` gave the other orientation at the same
+place: ``_078382_``, ``wire20189`` and ``wire20248`` in the first,
+``_089627_``, ``wire20189`` and ``wire20248`` in the second (their DEF
+written from each ``place.odb`` and compared), which run 14's two builds
+did not show. The second clean run's ``place.odb`` is ``0c644fe69fa37e85``.
+The clock stage's legalisation gives the same database in all three, and
+every later stage of the base is equal. The first clean run's global-route
+database differed, as in run 14's second build, and the second's is equal;
+the detailed router gave the same database from each.
 
-The second build's ECO stage took 1,185 s and wrote the same cell counts
-(47 added, 4 moved, 8 resized, 12 removed), the same 198 routed nets with
-81 released on pin access, and a first repair round within every limit.
-The clean checkout's sign-off of the base had passed every check up to
-LVS when this record was written, with ``lock`` not applicable: the clone
-lay in a folder without the locked files beside it, so the sign-off found
-nothing to compare. ``signoff lock`` on another clone of ``6832041`` placed
-beside them passed (0 of 118 locked files missing or changed). The run's
-verdicts for both revisions and its time are still open: the session that
-started it ended before the run did, and ended it.
+The second clean run ended with exit status 0 after 10,908 s (3 h 02 min),
+with ``git status --short`` empty and HEAD still at ``6832041``:
+
+::
+
+    SIGNOFF PASS gcp: 31 passed; not applicable: frozen, levels, faults
+    make signoff-rev0: exit 0
+    SIGNOFF PASS gcp_eco: 32 passed; not applicable: levels, faults
+    make signoff-rev1: exit 0
+    make signoff: exit 0
+
+Both sign-offs compared the locked files (``lock`` passed) and the committed
+record (21 of 21 and 22 of 22 figures, each equal to the record runs'), and
+every figure in their reports other than run times equals run 15's record
+runs' (their ``report.json`` compared field by field). The base's own
+checks, revision 1's own checks, the ECO proof and both hand-off SDC checks
+passed. Stage times at 7 threads: placement 707 s, clock 129 s, global
+route 529 s, detailed route 3,149 s, repair stage 831 s, revision 1's ECO
+stage 995 s. The clone's placement and the start of its detailed routing
+shared the machine with ``make clock-trial`` (above, Trial on run 14's
+placement), which used another 7 threads.
 
 Layout
 ------

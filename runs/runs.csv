@@ -43,3 +43,5 @@ r15-eco,7a11d03,revision 1 ECO stage,4,0.273,0.000,0.065,0,0,,26 patch cells 17 
 r15-eco-signoff,7a11d03,sign-off revision 1,4,0.272,0.000,0.065,0,0,617730,SIGNOFF PASS with 31 checks; eco_cells 47; power 84.005 mW; clock network 11.551 mW; own checks eco-checks eco-own-checks eco-proof (102.3 and 104.0 s) and hand-off SDC check pass
 r15-release,6832041,sign-off base release,4,0.523,0.000,0.065,0,0,617392,signoff --release SIGNOFF PASS with 31 checks (record compared: 21 of 21)
 r15-eco-release,6832041,sign-off revision 1 release,4,0.272,0.000,0.065,0,0,617730,signoff --release SIGNOFF PASS with 32 checks (record compared: 22 of 22)
+r15-clean,6832041,make signoff from a clean clone,4,0.523,0.000,0.065,0,0,617392,THREADS=12 held at 6832041: exit 0 after 10908 s; SIGNOFF PASS gcp 31 checks (lock and record 21 of 21 compared); own checks pass; stages from clock on and final odb def netlists gds equal to run 15 (place.odb 3 cells mirrored)
+r15-clean-eco,6832041,make signoff from a clean clone revision 1,4,0.272,0.000,0.065,0,0,617730,SIGNOFF PASS gcp_eco 32 checks (record 22 of 22 compared); ECO stage 995 s; eco-proof and hand-off SDC checks pass; final odb def netlists gds equal to run 15's revision 1

@@ -20,14 +20,20 @@ global-route usage of run 15.
 
 ## Status
 
-Release 1.1 is built and signed off at commit `6832041`, and is not yet released: its clean-checkout
-run of `make signoff` is still open, so release 1.0.1 (commit `45f4afc`, tag `v1.0.1`) stays the
-current release and 1.1 has no tag. 1.1 gives back power that release 1.0.1 spent where no path
-needed it, on the same outline, pins, pin order, macros, register map and function. Its base is run
-15 and its revision 1 is run 15's final database through the ECO stage. Both end `signoff run` at
-SIGNOFF PASS (record runs: 30 checks for the base, 31 for revision 1), `signoff run --release`
-passes for both (31 and 32 checks, the record compared), and every own check passes. Every target
-of the release is met (below). A clean-checkout `make signoff THREADS=12` of `6832041`, held at that commit, rebuilt both revisions' final databases, DEF, netlists and GDS byte for byte (base GDS sha256 eb01fce5..., revision 1 c11f9e7e...), but its sign-offs had not ended when it was stopped, so its verdicts and time are open ([run 15 record](runs/r15_clock_power.rst), Second build and clean checkout).
+Release 1.1 is commit `6832041` (tag `v1.1`); release 1.0.1 (commit `45f4afc`, tag `v1.0.1`)
+stays buildable from its commit. 1.1 gives back power that release 1.0.1 spent where no path needed
+it, on the same outline, pins, pin order, macros, register map and function. Its base is run 15 and
+its revision 1 is run 15's final database through the ECO stage. Both end `signoff run` at SIGNOFF
+PASS (record runs: 30 checks for the base, 31 for revision 1), `signoff run --release` passes for
+both (31 and 32 checks, the record compared), and every own check passes. Every target of the
+release is met (below). `make signoff THREADS=12` from a clean clone of `6832041`, held at that
+commit from start to end, with an empty home folder, ended with exit status 0 after 10,908 s (3 h 02
+min): SIGNOFF PASS for `gcp` with 31 checks and for `gcp_eco` with 32 (lock and the committed record
+compared, 21 of 21 and 22 of 22 figures equal to the record runs'), and every own check passing.
+It rebuilt every stage's database from the clock stage on, both revisions' final databases, DEF,
+netlists and GDS with run 15's checksums (base GDS sha256 eb01fce5..., revision 1 c11f9e7e...);
+only its placed database differs, by three cells mirrored in place ([run 15
+record](runs/r15_clock_power.rst), Second build and clean checkout).
 
 What changed, each for a finding of the design review (Review of release 1.0.1 for power), with the
 run that shows it ([run 15 record](runs/r15_clock_power.rst)):
@@ -151,8 +157,8 @@ a port register's clock only from 0.35 ns in its own extraction, which reads suc
 
 | check | result (run) | how |
 |---|---|---|
-| `signoff` on the base: lock, rebuilt, design, size, structure, bench, coverage, mutants, gatesim, equiv, rtl, crossings, grid, placement, macros, routing, antenna, power, ir, corners, parasitics, electrical, sdc, constrained, exceptions, clocks, slack, lvs, drc, goals | run 15: pass (SIGNOFF PASS, 30 checks with `--record`; release run 31 checks); run 14: pass (30 with `--record`, 31 in the clean checkout of 1.0.1 and in its release run); coverage 100% of lines and 98.7% of branches; 28 of 30 and 20 of 20 mutants caught | `make signoff` |
-| `signoff` on revision 1, the same checks and frozen | run 15: pass (SIGNOFF PASS, 31 checks with `--record`; release run 32 checks); run 14: pass (31 with `--record`, 32 in the clean checkout of 1.0.1 and in its release run) | `make signoff` |
+| `signoff` on the base: lock, rebuilt, design, size, structure, bench, coverage, mutants, gatesim, equiv, rtl, crossings, grid, placement, macros, routing, antenna, power, ir, corners, parasitics, electrical, sdc, constrained, exceptions, clocks, slack, lvs, drc, goals | run 15: pass (SIGNOFF PASS, 30 checks with `--record`; release run and clean checkout of 1.1 31 checks); run 14: pass (30 with `--record`, 31 in the clean checkout of 1.0.1 and in its release run); coverage 100% of lines and 98.7% of branches; 28 of 30 and 20 of 20 mutants caught | `make signoff` |
+| `signoff` on revision 1, the same checks and frozen | run 15: pass (SIGNOFF PASS, 31 checks with `--record`; release run and clean checkout of 1.1 32 checks); run 14: pass (31 with `--record`, 32 in the clean checkout of 1.0.1 and in its release run) | `make signoff` |
 | own: latency bound, stall reach, four-state reset (Icarus) | pass | `make own-checks` |
 | own: scan shift through all four chains of the final netlist | pass on both revisions of run 15 and of run 14 (1,668, 1,668, 1,667 and 1,667 registers) | `make scan-shift`, `make eco-checks` |
 | own: global-route overflow, SRAM pin access and the router's markers (the held-wire router's own reports where it wrote the database) | pass on both revisions of run 15 and of run 14; a held-wire report with 12 markers and a missing one fail it, and so did the held router's whole log of revision 1, whose antenna repair routes globally after the congestion report | `make check-routing`, `make eco-checks` |
@@ -246,4 +252,5 @@ signoff/gcp_eco.toml`, its own checks, the ECO proof and the hand-off SDC checks
 fails. Every layout stage runs at 7 threads whatever `THREADS` says, which sets only make's jobs and
 the sign-off's. A clean-checkout run of release 1.0 at THREADS=12 took 5 h 19 min and failed, and one
 of release 1.0.1 took 3 h 11 min and passed (detailed routing 46 minutes, revision 1's stage 22, the
-parts one after the other). The clean-checkout run of 1.1 has not ended yet (run 15 record).
+parts one after the other). One of release 1.1 took 3 h 02 min and passed (detailed
+routing 52 minutes, revision 1's stage 17, the two sign-offs side by side; run 15 record).
