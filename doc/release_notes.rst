@@ -56,7 +56,7 @@ Run 14's figures come from commits ``35d103b`` and ``630a2b6`` (release
 1.0.1); run 15's from a build with the stage inputs of commit ``e8ff320``,
 equal to those of ``6832041``. The 12.3
 mW bound is ``make power-predict`` on run 15's global route with run 14's
-workload activity; the 12.527 mW bound is ``make clock-trial``, the clock
+workload activity; the 12.527 mW bound is ``make clock-trial`` (commit ``56ce0f3``), the clock
 structure on run 14's placement with run 15's activity (run 14's was lost),
 made after run 15's sign-off. Every other figure of 1.0.1 holds (the README's table):
 hold, shift, port budgets, port-register window (0.453 ns at ss, limit 0.5),

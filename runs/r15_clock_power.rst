@@ -70,7 +70,7 @@ trial's databases were lost with the machine; the first prediction was made
 on run 15's global route (below).
 
 The trial was made again after run 15's sign-off, as ``make clock-trial``
-(added after the release commit; it runs the clock stage and global route
+(commit ``56ce0f3``, after the release commit; it runs the clock stage and global route
 of ``6832041``, whose stage scripts it leaves unchanged, on the placement of
 ``45f4afc``): run 14's
 placement rebuilt at 7 threads (+0.233 ns at ss, as in run 14; its

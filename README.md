@@ -84,7 +84,7 @@ The figures are those of the record runs (`signoff run --record`) on run 15, bui
 inputs of commit `e8ff320`, which equal those of the release commit `6832041` (up to detailed routing
 they equal those of commit `0cb1955`, with which a first build of run 15 gave the same figures); the 12.3 mW prediction is `make power-predict` on run 15's global
 route with run 14's workload activity ([run 15 record](runs/r15_clock_power.rst), Clock power
-predicted). The 12.527 mW is `make clock-trial`: the structure's clock stage and global route on run
+predicted). The 12.527 mW is `make clock-trial` (commit `56ce0f3`): the structure's clock stage and global route on run
 14's placement, with run 15's workload activity, since run 14's was lost; it was made after run 15's
 sign-off, not before the full layout ([run 15 record](runs/r15_clock_power.rst), Trial on run 14's
 placement; the committed [trial prediction](runs/power_trial_r14.txt)).
