@@ -241,7 +241,8 @@ lock,design,bench,coverage,mutants` on both revisions, the own checks, the flow 
 placement, the flow gate, the floorplan check and `signoff run --early` on the placed database,
 three jobs side by side. `.ci/run` installs what it uses and calls it. From a clean clone of
 commit `6832041`, with an empty home folder, it passed in 1,214 s (about 20 minutes, beside another
-build's detailed routing on this machine); from one of commit `76c9840`, alone, in 652 s.
+build's detailed routing on this machine), and from one of commit `33bb44a` (1.1's documents) in 834 s;
+from one of commit `76c9840`, alone, in 652 s.
 
     make signoff THREADS=12
 
