@@ -103,7 +103,10 @@ What changed, each for a finding of the design review (Review of release
 - ``make signoff`` runs the two revisions' sign-offs side by side.
 
 Still open in 1.1: ``make model`` fails on the fault run
-``fault_set_with_write`` (listed miss, as in 1.0.1); revision 1's held-wire
+``fault_set_with_write`` (listed miss, as in 1.0.1); the placed database does
+not repeat exactly (three cells mirrored in place by ``optimize_mirroring``
+in each clean run, cause not found), though every database from the clock
+stage on does; revision 1's held-wire
 routing also routed 81 held nets on its changed cells' pin access again,
 whose wires therefore differ from the base's although the patch did not
 touch them; the trial of the clock structure on run 14's placement was given

@@ -194,7 +194,11 @@ models do not reach a lane refused twice in one group (finding E1), which rests 
 model and the bench; revision 1 differs from its base in more nets than the patch's own: of the 198
 nets that the held-wire router routed on run 15, 81 are held nets that it released because they lay
 on a changed cell's pin access, so their wires changed although the patch did not touch them (the
-comparison counts them as the stage's); the trial of the two-level clock structure on run 14's
+comparison counts them as the stage's); the placed database does not repeat exactly: in both clean-checkout runs of 1.1,
+`optimize_mirroring` gave three cells the other orientation at the same place (a different set each
+time, run 15 record, Second build and clean checkout), whose cause was not found; the clock stage's
+legalisation gives the same database from each, so every later database, DEF, netlist and GDS
+repeats; the trial of the two-level clock structure on run 14's
 placement was judged on its trunk sinks and slack, and its power prediction (12.527 mW) was made
 only after run 15's sign-off and with run 15's workload activity, run 14's being lost; the deselected-port count of
 `make power-split` takes a port's select as independent of its clock gate, so on a gated pin it only
