@@ -290,8 +290,9 @@ which the ten first buf_12 and buf_16 by name are buf_1, with no editing
 round: its round read 163 slew pins over the limit and 4 capacitance pins,
 and the judging round failed the rounds, as it must.
 
-``signoff run signoff/gcp_eco.toml -j 14 --record`` ended SIGNOFF PASS with
-31 checks, [frozen] among them, and 47 ECO cells by sign-off's count (at
+``signoff run signoff/gcp_eco.toml -j 14 --record``, run at commit
+``7a11d03``, whose checked files equal the release commit's, ended SIGNOFF
+PASS with 31 checks, [frozen] among them, and 47 ECO cells by sign-off's count (at
 most 150). Setup at ss is +0.272 ns, on the stall path from
 ``gen_lane[0].u_front.c1_hit_reg`` to ``u_regs.beam_count[28]_reg`` (run 14's
 revision 1: +0.217 ns on the same path; revision 1's timing excerpt); hold
@@ -346,7 +347,7 @@ Second build and clean checkout
 ``make signoff THREADS=12`` ran twice in a clean clone of commit
 ``6832041``, with an empty home folder. The first (started at 05:35 UTC,
 beside the release runs above) lay in a folder without the locked files
-beside it and was ended with its session during the sign-offs. The second
+beside it and was stopped during the sign-offs. The second
 (started at 08:39 UTC on the next day, in a clone beside the locked files,
 held at ``6832041`` from start to end) ran to its end. Their databases
 against run 15's (sha256, first 16 digits):
