@@ -101,6 +101,7 @@ class Design:
     endpoint_pins: dict = field(default_factory=dict)
     drivers: dict = field(default_factory=dict)
     instances: dict = field(default_factory=dict)
+    registers: dict = field(default_factory=dict)
     undriven: list = field(default_factory=list)
     scan_violations: list = field(default_factory=list)
     sequential: int = 0
@@ -142,6 +143,7 @@ def build(aig, netlist, cells, label, constants=None, clone_pattern=None):
             continue
         if cell.sequential:
             sequential.append((instance, cell))
+            design.registers[instance.name] = cell
         for pin in cell.outputs:
             for offset, bit in enumerate(instance.pins.get(pin, [])):
                 if bit in (CONSTANT_ZERO, CONSTANT_ONE):

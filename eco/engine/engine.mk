@@ -24,10 +24,12 @@ ECO_HOLD := --assume '!(u_fill.buffer_count[2] | u_fill.buffer_count[1] & u_fill
 ECO_PROVE := $(PYTHON) eco/engine/prove.py $(ECO_MODE)
 
 # Scan outputs carry the last chain register only in the layout and are don't-care in functional
-# mode, and the lockup latch exists only in the layout
-ECO_LAYOUT_ONLY := --ignore 'port/scan_out\[[0-9]\]' --ignore 'scan_lockup/D'
+# mode, and the lockup latch exists only in the layout. Spare flip-flops are placed in the layout
+# alone, so they are proved constant with their resets inactive instead of paired.
+ECO_SPARE       := spare_*
+ECO_LAYOUT_ONLY := --ignore 'port/scan_out\[[0-9]\]' --ignore 'scan_lockup/D' --spare '$(ECO_SPARE)'
 
-.PHONY: eco-engine-netlists eco-proof eco-proof-fault eco-proof-undecided eco-patch
+.PHONY: eco-engine-netlists eco-proof eco-proof-fault eco-proof-undecided eco-proof-spare-fault eco-patch
 .SECONDARY:
 
 # RTL copies: the ECO as it is, a faulty ECO that preempts at two entries, and base and ECO with
@@ -69,6 +71,25 @@ eco-proof-undecided:
 	    echo "the proof passed with undecided endpoints"; exit 1; fi
 	grep -E '^(verdict|endpoints)' $(ECO_ENGINE)/undecided.rpt
 	grep -q '^verdict FAIL' $(ECO_ENGINE)/undecided.rpt
+
+# Must fail on the spares alone: one spare flip-flop's D is moved to a register output and another's
+# reset to the live reset net, while every paired endpoint stays equal
+eco-proof-spare-fault:
+	mkdir -p $(ECO_ENGINE)
+	rm -f $(ECO_ENGINE)/spare-fault.rpt
+	$(PYTHON) eco/engine/spare_fault.py --spare '$(ECO_SPARE)' $(ECO_LAYOUT) $(ECO_ENGINE)/spare-fault.v \
+	    > $(ECO_ENGINE)/spare-fault.txt
+	if $(ECO_PROVE) --base $(ECO_ENGINE)/spare-fault.v --eco $(ECO_NETLIST) $(ECO_HOLD) $(ECO_LAYOUT_ONLY) \
+	    --report $(ECO_ENGINE)/spare-fault.rpt > $(ECO_ENGINE)/spare-fault.log 2>&1; then \
+	    echo "the proof passed spare flip-flops on live nets"; exit 1; fi
+	grep -E '^(verdict|endpoints|spares|spare) ' $(ECO_ENGINE)/spare-fault.rpt
+	grep -q '^verdict FAIL' $(ECO_ENGINE)/spare-fault.rpt
+	grep -q 'differ under assumptions 0, undecided 0$$' $(ECO_ENGINE)/spare-fault.rpt
+	! grep -qE '^(base only|ECO only) ' $(ECO_ENGINE)/spare-fault.rpt
+	while read name field; do \
+	    grep -qE "^spare $$name .*$$field varies.* FAIL$$" $(ECO_ENGINE)/spare-fault.rpt || \
+	    { echo "spare $$name: $$field not found varying"; exit 1; }; done < $(ECO_ENGINE)/spare-fault.txt
+	test "$$(grep -c '^spare .* FAIL$$' $(ECO_ENGINE)/spare-fault.rpt)" = "$$(wc -l < $(ECO_ENGINE)/spare-fault.txt)"
 
 # Layout patch: the ECO's corrections at the kept change points, on the layout nets that carry the
 # base terms, checked against the ECO netlist at every endpoint

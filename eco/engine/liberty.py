@@ -93,6 +93,9 @@ class Cell:
     scan_data: set = field(default_factory=set)
     state: str = ""
     state_outputs: dict = field(default_factory=dict)
+    next_state: str = ""
+    clear: str = ""
+    preset: str = ""
 
     @property
     def sequential(self):
@@ -167,6 +170,8 @@ def read_liberty(path, cells=None):
                         cell.scan_enable.add(pin)
                     elif key == "nextstate_type" and value == "scan_in":
                         cell.scan_data.add(pin)
+                elif top == "ff" and key in ("next_state", "clear", "preset"):
+                    setattr(cell, key, value)
                 elif top == "cell" and key == "clock_gating_integrated_cell":
                     cell.state = "clock_gate"
                 elif top == "cell" and key == "is_macro_cell" and value == "true":

@@ -12,7 +12,8 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
 
 from engine.aig import Aig, build  # noqa: E402
-from engine.common import Log, add_common_arguments, default_libraries, entry  # noqa: E402
+from engine.common import (Log, add_common_arguments, default_libraries, entry, spare_literals,  # noqa: E402
+                           spare_registers, spare_rows)
 from engine.liberty import read_liberty  # noqa: E402
 from engine.sweep import ONES, Sweeper  # noqa: E402
 from engine.verilog import CONSTANT_ONE, CONSTANT_ZERO, Instance, read_verilog  # noqa: E402
@@ -266,13 +267,18 @@ def compare(cells, base_netlist, eco_netlist, arguments, log, extra=(), named=()
     violations = base.scan_violations + eco.scan_violations
     if violations:
         raise SystemExit(f"scan enable not held at 0: {violations[:5]}")
+    # Spares, the layout's own registers, stay unpaired
+    spare_names, spare_endpoints = spare_registers(base, eco, arguments.spare)
+    base.spares = spare_literals(aig, base, spare_names)
+    base_endpoints = set(base.endpoints) - spare_endpoints
     ignore = [re.compile(pattern) for pattern in arguments.ignore]
-    names = sorted(name for name in set(base.endpoints) & set(eco.endpoints)
+    names = sorted(name for name in base_endpoints & set(eco.endpoints)
                    if not any(pattern.fullmatch(name) for pattern in ignore))
-    unpaired = sorted((set(base.endpoints) ^ set(eco.endpoints))
-                      - {name for name in set(base.endpoints) | set(eco.endpoints)
+    unpaired = sorted((base_endpoints ^ set(eco.endpoints))
+                      - {name for name in base_endpoints | set(eco.endpoints)
                          if any(pattern.fullmatch(name) for pattern in ignore)})
     roots = [literal for name in names for literal in (*base.endpoints[name], *eco.endpoints[name])]
+    roots += [literal for _, fields in base.spares for _, literal, _ in fields]
     for design in others:
         roots.extend(literal for literals in design.endpoints.values() for literal in literals)
     # kept nets that drive nothing are outside every endpoint's cone
@@ -594,9 +600,12 @@ def main():
     patched = apply(layout_netlist, instances, reconnections)
 
     # Check: the patched layout equals the ECO netlist at every endpoint
-    _, _, _, _, _, names, wrong, undecided, unpaired = compare(cells, patched, eco_netlist, arguments, log)
+    _, final, _, _, final_sweeper, names, wrong, undecided, unpaired = compare(
+        cells, patched, eco_netlist, arguments, log)
     log(f"patched layout against ECO: {len(names) - len(wrong) - len(undecided)} of {len(names)} endpoints "
         f"equal, {len(wrong)} differ, {len(undecided)} undecided, {len(unpaired)} unpaired")
+    spare_lines = spare_rows(final_sweeper.prover, final_sweeper.find, arguments.output_budget, final.spares)
+    spare_failed = [name for name, _, result in spare_lines if result != "proved"]
 
     by_master = {}
     for instance in instances:
@@ -623,8 +632,8 @@ def main():
         json.dump(patch, handle, indent=1)
         handle.write("\n")
 
-    verdict = "PASS" if not wrong and not undecided and not unpaired and len(instances) <= arguments.limit \
-        else "FAIL"
+    verdict = "PASS" if not wrong and not undecided and not unpaired and not spare_failed \
+        and len(instances) <= arguments.limit else "FAIL"
     lines = [
         f"verdict {verdict}",
         f"layout {arguments.base}",
@@ -639,7 +648,10 @@ def main():
         f"pins moved {len(reconnections)}",
         f"patched layout against ECO: {len(wrong)} endpoints differ, {len(undecided)} undecided, "
         f"{len(unpaired)} unpaired",
+        f"spares {len(spare_lines)}, proved {len(spare_lines) - len(spare_failed)}, failed {len(spare_failed)}",
         *(f"ignored {pattern}" for pattern in arguments.ignore),
+        *(f"spare pattern {pattern}" for pattern in arguments.spare),
+        *(line for _, line, _ in spare_lines),
         "",
         "kept base term\tagainst ECO copy\tlayout net\tlayout nets",
         *match_lines,
@@ -663,6 +675,9 @@ def main():
         log(line)
     for name in (wrong + undecided + unpaired)[:20]:
         log(f"patched layout differs from ECO at {name}")
+    for _, line, spare_verdict in spare_lines:
+        if spare_verdict != "proved":
+            log(line)
     return 0 if verdict == "PASS" else 1
 
 

@@ -10,7 +10,8 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
 
-from engine.common import Log, add_common_arguments, entry, load, net_expression  # noqa: E402
+from engine.common import (Log, add_common_arguments, entry, load, net_expression, spare_literals,  # noqa: E402
+                           spare_registers, spare_rows)
 from engine.sweep import Sweeper  # noqa: E402
 
 
@@ -62,21 +63,29 @@ def main():
     for text, literal in zip(arguments.assume, assumption_literals):
         log(f"assume {text}")
 
+    # Spare registers are endpoints of the layout netlist alone, with no partner to pair with, so they
+    # are named by pattern and proved constant instead. Where a spare's Q reaches a compared endpoint,
+    # it is a free input on the layout side and the comparison decides.
+    spare_names, spare_endpoints = spare_registers(base, eco, arguments.spare)
+    spares = spare_literals(aig, base, spare_names)
+    base_endpoints = set(base.endpoints) - spare_endpoints
+
     # Endpoints paired by name
     ignore = [re.compile(pattern) for pattern in arguments.ignore]
-    ignored = sorted(name for name in set(base.endpoints) | set(eco.endpoints)
+    ignored = sorted(name for name in base_endpoints | set(eco.endpoints)
                      if any(pattern.fullmatch(name) for pattern in ignore))
-    base_only = sorted(set(base.endpoints) - set(eco.endpoints) - set(ignored))
-    eco_only = sorted(set(eco.endpoints) - set(base.endpoints) - set(ignored))
-    names = sorted(set(base.endpoints) & set(eco.endpoints) - set(ignored))
+    base_only = sorted(base_endpoints - set(eco.endpoints) - set(ignored))
+    eco_only = sorted(set(eco.endpoints) - base_endpoints - set(ignored))
+    names = sorted(base_endpoints & set(eco.endpoints) - set(ignored))
     pairs = [(name, a, eco.endpoints[name][0]) for name in names for a in base.endpoints[name]]
     if any(len(eco.endpoints[name]) > 1 for name in names):
         raise SystemExit("ECO netlist has two endpoints of one name")
     log(f"{len(names)} endpoints paired ({len(pairs)} pairs), {len(ignored)} ignored, "
-        f"{len(base_only)} base only, {len(eco_only)} ECO only")
+        f"{len(base_only)} base only, {len(eco_only)} ECO only, {len(spares)} spare registers")
 
     # Lemmas
     roots = [literal for _, a, b in pairs for literal in (a, b)] + assumption_literals
+    roots += [literal for _, fields in spares for _, literal, _ in fields]
     sweeper = Sweeper(aig, roots, words=arguments.words, budget=arguments.lemma_budget, log=log)
     if not arguments.no_lemmas:
         sweeper.run()
@@ -124,13 +133,19 @@ def main():
             rows.append((name, free_text, "UNDECIDED", strategy, time.time() - start))
             undecided.append(name)
 
+    # Spares: next state constant, asynchronous controls constant and inactive, in functional mode
+    # without the assumptions
+    spare_lines = spare_rows(prover, find, arguments.output_budget, spares)
+    spare_failed = [name for name, _, result in spare_lines if result != "proved"]
+
     # Report
     strategies = {}
     for row in rows:
         strategies.setdefault(row[3], [0, 0.0])
         strategies[row[3]][0] += 1
         strategies[row[3]][1] += row[4]
-    verdict = "PASS" if not failed and not undecided and not eco_only and not base_only else "FAIL"
+    verdict = "PASS" if not failed and not undecided and not eco_only and not base_only and not spare_failed \
+        else "FAIL"
     summary = [
         f"verdict {verdict}",
         f"base {arguments.base}",
@@ -143,6 +158,9 @@ def main():
         f"undecided without assumptions {sum(1 for row in rows if row[1] == 'undecided')}, "
         f"differ under assumptions {len(failed)}, undecided {len(undecided)}",
         *(f"strategy {name}: {count} pairs, {seconds:.1f} s" for name, (count, seconds) in sorted(strategies.items())),
+        f"spares {len(spare_lines)}, proved {len(spare_lines) - len(spare_failed)}, failed {len(spare_failed)}",
+        *(f"spare pattern {pattern}" for pattern in arguments.spare),
+        *(line for _, line, _ in spare_lines),
         *(f"ignored {name}" for name in ignored),
         *(f"base only {name}" for name in base_only),
         *(f"ECO only {name}" for name in eco_only),
@@ -159,7 +177,7 @@ def main():
             report.write(line + "\n")
 
     for line in summary:
-        if not line.startswith(("ignored ", "base only ", "ECO only ")):
+        if not line.startswith(("ignored ", "base only ", "ECO only ", "spare ")):
             log(line)
     if changed:
         log(f"changed endpoints (without assumptions): {', '.join(changed[:12])}"
@@ -170,6 +188,9 @@ def main():
         log(f"UNDECIDED: {name}")
     for name in base_only + eco_only:
         log(f"unpaired endpoint: {name}")
+    for _, line, spare_verdict in spare_lines:
+        if spare_verdict != "proved":
+            log(line)
     return 0 if verdict == "PASS" else 1
 
 
