@@ -87,6 +87,7 @@ include flow.mk
 include eco/eco.mk
 include flow/eco.mk
 include flow/handoff.mk
+include scripts/masks.mk
 include eco/engine/engine.mk
 
 clean:
