@@ -30,7 +30,7 @@ GCP_SRAM_LEFS := $(foreach sram,$(GCP_SRAMS),$(GCP_BUILD)/lef/$(sram).lef)
 GCP_SETUP     := flow/gcp/setup.tcl flow/common.tcl
 GCP_SYNTH_IN  := $(GCP_RTL) flow/synth.tcl flow/abc.script flow/gcp/setup.tcl
 GCP_FLOOR_IN  := $(GCP_BUILD)/synth.v $(GCP_SRAM_LIBS) $(GCP_SRAM_LEFS) $(GCP_SETUP) flow/gcp/floorplan.tcl flow/gcp/grid.tcl
-GCP_PLACE_IN  := $(GCP_BUILD)/floorplan.odb $(GCP_SETUP) flow/gcp/place.tcl flow/gcp/scan.tcl constraints/gcp_func.sdc
+GCP_PLACE_IN  := $(GCP_BUILD)/floorplan.odb $(GCP_SETUP) flow/gcp/place.tcl flow/gcp/spares.tcl flow/gcp/scan.tcl constraints/gcp_func.sdc
 
 .PHONY: synth floorplan place clock global-route route fix synth-lanes flow-gate check-floorplan gcp-clean
 .PHONY: gcp-force

@@ -768,6 +768,115 @@ changed its wires, pins or connectivity, or if a supply net changed.
 ``GCP_FIX_ROUTER`` and ``ECO_ROUTER`` set to full route every net again in
 the stage's own session instead, and the comparison then fails and says so.
 
+A register that takes a port's data or drives a port must sit within 0.5 ns
+of its clock's mean arrival (the specification's port-register window).
+Each repair round reads this as sign-off does: the mean is taken over every
+edge-triggered register of the clock except the SRAMs, and each arrival
+midway between the early and late derates. Up to release 1.1 the rounds took
+the mean over the 257 port registers alone, which are early as a group, so
+they read the early registers about 0.14 ns later than sign-off did (0.31
+against 0.45 ns for ``u_decide.ret_valid_q_reg`` in run 15, where sign-off's
+and the round's extraction differ by 0.5 ps). A register more than 0.35 ns
+early now gets one to three clkbuf_1 cells in series in front of its clock
+pin, about 0.13 ns each at ss, to bring it to about 0.2 ns. The 0.35 ns keeps
+0.05 ns of the release's 0.40 ns goal for revision 1's drift (0.004 ns in
+1.1), the extraction and the pads' own routing. The early edge is the one
+to move, because the window's late side is the mean of all 6,500 registers,
+which no pad shifts. A revision that must keep the clock tree (the
+metal-only revision 1) runs the rounds without padding, and a register more
+than 0.40 ns early is then a miss like any other.
+
+
+Spare cells
+~~~~~~~~~~~
+
+Revision 1 and any later fix are made by wiring alone, so that a stepping
+changes only the contact-to-metal and metal masks (mcon, met1 to met4 and
+their vias) and shares every base-layer mask with the base. The base
+therefore holds spare cells, inserted after global placement in clusters,
+each with its own tie cell. A spare gate has every input on the cluster's
+tie-low net and its outputs open. A spare flip-flop (sdfrtp_1, a scan flop
+with reset) has D on the tie-low net, its reset on the tie-high net and its
+clock on core_clk, so the tree builder hangs it on a leaf near it under the
+tree's rules, and scan stitching puts it in a chain like any other register,
+which keeps the four chains within one register of each other. Every spare
+is named ``spare_<cluster>_<cell>_<n>``. Gates, ties and tie nets are
+dont_touch, but the flip-flops are not, because the tree builder skips a
+dont_touch sink.
+
+The kinds come from the fixes that a block like this gets late, each of
+which must be made in one level of logic where it sits on a timed path:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fix
+     - typical change
+     - spares
+   * - a lane's grant or port select (arbiter)
+     - one term forced or masked, in both polarities, since the layout
+       carries many terms in both
+     - a21boi_0, a21bo_1 (AOI21 and AO21 with an inverted input),
+       a21oi_1, o21ai_0, o21bai_1
+   * - a lane- or bank-indexed select
+     - one of four terms picked by a two-bit index
+     - mux4_1, mux2_1
+   * - stall, replay and write grant
+     - one more term in an OR, in both polarities, or a three-term condition
+     - or2_1, nor2_1, nor3_1, a21o_1
+   * - fill control and sequencing
+     - a decode of a count or a state
+     - nand2_1, nor2_1, and2_1, inv_1
+   * - the decision unit's compare, the register ring
+     - an equality bit, a field bit or a read-mux input
+     - xor2_1, a22oi_1, mux2_1
+   * - new state
+     - a register on the nearest clock leaf and in a chain
+     - sdfrtp_1
+   * - long nets, hold and antennas
+     - a stronger driver, a delay, a diode on a net
+     - buf_4, buf_8, dlygate4sd3_1, diode_2
+
+Each cluster holds one of two mixes. A control cluster can correct the
+grant and port select of one and a half lanes in both polarities (three
+a21boi_0 and three a21bo_1) and pick among four twice (two mux4_1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - cluster
+     - cells
+   * - control
+     - inv_1 2, nand2_1 2, nor2_1 2, and2_1 1, or2_1 2, nor3_1 1, a21oi_1 1,
+       o21ai_0 1, a21o_1 1, a21boi_0 3, a21bo_1 3, o21bai_1 1, a22oi_1 1,
+       xor2_1 1, mux2_1 1, mux4_1 2, buf_4 1, buf_8 1, dlygate4sd3_1 1,
+       diode_2 2, sdfrtp_1 1 and the tie (32 cells)
+   * - general
+     - inv_1 2, nand2_1 2, nor2_1 2, a21oi_1 1, o21ai_0 1, a22oi_1 1,
+       xor2_1 1, mux2_1 1, buf_4 1, buf_8 1, dlygate4sd3_1 1, diode_2 1,
+       sdfrtp_1 1 and the tie (17 cells)
+
+Control clusters sit on a 100 by 90 um pitch over the control region, the
+box from the 10th to the 90th percentile of the registers of the lane front
+ends, the tile tags, the arbiter, the fill buffer and the crossbar in the
+centre channel. Any of those registers is then within about 70 um of a
+cluster, and the arbiter has four within 150 um along the axes: twelve of
+each inverted-input AOI21 and AO21 and eight MUX4 for its four lanes. General clusters sit on a
+300 by 200 um pitch over the rest of the core. A cluster is a box 40 um wide
+and four rows high, and it is dropped where the box touches a keep-out: a
+macro with its 10 um halo, the 25 um strips beside the banks' port-0 pins,
+a gap between two macros of a row across its width (their short-edge pin
+fronts) or 60 um beside a macro's short edge at a row end. It is also
+dropped where the global placement fills less than 15% of the free area
+within one pitch of it, since a spare far from logic serves no fix. Legal
+places come from the placement's own legalisation, which moves the spares
+and their neighbours by a few sites. On the placement of run 16 this gives
+11 control and 15 general clusters, 607 cells of 4,994 um2 (0.08% of the
+core) with 26 flip-flops, and the
+floorplan check finds four clusters within 150 um of the arbiter's
+registers with 12 a21boi_0, 12 a21bo_1 and 8 mux4_1. The check also holds
+every spare to its keep-outs, its tie nets and its dont_touch setting.
+
 
 Protocol models
 ---------------

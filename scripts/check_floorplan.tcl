@@ -380,4 +380,112 @@ if {[llength $lengths] == $scan_chains} {
     if {$spread > $allowed} { failure "chains are unbalanced: $lengths registers (spread $spread, at most $allowed)" }
 }
 
+# Spare cells
+# Clusters out of the port-0 strips and the macro gaps, every spare input on
+# its cluster's tie nets and every gate output open, gates and ties held
+# dont_touch and flops not, each flop on a clock and in a chain, and near
+# the arbiter enough grant and select corrections for its four lanes.
+set strips {}
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} { lappend strips [box_of $blockage] }
+}
+set gaps {}
+dict for {row members} $rows {
+    set members [lsort -real -index 0 $members]
+    foreach first [lrange $members 0 end-1] second [lrange $members 1 end] {
+        set bottom 1e9
+        set top -1e9
+        foreach inst $macros {
+            if {[plain [$inst getName]] ni [list [lindex $first 2] [lindex $second 2]]} continue
+            lassign [box_of $inst] left low right high
+            set bottom [expr {min($bottom, $low)}]
+            set top [expr {max($top, $high)}]
+        }
+        lappend gaps [list [lindex $first 1] $bottom [lindex $second 0] $top]
+    }
+}
+set arbiter_xs {}
+set arbiter_ys {}
+foreach inst [$block getInsts] {
+    if {![string match {u_arb.*} [plain [$inst getName]]] || [[$inst getMaster] findMTerm SCD] eq "NULL"} continue
+    lassign [box_of $inst] left bottom right top
+    lappend arbiter_xs [expr {($left + $right) / 2}]
+    lappend arbiter_ys [expr {($bottom + $top) / 2}]
+}
+if {![llength $arbiter_xs]} { failure "no arbiter register found" }
+set arbiter_x [expr {[tcl::mathop::+ 0 {*}$arbiter_xs] / max(1, [llength $arbiter_xs])}]
+set arbiter_y [expr {[tcl::mathop::+ 0 {*}$arbiter_ys] / max(1, [llength $arbiter_ys])}]
+set spare_count 0
+set spare_clusters {}
+set near {}
+set cluster_xs {}
+set cluster_ys {}
+set cluster_kinds {}
+foreach inst [$block getInsts] {
+    set name [plain [$inst getName]]
+    if {![regexp {^spare_(c\d+)_(.*)$} $name -> cluster kind]} continue
+    incr spare_count
+    dict set spare_clusters $cluster 1
+    set master [$inst getMaster]
+    set box [box_of $inst]
+    foreach strip $strips {
+        if {[overlaps $box $strip]} { failure "spare $name sits in a port-0 strip" "spare in a port-0 strip" }
+    }
+    foreach gap $gaps {
+        if {[overlaps $box $gap]} { failure "spare $name sits in a gap between macros" "spare in a macro gap" }
+    }
+    set flop [expr {[$master findMTerm SCD] ne "NULL"}]
+    if {[$inst isDoNotTouch] == $flop} {
+        failure "spare $name is [expr {$flop ? "" : "not "}]dont_touch" "spare dont_touch wrong"
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        set pin [[$iterm getMTerm] getName]
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        if {$flop && $pin in {SCD SCE Q Q_N}} continue
+        if {$flop && $pin eq "CLK"} {
+            if {$net eq "NULL" || ([$net getSigType] ne "CLOCK" && [$net getName] ne [[[$block findBTerm core_clk] getNet] getName])} {
+                failure "spare flop $name has no clock" "spare flop without a clock"
+            }
+            continue
+        }
+        if {[$iterm isOutputSignal]} {
+            if {$net ne "NULL" && ![string match {spare_*_tie} $name]} { failure "spare $name drives [$net getName]" "spare output in use" }
+            continue
+        }
+        set wanted [expr {$flop && $pin eq "RESET_B" ? "hi" : "lo"}]
+        if {$net eq "NULL" || [$net getName] ne "spare_${cluster}_$wanted"} {
+            failure "spare $name/$pin is not on spare_${cluster}_$wanted" "spare input off its tie"
+        }
+    }
+    if {$flop && [dict exists $scan_registers [$inst getName]] && ![dict get $scan_registers [$inst getName]]} {
+        failure "spare flop $name is in no chain" "spare flop off the chains"
+    }
+    lassign $box left bottom right top
+    dict lappend cluster_xs $cluster [expr {($left + $right) / 2}]
+    dict lappend cluster_ys $cluster [expr {($bottom + $top) / 2}]
+    dict lappend cluster_kinds $cluster $kind
+}
+dict for {cluster xs} $cluster_xs {
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}[dict get $cluster_ys $cluster]] / [llength $xs]}]
+    if {abs($x - $arbiter_x) + abs($y - $arbiter_y) > 150.0} continue
+    dict set near clusters $cluster 1
+    foreach kind [dict get $cluster_kinds $cluster] { dict incr near $kind }
+}
+set near_clusters [expr {[dict exists $near clusters] ? [dict size [dict get $near clusters]] : 0}]
+proc near_count {prefix} {
+    set count 0
+    dict for {kind number} $::near {
+        if {[string match "${prefix}_*" $kind]} { incr count $number }
+    }
+    return $count
+}
+note [format "spares: %d in %d clusters, %d clusters within 150 um of the arbiter (%.0f, %.0f) with %d a21boi_0, %d a21bo_1, %d mux4_1" \
+    $spare_count [dict size $spare_clusters] $near_clusters $arbiter_x $arbiter_y [near_count a21boi_0] [near_count a21bo_1] [near_count mux4_1]]
+if {$spare_count == 0} { failure "no spare cells" }
+if {$near_clusters < 4 || [near_count a21boi_0] < 12 || [near_count a21bo_1] < 12 || [near_count mux4_1] < 8} {
+    failure "too few spares near the arbiter for a correction of every lane's grant and select in both polarities"
+}
+
 summary "floorplan check"

@@ -36,6 +36,10 @@ global_placement -timing_driven -density $density
 step global_placement
 write_db $build_dir/global_place.odb
 
+# Spare cells
+source flow/gcp/spares.tcl
+step spares
+
 # Scan chains
 # The RTL ties scan_out low until the chains exist. The tie's buffers go, and
 # the tie too once it drives nothing (after the tie repair it may drive the
