@@ -41,49 +41,83 @@ step extract_parasitics
 
 # Port registers
 # A register that takes a port's data or drives a port must sit within 0.5 ns
-# of the mean clock arrival of all such registers. One that is more than
-# 0.35 ns early at ss gets a clkbuf_1 in front of its own clock pin (about
-# 0.24 ns at ss). The margin covers sign-off's reading of the early
-# registers, about 0.1 ns earlier than this extraction's (run 08).
+# of its clock's mean arrival over all registers. The figure is read as
+# sign-off reads it: the mean over every edge-triggered register but the
+# SRAMs, and each arrival midway between the early and late derates (the
+# late arrival over 1.05). Run 15's rounds took the mean over the port
+# registers alone, which are early as a group, and so read the early ones
+# 0.14 ns later than sign-off did (0.31 against 0.45 ns). A register more
+# than 0.35 ns early gets clkbuf_1 cells in series in front of its clock pin,
+# about 0.13 ns each at ss, enough to bring it to 0.2 ns. The 0.35 ns leaves
+# 0.05 ns of the 0.40 ns goal for revision 1, extraction and the pads'
+# routing.
+set late_derate 1.05
+set pad_threshold 0.35
+set pad_target 0.20
+set pad_delay 0.13
 set inputs {}
 foreach port [all_inputs] {
-    if {[get_name $port] ni {core_clk ring_clk scan_en scan_mode} && ![string match scan_in* [get_name $port]]} {
-        lappend inputs $port
-    }
+    if {[get_name $port] ni {core_clk ring_clk scan_en scan_mode}} { lappend inputs $port }
 }
 set port_clock_pins {}
 foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
     set name [get_full_name $pin]
-    if {![string match */D $name]} continue
-    lappend port_clock_pins [get_pins [string range $name 0 end-2]/CLK]
+    if {![regexp {^(.*)/(D|SCD)$} $name -> register]} continue
+    lappend port_clock_pins [get_pins $register/CLK]
 }
 foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
     if {[string match */CLK [get_full_name $pin]]} { lappend port_clock_pins $pin }
 }
 foreach clock {core_clk ring_clk} {
+    set sum 0.0
+    set count 0
     foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
-        set clock_of([get_full_name $pin]) $clock
+        set name [get_full_name $pin]
+        set clock_of($name) $clock
+        if {[string match *u_macro* $name]} continue
+        set sum [expr {$sum + [get_property $pin arrival_max_rise] / $late_derate}]
+        incr count
     }
+    set mean($clock) [expr {$sum / $count}]
 }
 set arrivals {}
 foreach pin $port_clock_pins {
     set name [get_full_name $pin]
     if {![info exists clock_of($name)]} continue
-    dict set arrivals $clock_of($name) $name [get_property $pin arrival_max_rise]
+    dict set arrivals $clock_of($name) $name [expr {[get_property $pin arrival_max_rise] / $late_derate}]
 }
+# A metal-only revision keeps the clock tree (GCP_FIX_PAD=0): its rounds pad
+# nothing and count a register more than 0.40 ns early, the release's goal,
+# as a miss.
+set pad [setting GCP_FIX_PAD 1]
+if {!$pad} { set pad_threshold 0.40 }
 set padded 0
+set early 0
+set window 0.0
 dict for {clock registers} $arrivals {
-    set mean [expr {[tcl::mathop::+ {*}[dict values $registers]] / [dict size $registers]}]
-    puts [format "port registers of %s: %d, mean arrival %.3f ns at ss" $clock [dict size $registers] $mean]
+    puts [format "port registers of %s: %d, mean arrival of its registers %.3f ns at ss" $clock [dict size $registers] $mean($clock)]
     dict for {name arrival} $registers {
-        if {$mean - $arrival <= 0.35} continue
-        incr padded
-        puts [format "port register %s %.3f ns early: padded" $name [expr {$mean - $arrival}]]
-        insert_buffer -load_pins [get_pins $name] -buffer_cell sky130_fd_sc_hd__clkbuf_1 \
-            -buffer_name port_clock_pad_$padded -net_name port_clock_pad_net_$padded
+        set offset [expr {$mean($clock) - $arrival}]
+        set window [expr {max($window, abs($offset))}]
+        if {$offset <= $pad_threshold} continue
+        incr early
+        if {!$pad} {
+            puts [format "port register %s %.3f ns early: not padded" $name $offset]
+            continue
+        }
+        set pads [expr {min(3, int(ceil(($offset - $pad_target) / $pad_delay)))}]
+        puts [format "port register %s %.3f ns early: padded with %d clkbuf_1" $name $offset $pads]
+        set load [get_pins $name]
+        for {set count 0} {$count < $pads} {incr count} {
+            incr padded
+            insert_buffer -load_pins $load -buffer_cell sky130_fd_sc_hd__clkbuf_1 \
+                -buffer_name port_clock_pad_$padded -net_name port_clock_pad_net_$padded
+            set load [get_pins port_clock_pad_$padded/A]
+        }
     }
 }
-puts "port registers padded: $padded"
+puts [format "port-register window %.3f ns at ss" $window]
+puts "port registers padded: $padded, early: $early"
 step port_registers
 
 # Electrical violations
@@ -144,7 +178,7 @@ proc round_result {round_dir result} {
     puts "fix round [file tail $round_dir]: $result"
 }
 set within [expr {[llength $over_limit] == 0 && [llength $capacitance] == 0 && $setup >= 0 && $hold >= 0}]
-if {[llength $over_margin] == 0 && [llength $capacitance] == 0 && $setup >= $setup_margin && $hold >= 0 && $padded == 0} {
+if {[llength $over_margin] == 0 && [llength $capacitance] == 0 && $setup >= $setup_margin && $hold >= 0 && $early == 0} {
     round_result $round_dir clean
     exit 0
 }
@@ -155,20 +189,20 @@ if {[llength $over_margin] == 0 && [llength $capacitance] == 0 && $setup >= $set
 # routing of every net (GCP_FIX_ROUTER=full), which moves slews and slack
 # again, and pins between 90% and 100% alone do not pay for one (run 13's
 # second round: 0 pins over the limit, 39 over 90%, setup +0.278 ns).
-if {[llength $over_limit] == 0 && [llength $capacitance] == 0 && $setup >= $setup_margin && $hold >= 0 && $padded == 0} {
+if {[llength $over_limit] == 0 && [llength $capacitance] == 0 && $setup >= $setup_margin && $hold >= 0 && $early == 0} {
     round_result $round_dir within
     exit 0
 }
 
 # The last round only judges.
 if {[setting GCP_FIX_LAST 0]} {
-    if {$within && $padded == 0} {
+    if {$within && $early == 0} {
         round_result $round_dir within
         exit 0
     }
     round_result $round_dir failed
     error "fix: limits missed after the last round: [llength $over_limit] slew pins ([lrange $over_limit 0 9]),\
-        [llength $capacitance] capacitance pins ([lrange $capacitance 0 9]), setup $setup ns, hold $hold ns, $padded port registers padded"
+        [llength $capacitance] capacitance pins ([lrange $capacitance 0 9]), setup $setup ns, hold $hold ns, $early port registers early, $padded padded"
 }
 step violations
 
