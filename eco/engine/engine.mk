@@ -91,10 +91,14 @@ eco-proof-spare-fault:
 	    { echo "spare $$name: $$field not found varying"; exit 1; }; done < $(ECO_ENGINE)/spare-fault.txt
 	test "$$(grep -c '^spare .* FAIL$$' $(ECO_ENGINE)/spare-fault.rpt)" = "$$(wc -l < $(ECO_ENGINE)/spare-fault.txt)"
 
+# Logic masters of the base's spare cells (flow/gcp/spares.tcl)
+ECO_MASTERS := $(addprefix sky130_fd_sc_hd__,inv_1 nand2_1 nor2_1 and2_1 or2_1 nor3_1 a21oi_1 o21ai_0 \
+               a21o_1 a21boi_0 a21bo_1 o21bai_1 a22oi_1 xor2_1 mux2_1 mux4_1)
+
 # Layout patch: the ECO's corrections at the kept change points, on the layout nets that carry the
-# base terms, checked against the ECO netlist at every endpoint
+# base terms, in the spare masters alone, checked against the ECO netlist at every endpoint
 eco-patch: $(ECO_ENGINE)/eco-keep/synth.v $(ECO_ENGINE)/base-keep/synth.v eco/engine/points.txt
 	$(PYTHON) eco/engine/patch.py --base $(ECO_LAYOUT) --eco $(ECO_NETLIST) \
 	    --keep $(ECO_ENGINE)/eco-keep/synth.v --base-keep $(ECO_ENGINE)/base-keep/synth.v \
-	    --points eco/engine/points.txt $(ECO_MODE) $(ECO_LAYOUT_ONLY) \
+	    --points eco/engine/points.txt $(ECO_MODE) $(ECO_LAYOUT_ONLY) --masters $(ECO_MASTERS) \
 	    --patch $(ECO_PATCH) --report $(ECO_ENGINE)/patch.rpt

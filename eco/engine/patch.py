@@ -4,6 +4,7 @@
 import argparse
 import copy
 import json
+import os
 import re
 import sys
 import time
@@ -16,6 +17,7 @@ from engine.common import (Log, add_common_arguments, default_libraries, entry, 
                            spare_registers, spare_rows)
 from engine.liberty import read_liberty  # noqa: E402
 from engine.sweep import ONES, Sweeper  # noqa: E402
+from engine.techmap import Mapper, remap  # noqa: E402
 from engine.verilog import CONSTANT_ONE, CONSTANT_ZERO, Instance, read_verilog  # noqa: E402
 
 INVERTER = "sky130_fd_sc_hd__inv_2"
@@ -136,8 +138,9 @@ class Layout:
 class Rectifier:
     """Copies an ECO cone into the base netlist up to nets that the base already has."""
 
-    def __init__(self, aig, base, eco, find, prefix, usable=None):
+    def __init__(self, aig, base, eco, find, prefix, usable=None, inverter=INVERTER):
         self.aig = aig
+        self.inverter = inverter
         self.eco = eco
         self.find = find
         self.prefix = prefix
@@ -170,7 +173,7 @@ class Rectifier:
                 return instance.pins["A"][0]
         key = ("not", net)
         if key not in self.copied:
-            self.copied[key] = self.add(INVERTER, {"A": net}, "Y", endpoint)
+            self.copied[key] = self.add(self.inverter, {"A": net}, "Y", endpoint)
         return self.copied[key]
 
     def resolve(self, net, endpoint):
@@ -250,6 +253,21 @@ def load_cells(arguments):
     return cells
 
 
+def read_masters(items, cells):
+    """Master names, given one by one or in files of one a line."""
+    masters = []
+    for item in items:
+        if os.path.isfile(item):
+            with open(item) as handle:
+                masters += [line.split("#")[0].strip() for line in handle if line.split("#")[0].strip()]
+        else:
+            masters.append(item)
+    unknown = [master for master in masters if master not in cells]
+    if unknown:
+        raise SystemExit(f"allowed masters without a Liberty cell: {' '.join(unknown)}")
+    return list(dict.fromkeys(masters))
+
+
 def constants_of(arguments):
     return {item.split("=")[0]: int(item.split("=")[1]) for item in arguments.constant}
 
@@ -322,10 +340,16 @@ def main():
     parser.add_argument("--output-budget", type=int, default=20000, help="SAT conflicts per endpoint")
     parser.add_argument("--ignore", action="append", default=[], metavar="REGEX",
                         help="endpoint left alone by the patch")
+    parser.add_argument("--masters", nargs="+", action="extend", metavar="MASTER|FILE",
+                        help="the only masters the patch may use; other cells are re-mapped into them")
     arguments = parser.parse_args()
 
     log = Log()
     cells = load_cells(arguments)
+    mapper = Mapper(cells, read_masters(arguments.masters, cells)) if arguments.masters else None
+    inverter = INVERTER
+    if mapper is not None and INVERTER not in mapper.masters and mapper.inverter is not None:
+        inverter = mapper.inverter[0]
     points, terms, corrections, endpoint_corrections = read_points(arguments.points)
     layout_netlist = read_verilog(arguments.base)
     keep_netlist = read_verilog(arguments.keep)
@@ -480,7 +504,8 @@ def main():
 
     # Correction cells, reading kept ECO nets through layout nets that the moves leave alone (their
     # cones copied from the kept ECO netlist where the layout has none), and the endpoint's own net
-    rectifier = Rectifier(aig, layout, keep, find, "new_", usable=lambda net: net not in changed_nets)
+    rectifier = Rectifier(aig, layout, keep, find, "new_", usable=lambda net: net not in changed_nets,
+                          inverter=inverter)
     built = {}
 
     def correction(name, endpoint, old=None):
@@ -543,7 +568,7 @@ def main():
     aig, base, keep, _, sweeper, names, wrong, undecided, _ = compare(cells, patched, keep_netlist, arguments, log)
     if undecided:
         raise SystemExit(f"undecided whether {len(undecided)} patched endpoints change, e.g. {undecided[:5]}")
-    fallback = Rectifier(aig, base, keep, sweeper.find, "copy_")
+    fallback = Rectifier(aig, base, keep, sweeper.find, "copy_", inverter=inverter)
     copies = []
     for name in wrong:
         new_net = fallback.resolve(endpoint_net(keep, name), name)
@@ -562,6 +587,8 @@ def main():
                    "sky130_fd_sc_hd__a21boi_0": "sky130_fd_sc_hd__a21oi_1"}
     inverter_input = {instance.pins["Y"][0]: instance.pins["A"][0] for instance in instances
                       if instance.master.startswith(INVERTER[:-1])}
+    if mapper is not None:
+        plain_forms = {master: plain for master, plain in plain_forms.items() if plain in mapper.masters}
     for instance in instances:
         if instance.master in plain_forms and instance.pins["B1_N"][0] in inverter_input:
             instance.master = plain_forms[instance.master]
@@ -583,12 +610,21 @@ def main():
         for cells_ in pulled.values():
             cells_[:] = [name for name in cells_ if name not in {instance.name for instance in dead}]
 
+    # Cells outside the allowed masters, re-mapped and each checked over all its input values
+    remapped = {}
+    if mapper is not None:
+        instances, replaced, remapped = remap(instances, cells, mapper)
+        for cells_ in pulled.values():
+            cells_[:] = [piece for name in cells_ for piece in replaced.get(name, [name])]
+        log(f"re-mapped {len(replaced)} cells into {sum(len(pieces) for pieces in replaced.values())} "
+            f"of the {len(mapper.masters)} allowed masters")
+
     # New names
     names_map = {}
     for number, instance in enumerate(instances, 1):
         for pin, bits in instance.pins.items():
-            for bit in bits:
-                if bit.startswith(instance.name + "_"):
+            if pin in cells[instance.master].outputs:
+                for bit in bits:
                     names_map[bit] = f"eco_net_{len(names_map) + 1}"
         names_map[instance.name] = f"eco_{number}"
     for instance in [*instances]:
@@ -610,6 +646,7 @@ def main():
     by_master = {}
     for instance in instances:
         by_master[instance.master] = by_master.get(instance.master, 0) + 1
+    foreign = sorted(master for master in by_master if mapper is not None and master not in mapper.masters)
     new_nets = sorted({bit for instance in instances for bits in instance.pins.values() for bit in bits
                        if bit.startswith("eco_net_")}, key=lambda net: int(net.rsplit("_", 1)[1]))
     # Names as the layout database holds them: an escaped Verilog name keeps its brackets escaped
@@ -632,7 +669,7 @@ def main():
         json.dump(patch, handle, indent=1)
         handle.write("\n")
 
-    verdict = "PASS" if not wrong and not undecided and not unpaired and not spare_failed \
+    verdict = "PASS" if not wrong and not undecided and not unpaired and not spare_failed and not foreign \
         and len(instances) <= arguments.limit else "FAIL"
     lines = [
         f"verdict {verdict}",
@@ -645,6 +682,12 @@ def main():
         f"endpoint pins given a copied cone {len(copies)}",
         f"cells added {len(instances)} (limit {arguments.limit})",
         *(f"  {master} {count}" for master, count in sorted(by_master.items())),
+        f"allowed masters {' '.join(mapper.masters) if mapper else 'any'}",
+        f"cells re-mapped {sum(count for count, _ in remapped.values())} into "
+        f"{sum(sum(used.values()) for _, used in remapped.values())}",
+        *(f"  {master} {count} into {', '.join(f'{piece} {number}' for piece, number in sorted(used.items()))}"
+          for master, (count, used) in sorted(remapped.items())),
+        f"cells outside the allowed masters {len(foreign)}{': ' if foreign else ''}{' '.join(foreign)}",
         f"pins moved {len(reconnections)}",
         f"patched layout against ECO: {len(wrong)} endpoints differ, {len(undecided)} undecided, "
         f"{len(unpaired)} unpaired",
@@ -671,7 +714,7 @@ def main():
     ]
     with open(arguments.report, "w") as report:
         report.write("\n".join(lines) + "\n\nlog\n" + "\n".join(log.lines) + "\n")
-    for line in lines[:12 + len(by_master)]:
+    for line in lines[:lines.index(f"pins moved {len(reconnections)}") + 3]:
         log(line)
     for name in (wrong + undecided + unpaired)[:20]:
         log(f"patched layout differs from ECO at {name}")
