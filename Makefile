@@ -77,7 +77,7 @@ signoff-rev1:
 	@status=0; \
 	$(MAKE) eco-gds handoff-rev1 THREADS=$(THREADS) || status=1; \
 	signoff run signoff/gcp_eco.toml --out build/signoff-eco -j $(THREADS) || status=1; \
-	for check in eco-own-checks eco-checks eco-proof handoff-sdc-check-rev1; do $(MAKE) -k $$check THREADS=$(THREADS) || status=1; done; \
+	for check in eco-own-checks eco-checks eco-proof handoff-sdc-check-rev1 mask-list; do $(MAKE) -k $$check THREADS=$(THREADS) || status=1; done; \
 	echo "make signoff-rev1: exit $$status"; exit $$status
 
 include tests/checks.mk

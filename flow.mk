@@ -22,7 +22,7 @@ PDK_ROOT    ?= /opt/pdk
 export GCP_BUILD GCP_LANES GCP_THREADS GCP_RTL
 export GCP_UTILISATION GCP_CELL_GROWTH GCP_CORE_WIDTH GCP_CORE_HEIGHT GCP_PLACE_DENSITY GCP_BANK_CLOCK_LEVELS
 export GCP_SETUP_MARGIN GCP_HOLD_MARGIN GCP_CLOCK_CLUSTER_SIZE GCP_CLOCK_CLUSTER_DIAMETER GCP_DECAP_PF
-export GCP_CLOCK_GROUP_SIZE GCP_CLOCK_GROUP_DIAMETER
+export GCP_CLOCK_GROUP_SIZE GCP_CLOCK_GROUP_DIAMETER GCP_STEPPING_MARGIN
 
 GCP_SRAMS     := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 GCP_SRAM_LIBS := $(foreach sram,$(GCP_SRAMS),$(GCP_BUILD)/lib/$(sram)_TT_1p8V_25C.lib)
@@ -113,7 +113,7 @@ $(GCP_BUILD)/global_route.odb: $(GCP_BUILD)/global_route.stamp
 	@head -1 $(GCP_BUILD)/global_route_timing.rpt
 
 # Detailed routing
-GCP_DROUTE_IN := $(GCP_BUILD)/global_route.odb $(GCP_SETUP) flow/gcp/detail_route.tcl
+GCP_DROUTE_IN := $(GCP_BUILD)/margin.odb $(GCP_SETUP) flow/gcp/detail_route.tcl
 
 $(GCP_BUILD)/route.stamp: $(GCP_DROUTE_IN) gcp-force
 	$(call gcp_stamp,$@,$(GCP_DROUTE_IN),$(GCP_DECAP_PF) threads=$(GCP_THREADS))

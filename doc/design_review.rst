@@ -568,3 +568,109 @@ workload. Its findings are named P.
        ns at ss), 81 held nets released, all on changed cells' pin access;
        ``make eco-fix-fault`` (ten buf_12 and buf_16 made buf_1: 163 slew
        pins over the limit, the judging round fails)
+
+Review of the metal-only stepping (release 1.2)
+-----------------------------------------------
+
+Release 1.1 (run 15) was read for what a second stepping would cost, with
+revision 1 coming in the next stepping. Its findings are named M, and those
+of the plan for the stepping, read against the ECO engine, the ECO stage and
+sign-off's ``[frozen]`` rules before any work, are named N.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - The base holds no spare cell, so any change after the base layers
+       are taped out, revision 1 included, needs every mask again.
+     - major
+     - Spare cells in clusters after global placement (the plan, Spare
+       cells), and revision 1 wired from them (the plan, ECO layout and
+       proof).
+     - the floorplan check on the placed base (keep-outs, ties, dont_touch,
+       the spares near the arbiter); ``make mask-list`` on the two GDS files
+   * - M2
+     - The port-register window is 0.453 ns at ss against the 0.5 ns bar.
+       The repair stage pads a register only from 0.35 ns in its own
+       reading, which takes the mean over the port registers alone and so
+       reads the early ones 0.14 ns late, and a metal-only stepping cannot
+       touch the tree.
+     - major
+     - The repair rounds read the window as sign-off does and pad a register
+       more than 0.35 ns early, which leaves 0.05 ns of the 0.40 ns goal for
+       revision 1 (the plan, Layout runs). Revision 1's rounds pad nothing and
+       fail on a register more than 0.40 ns early.
+     - the base's repair stage and sign-off's clocks check on the same
+       database; revision 1's judging round
+   * - M3
+     - Revision 1's setup margin came from two base buffers on the stall path
+       that the ECO stage upsized and moved. With every base cell held, run
+       14's stage read -0.729 ns through the patch. The same cone holds bank
+       2's port-0 gating check and clk0 window.
+     - major
+     - The margin stage wires revision 1's patch into the globally routed
+       base and sizes the base's cells on its paths to 0.35 ns, then takes
+       the patch out (the plan, ECO layout and proof).
+     - the margin stage's report (each change point before and after
+       sizing); revision 1's sign-off at ss
+   * - M4
+     - The README ran to 261 lines, most of them release history and run
+       detail.
+     - minor
+     - A README of about a page and a half, with the history in the release
+       notes and the run records.
+     - the README
+   * - N1
+     - A plan that expects revision 1's margin from where the spares sit
+       misses it, since 1.1's margin came from resizing base cells.
+     - major
+     - As M3: the margin is built into the base by sizing for the wired
+       patch.
+     - as M3
+   * - N2
+     - A spare mix of the simplest gates lacks the engine's correction
+       masters, so the patch would need many more spares in several levels,
+       and a mapping made after the engine would escape its own check.
+     - major
+     - The mix holds the one-level grant and stall forms (inverted-input
+       AOI21 and AO21, NOR3, OR2, AOI22, MUX4), and the engine writes its
+       corrections in the spare masters, so that its check covers what is
+       wired.
+     - ``make eco-patch`` and its report; ``make eco-proof``
+   * - N3
+     - The engine pairs endpoints by name, so a spare flip-flop of the
+       layout fails its proof, and the ECO stage's dead-gate sweep would
+       remove every unused spare.
+     - major
+     - Spares carry one name pattern. The engine and its proof leave spare
+       flip-flops unpaired and prove their next state constant and their
+       reset inactive, and the metal-only stage removes no gate (the
+       placement ECO's sweep skips the spares).
+     - ``make eco-proof-spare-fault``; the spare count before and after
+       revision 1 (``scripts/spare_report.tcl``)
+   * - N4
+     - The ECO's repair rounds pad port registers, and the held-wire router
+       may release a clock net lying on a used spare's pin access, and
+       either changes the clock network that the stepping must keep.
+     - major
+     - Revision 1's rounds only judge the window, and the router with
+       ``--hold-clocks`` never routes a clock net again: it names the spare
+       under a clock wire, and the assignment is made again without it.
+     - ``make eco-metal-fault`` (a register named as a changed cell stops
+       the router); ``[frozen]`` clock_tree and the clocks check on revision
+       1
+   * - N5
+     - Keeping the spares out of every channel in front of the SRAM pins
+       would also keep them from the control units in the centre channel,
+       which port 0's pins face.
+     - minor
+     - The keep-outs are the 25 um strips beside the banks' port-0 pins and
+       the pin fronts in the gaps between macros.
+     - the floorplan check on the placed base; the C3 read after global
+       routing

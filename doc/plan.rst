@@ -838,8 +838,10 @@ which must be made in one level of logic where it sits on a timed path:
      - buf_4, buf_8, dlygate4sd3_1, diode_2
 
 Each cluster holds one of two mixes. A control cluster can correct the
-grant and port select of one and a half lanes in both polarities (three
-a21boi_0 and three a21bo_1) and pick among four twice (two mux4_1):
+grant and port select of one and a half lanes in both polarities, with or
+without an inverted input (three each of a21boi_0, a21bo_1, a21oi_1 and
+a21o_1), pick among four twice (two mux4_1) and drive two corrected nets
+that reach several clusters or a buffer tree (two each of buf_4 and buf_8):
 
 .. list-table::
    :header-rows: 1
@@ -847,19 +849,20 @@ a21boi_0 and three a21bo_1) and pick among four twice (two mux4_1):
    * - cluster
      - cells
    * - control
-     - inv_1 2, nand2_1 2, nor2_1 2, and2_1 1, or2_1 2, nor3_1 1, a21oi_1 1,
-       o21ai_0 1, a21o_1 1, a21boi_0 3, a21bo_1 3, o21bai_1 1, a22oi_1 1,
-       xor2_1 1, mux2_1 1, mux4_1 2, buf_4 1, buf_8 1, dlygate4sd3_1 1,
-       diode_2 2, sdfrtp_1 1 and the tie (32 cells)
+     - inv_1 2, nand2_1 2, nor2_1 2, and2_1 2, or2_1 2, nor3_1 1, a21oi_1 3,
+       o21ai_0 1, a21o_1 3, a21boi_0 3, a21bo_1 3, o21bai_1 1, a22oi_1 1,
+       xor2_1 1, mux2_1 1, mux4_1 2, buf_4 2, buf_8 2, dlygate4sd3_1 1,
+       diode_2 2, sdfrtp_1 1 and the tie (39 cells)
    * - general
-     - inv_1 2, nand2_1 2, nor2_1 2, a21oi_1 1, o21ai_0 1, a22oi_1 1,
-       xor2_1 1, mux2_1 1, buf_4 1, buf_8 1, dlygate4sd3_1 1, diode_2 1,
-       sdfrtp_1 1 and the tie (17 cells)
+     - inv_1 2, nand2_1 2, nor2_1 2, a21oi_1 1, o21ai_0 1, a21o_1 1,
+       a22oi_1 1, xor2_1 1, mux2_1 1, buf_4 1, buf_8 1, dlygate4sd3_1 1,
+       diode_2 1, sdfrtp_1 1 and the tie (18 cells)
 
 Control clusters sit on a 100 by 90 um pitch over the control region, the
 box from the 10th to the 90th percentile of the registers of the lane front
 ends, the tile tags, the arbiter, the fill buffer and the crossbar in the
-centre channel. Any of those registers is then within about 70 um of a
+centre channel. The grid has a point on the mean place of the arbiter's
+registers, where the grant, select and stall terms meet. Any of those registers is then within about 70 um of a
 cluster, and the arbiter has four within 150 um along the axes: twelve of
 each inverted-input AOI21 and AO21 and eight MUX4 for its four lanes. General clusters sit on a
 300 by 200 um pitch over the rest of the core. A cluster is a box 40 um wide
@@ -871,10 +874,10 @@ dropped where the global placement fills less than 15% of the free area
 within one pitch of it, since a spare far from logic serves no fix. Legal
 places come from the placement's own legalisation, which moves the spares
 and their neighbours by a few sites. On the placement of run 16 this gives
-11 control and 15 general clusters, 607 cells of 4,994 um2 (0.08% of the
-core) with 26 flip-flops, and the
-floorplan check finds four clusters within 150 um of the arbiter's
-registers with 12 a21boi_0, 12 a21bo_1 and 8 mux4_1. The check also holds
+16 control and 15 general clusters, 894 cells of 7,350 um2 (0.12% of the
+core) with 31 flip-flops, and the floorplan check finds four clusters
+within 150 um of the arbiter's registers with 12 a21boi_0, 12 a21bo_1 and
+8 mux4_1. The check also holds
 every spare to its keep-outs, its tie nets and its dont_touch setting.
 
 
@@ -1135,59 +1138,75 @@ in revision 1, so their stall ranges in the patched cases are wider.
 ECO layout and proof
 ~~~~~~~~~~~~~~~~~~~~
 
-Revision 1 is made on the base layout's final database, with macros, pins,
-grid, clock tree and every base cell's place left as they are
-(``flow/gcp/eco.tcl``, ``make eco-layout``). The patch is worked out by the
-project's own engine (``eco/engine``) from three netlists: the base layout's,
-the resynthesised revision-1 RTL, and copies of both RTL versions with the
-arbiter's change points kept as named nets. The engine finds, for each kept
-base signal, the layout net that carries it (or its complement), by random
-simulation and SAT as described below. The new logic is the short list of
-correction gates in ``eco/engine/points.txt``, one for each change point
-(``grant_rw``, ``port_rw_lane``, ``write_grant`` and ``stall``), the shared
-urgent term and the revision bit of ``ID``. Their loads move from the old
-net to the corrected one, and the patched layout netlist is then proved
-equal to the resynthesised netlist at every register, port and macro input
-before the database is touched. The revision adds no register, so no clock
-leaf or scan chain changes.
+Revision 1 is a metal-only change of the base. It is made on the base
+layout's final database by wiring alone (``flow/gcp/eco_metal.tcl``, ``make
+eco-layout``): every cell keeps its master, place and orientation, fill
+included, and the patch is wired from the spare cells (Spare cells). The
+patch is worked out by the project's own engine (``eco/engine``) from three
+netlists: the base layout's, the resynthesised revision-1 RTL, and copies of
+both RTL versions with the arbiter's change points kept as named nets. The
+engine finds, for each kept base signal, the layout net that carries it (or
+its complement), by random simulation and SAT as described below. The new
+logic is the short list of correction gates in ``eco/engine/points.txt``,
+one for each change point (``grant_rw``, ``port_rw_lane``, ``write_grant``
+and ``stall``), the shared urgent term and the revision bit of ``ID``, all
+in masters that the spares offer. Their loads move from the old net to the
+corrected one, and the patched layout netlist is then proved equal to the
+resynthesised netlist at every register, port and macro input before the
+database is touched. The revision adds no register, so no clock leaf or
+scan chain changes. Spare flip-flops exist only in the layout netlist, so
+the engine and its proof take them by their name pattern, leave them
+unpaired and prove that each one's next state is constant and its reset
+inactive. ``make eco-proof-spare-fault`` must see the proof fail when a
+spare's D or reset is moved to a live net.
 
-In the database a new cell that takes over a base net's loads starts at
-that net's old driver, so that the base's buffering of those loads still
-serves, and every other new cell at the median of the pins that it connects
-to. Each keeps a free site on each side, and they are legalised with every
-base cell locked. The patch is then sized at ss on one SPEF a corner, which
-holds the base's extraction for the nets that the patch leaves alone and
-placement estimates for the nets that it adds or rewires. Setup repair first
-sizes the new cells alone, with no buffering: on run 13's patch, with
-buffering, it isolated one load of a takeover net again and again and left
-23 single-fanout buffers in a row within 72 um of the net's driver, about
-5 ns at ss, and that path read -0.191 ns once routed. While a path through
-the patch then has
-less than 0.5 ns of slack, at most six rounds, setup repair resizes the new
-cells and the base's combinational cells on the worst such paths, with at
-most 0.05% of buffers. A resized base cell that no longer fits its place may
-move, up to 30 of them, and these are listed under ``[frozen].except``. The
-nets whose pins changed lose their wires and are routed by the held-wire
-router (Layout runs), with up to three antenna rounds, while every other net
-keeps the base's wires. The routed patch then goes through the base's
-repair rounds (Layout runs), with at most two editing rounds and a last
-round that only judges: a round edits only where a slew or capacitance
-limit, setup under 0.03 ns at ss or hold at ff is missed, routes what it
-changed with the held-wire router, and the judging round fails the stage on
-any limit still missed, so that a patch that misses after routing stops in
-the stage and not at sign-off. The fill cells then go back in. The router
-reports each held net that it released by cause: a held wire on the pin
-access of a changed cell, a pin without an access point, or a held wire in
-the way of a violation of its attempt. The net comparison then counts the
-nets that the router and the repair rounds routed and those removed with
-the dead gates as the stage's own. The stage's log gives the cells added, moved,
-resized and removed, and the sign-off configuration ``gcp_eco`` holds the
-patched layout to the base under ``[frozen]`` with a goal of at most 150
-cells added or moved. On run 14 the stage added 24 patch cells and 11
-buffers, resized and moved 12 base cells, removed 5 gates and routed 216
-nets (106 of them held nets released) with 3 diodes, and the routed patch
-reads +0.218 ns at ss in the stage's own extraction (run 14 record,
-Revision 1 on run 14).
+Each correction cell gets a free spare of its master. A cell whose output
+takes over a base net's loads is wanted at that net's old driver, so that
+the base's buffering of the loads still serves, and any other cell at the
+median of the placed pins that it connects to. The nearest free spare along
+the axes is taken, takeovers first, and a cell that reads another correction
+cell comes after it. The spares are of the smallest drive, so a corrected
+net with four or more loads, or longer than 60 um, gets a free spare buf_8
+(buf_4 once none is left) within 100 um of its driver, the nets with the
+most loads first. ``spares_used.rpt`` gives each cell's spare and its
+distance and each buffer. The spare's inputs leave the tie net for the
+patch's nets and the endpoints move. A gate that loses its loads stays as it is, and no gate is
+removed. Every net whose pins changed loses its wires, and the held-wire
+router (Layout runs) routes them with every other net held. It never
+routes a clock net again: a clock wire on a used spare's pin access stops
+it and names the spare, and the assignment is made again without that
+spare. The router adds no diode either. A net left with an antenna
+violation gets the nearest free spare diode, and the nets are routed again,
+at most four attempts in all. A round of the base's repair stage then only
+judges, with no port-register padding, and fails the stage on any limit
+missed, a register more than 0.40 ns from its clock's mean among them. The
+sign-off configuration ``gcp_eco`` holds the result to the base under
+``[frozen]``: placement, clock tree, pins, pin order, outline and
+``base_layers`` (the same cells in the same places, fill too), with no
+exception, and met5 and via4 unchanged. ``make mask-list`` compares the two
+GDS files layer by layer and lists the masks that the stepping changes.
+``ECO_STYLE=placement`` makes revision 1 a placement ECO of the base instead
+(``flow/gcp/eco.tcl``), as in release 1.1, with the spares kept out of its
+dead-gate sweep.
+
+A metal-only patch cannot resize or move a base cell, so the base carries
+the margin that the patch's paths need (``flow/gcp/margin.tcl``, between
+global and detailed routing). The engine works out revision 1's patch for
+the globally routed base's own netlist, the patch is wired from the spares
+in a scratch session and its nets routed globally, and while a path through
+it has less than ``GCP_STEPPING_MARGIN`` (0.35 ns) of setup slack at ss on
+global routes, setup repair resizes the base's combinational cells on the
+worst such paths, with every other cell held and no buffer added, for at
+most four rounds. The resizer works on placement estimates, because it keeps
+no state for global-route parasitics outside the incremental router, so its
+margin is raised by what placement estimates read better than global routes
+on the worst path through the patch (0.7 to 1.2 ns on run 16's base).
+The patch is then taken out again, and the resized cells keep their masters
+and are legalised. The stage's report gives, for each change point, the
+slack through the base's old driver and through the spare that takes it
+over, before and after sizing, which is the trial of the metal-only patch
+on the base. So the base depends on the revision-1 sources from global
+routing on.
 
 The proof that the two revisions agree wherever preemption cannot fire
 (``make eco-proof``) is a miter of the base and revision-1 netlists, whose

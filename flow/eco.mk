@@ -7,7 +7,13 @@ ECO_BASE_SPEF := $(GCP_BUILD)/fix_after_ss.spef $(GCP_BUILD)/fix_after_ff.spef
 ECO_LAYOUT_IN := $(GCP_BUILD)/final.odb $(ECO_BASE_SPEF) \
                  $(ECO_BUILD)/patch.json $(GCP_SETUP) flow/spef_filter.py flow/gcp/eco.tcl flow/gcp/eco_timing.tcl \
                  flow/gcp/eco_finish.tcl flow/reroute.tcl flow/route_held.py $(wildcard flow/route_held_*.tcl) \
-                 flow/fix_rounds.sh flow/gcp/extract.tcl flow/gcp/fix.tcl
+                 flow/fix_rounds.sh flow/gcp/extract.tcl flow/gcp/fix.tcl flow/gcp/eco_metal.tcl flow/gcp/spare_wiring.tcl flow/eco_metal.sh
+
+# Revision 1 is a metal-only change of the base: the patch is wired from the
+# base's spare cells, with no cell added, moved, resized or removed
+# (flow/gcp/eco_metal.tcl). ECO_STYLE=placement makes it a placement ECO
+# instead, with new cells legalised among the base's (flow/gcp/eco.tcl).
+ECO_STYLE := metal
 
 # The repair after the patch's routing: at most this many editing rounds,
 # each routed by the held-wire router, then a round that only judges and
@@ -19,6 +25,35 @@ ECO_FIX_ROUNDS := 2
 # round of the routed-database repair stage
 $(ECO_BASE_SPEF): $(GCP_BUILD)/fix.odb
 	@test -s $@ || { echo "$@ missing: rerun make fix"; exit 1; }
+
+# Margin for the metal-only revision
+# Revision 1's patch, worked out by the engine for the globally routed base,
+# is wired from the spares in a scratch session, the base cells on its paths
+# are sized for it, and the patch is taken out again (flow/gcp/margin.tcl).
+# So the base depends on the revision-1 sources from this stage on.
+GCP_MARGIN_DIR := $(GCP_BUILD)/margin
+
+$(GCP_MARGIN_DIR)/layout.v: $(GCP_BUILD)/global_route.odb flow/gcp/write_netlist.tcl
+	@mkdir -p $(GCP_MARGIN_DIR)
+	env GCP_NETLIST_DB=$< GCP_NETLIST_OUT=$@ $(OPENROAD) -exit -no_init flow/gcp/write_netlist.tcl \
+	    > $(GCP_MARGIN_DIR)/netlist.log 2>&1 || { tail -20 $(GCP_MARGIN_DIR)/netlist.log; exit 1; }
+
+$(GCP_MARGIN_DIR)/patch.json: $(GCP_MARGIN_DIR)/layout.v $(ECO_BUILD)/synth.v $(wildcard eco/engine/*.py) eco/engine/points.txt eco/engine/engine.mk
+	$(MAKE) -f eco/engine/engine.mk eco-patch ECO_LAYOUT=$< ECO_NETLIST=$(ECO_BUILD)/synth.v ECO_PATCH=$@
+	cp build/eco-engine/patch.rpt $(GCP_MARGIN_DIR)/patch.rpt
+
+GCP_MARGIN_IN := $(GCP_BUILD)/global_route.odb $(GCP_MARGIN_DIR)/patch.json $(GCP_SETUP) flow/gcp/margin.tcl \
+                 flow/gcp/spare_wiring.tcl constraints/gcp_func.sdc
+
+$(GCP_BUILD)/margin.stamp: $(GCP_MARGIN_IN) gcp-force
+	$(call gcp_stamp,$@,$(GCP_MARGIN_IN),$(GCP_STEPPING_MARGIN) threads=$(GCP_THREADS))
+
+$(GCP_BUILD)/margin.odb: $(GCP_BUILD)/margin.stamp
+	$(call gcp_run,margin,$(OPENROAD) -exit -no_init flow/gcp/margin.tcl)
+	@grep "^margin" $(GCP_BUILD)/margin.log
+
+.PHONY: margin
+margin: $(GCP_BUILD)/margin.odb
 
 .PHONY: eco-synth eco-layout eco-gds eco-signoff
 
@@ -43,7 +78,7 @@ $(ECO_BUILD)/patch.json: $(ECO_BUILD)/synth.v $(GCP_BUILD)/final.odb $(wildcard 
 # The patched layout
 $(ECO_BUILD)/layout.stamp: $(ECO_BUILD)/patch.json gcp-force
 	@mkdir -p $(ECO_BUILD)
-	$(call gcp_stamp,$@,$(ECO_LAYOUT_IN),router=$(ECO_ROUTER) fix_rounds=$(ECO_FIX_ROUNDS) threads=$(GCP_THREADS))
+	$(call gcp_stamp,$@,$(ECO_LAYOUT_IN),style=$(ECO_STYLE) router=$(ECO_ROUTER) fix_rounds=$(ECO_FIX_ROUNDS) threads=$(GCP_THREADS))
 
 # The held-wire router routes the patch's nets and those on its cells' pin
 # access, and every other net keeps the base's wires. On run 13's patch it
@@ -57,6 +92,31 @@ ECO_ROUTER := held
 # the final database in a session of their own. The net comparison then lists
 # the nets whose wires changed, against the nets that the router and the
 # repair rounds routed and those that the patch removed with its dead gates.
+ifeq ($(ECO_STYLE),metal)
+# The spares wired and routed, then a round of the base's repair stage that
+# only judges, without port-register padding, since a metal-only change keeps
+# the clock tree, and the fill and final database. The net comparison then
+# lists the nets whose wires changed against those that the router routed.
+$(ECO_BUILD)/final.odb: $(ECO_BUILD)/layout.stamp
+	@echo "eco: $(ECO_BUILD)/eco.log"
+	@start=$$(date +%s); \
+	if ! env GCP_ECO_BUILD=$(ECO_BUILD) OPENROAD=$(OPENROAD) PYTHON=$(PYTHON) flow/eco_metal.sh > $(ECO_BUILD)/eco.log 2>&1; then \
+	    tail -30 $(ECO_BUILD)/eco.log; exit 1; fi; \
+	grep -E "^(eco|held route)" $(ECO_BUILD)/eco.log; \
+	if ! env GCP_FIX_FROM=$(ECO_BUILD)/routed.odb GCP_FIX_WORK=$(ECO_BUILD)/fix GCP_FIX_OUT=$(ECO_BUILD)/fix.odb \
+	    GCP_FIX_ROUNDS=0 GCP_FIX_PAD=0 GCP_FIX_ROUTER=held OPENROAD=$(OPENROAD) PYTHON=$(PYTHON) \
+	    flow/fix_rounds.sh > $(ECO_BUILD)/fix.log 2>&1; then \
+	    tail -30 $(ECO_BUILD)/fix.log; exit 1; \
+	else grep -E "^fix|^port register" $(ECO_BUILD)/fix.log; fi; \
+	if ! env GCP_ECO_BUILD=$(ECO_BUILD) GCP_ECO_STYLE=metal GCP_ECO_FINISH_DB=$(ECO_BUILD)/fix.odb \
+	    $(OPENROAD) -exit -no_init flow/gcp/eco_finish.tcl > $(ECO_BUILD)/eco_finish.log 2>&1; then \
+	    tail -30 $(ECO_BUILD)/eco_finish.log; exit 1; fi; \
+	echo "eco $$(( $$(date +%s) - start )) s" | tee $(ECO_BUILD)/eco.runtime
+	@grep "^ECO cells" $(ECO_BUILD)/eco_finish.log
+	@cat $(ECO_BUILD)/route/routed_nets.txt $(ECO_BUILD)/fix_nets.txt > $(ECO_BUILD)/touched_nets.txt
+	$(MAKE) --no-print-directory compare-routes BASE_DB=$(GCP_BUILD)/final.odb NEW_DB=$@ \
+	    TOUCHED=$(ECO_BUILD)/touched_nets.txt REPORT=$(ECO_BUILD)/compare.rpt
+else
 $(ECO_BUILD)/final.odb: $(ECO_BUILD)/layout.stamp
 	@echo "eco: $(ECO_BUILD)/eco.log"
 	@start=$$(date +%s); \
@@ -91,6 +151,7 @@ $(ECO_BUILD)/final.odb: $(ECO_BUILD)/layout.stamp
 	    $(MAKE) --no-print-directory compare-routes BASE_DB=$(GCP_BUILD)/final.odb NEW_DB=$@ \
 	        TOUCHED=$(ECO_BUILD)/touched_nets.txt REPORT=$(ECO_BUILD)/compare.rpt; \
 	fi
+endif
 
 ECO_GDS_ARGS = -rd def_path=$(ECO_BUILD)/final.def -rd lef_paths="$(GCP_LEFS)" -rd gds_paths="$(GCP_GDS)" \
                -rd layer_tech=$(GCP_PLATFORM)/sky130hd.lyt -rd top=gcp -rd output=$@
@@ -192,10 +253,41 @@ eco-fix-fault: $(ECO_BUILD)/final.odb
 	@$(OPENROAD) -exit -no_init $(ECO_FIX_FAULT_DIR)/weaken.tcl > $(ECO_FIX_FAULT_DIR)/weaken.log 2>&1 || { tail -20 $(ECO_FIX_FAULT_DIR)/weaken.log; exit 1; }
 	@status=0; \
 	env GCP_FIX_FROM=$(ECO_FIX_FAULT_DIR)/routed.odb GCP_FIX_WORK=$(ECO_FIX_FAULT_DIR)/fix GCP_FIX_OUT=$(ECO_FIX_FAULT_DIR)/fix.odb \
-	    GCP_FIX_ROUNDS=0 GCP_FIX_ROUTER=held OPENROAD=$(OPENROAD) PYTHON=$(PYTHON) \
+	    GCP_FIX_ROUNDS=0 GCP_FIX_PAD=0 GCP_FIX_ROUTER=held OPENROAD=$(OPENROAD) PYTHON=$(PYTHON) \
 	    flow/fix_rounds.sh > $(ECO_FIX_FAULT_DIR)/fix.log 2>&1 || status=$$?; \
 	if [ $$status -eq 0 ]; then echo "eco-fix-fault: the repair rounds passed ten weakened drivers, see $(ECO_FIX_FAULT_DIR)/fix.log"; exit 1; fi; \
 	if ! grep -q "limits missed after the last round" $(ECO_FIX_FAULT_DIR)/fix.log; then \
 	    echo "eco-fix-fault: the rounds failed otherwise than on a limit missed, see $(ECO_FIX_FAULT_DIR)/fix.log"; exit 1; fi; \
 	grep -m1 "^fix round 1:" $(ECO_FIX_FAULT_DIR)/fix.log; \
 	echo "eco-fix-fault: passed, the judging round failed the weakened copy"
+
+
+# The metal-only stage's own guards on bad inputs. A register of the base
+# named as a changed cell has its clock wire over its clock pin, so the
+# held-wire router with --hold-clocks must stop and name it. A patch that
+# asks for a master which no spare offers (its first cell at drive 4) must
+# stop the wiring.
+ECO_GUARD_DIR := $(ECO_BUILD)/guards
+
+.PHONY: eco-metal-fault
+eco-metal-fault: $(ECO_BUILD)/final.odb
+	@rm -rf $(ECO_GUARD_DIR); mkdir -p $(ECO_GUARD_DIR)/wire
+	@status=0; \
+	register=$$(grep -m1 -oE '^- \S+ sky130_fd_sc_hd__sdfrtp_[0-9]' $(ECO_BUILD)/patched.def | cut -d' ' -f2); \
+	echo "$$register" > $(ECO_GUARD_DIR)/cells.txt; \
+	if $(PYTHON) flow/route_held.py --def $(ECO_BUILD)/patched.def --nets $(ECO_BUILD)/nets.txt --cells $(ECO_GUARD_DIR)/cells.txt \
+	    --out $(ECO_GUARD_DIR)/routed.odb --dir $(ECO_GUARD_DIR)/route --threads $(GCP_THREADS) --hold-clocks --no-diodes \
+	    --attempts 1 > $(ECO_GUARD_DIR)/route.log 2>&1; then \
+	    echo "eco-metal-fault: the router accepted a clock wire on $$register's pin access"; status=1; \
+	elif ! grep -q "$$register" $(ECO_GUARD_DIR)/route/clock_blocked.txt 2>/dev/null; then \
+	    echo "eco-metal-fault: the router failed without naming $$register, see $(ECO_GUARD_DIR)/route.log"; status=1; \
+	else echo "eco-metal-fault: the router stopped on the clock wire over $$register"; fi; \
+	$(PYTHON) -c "import json, re, sys; patch = json.load(open(sys.argv[1])); cell = patch['cells'][0]; \
+	    cell['master'] = re.sub(r'_[0-9]+$$', '_4', cell['master']); json.dump(patch, open(sys.argv[2], 'w'))" \
+	    $(ECO_BUILD)/patch.json $(ECO_GUARD_DIR)/wire/patch.json; \
+	if env GCP_ECO_BUILD=$(ECO_GUARD_DIR)/wire $(OPENROAD) -exit -no_init flow/gcp/eco_metal.tcl > $(ECO_GUARD_DIR)/wire.log 2>&1; then \
+	    echo "eco-metal-fault: the wiring accepted a master that no spare offers"; status=1; \
+	elif ! grep -q "no free spare sky130_fd_sc_hd__.*_4" $(ECO_GUARD_DIR)/wire.log; then \
+	    echo "eco-metal-fault: the wiring failed otherwise, see $(ECO_GUARD_DIR)/wire.log"; status=1; \
+	else echo "eco-metal-fault: the wiring refused $$(grep -m1 -o 'no free spare [^ ]*' $(ECO_GUARD_DIR)/wire.log)"; fi; \
+	exit $$status

@@ -202,7 +202,7 @@ def hold_session(args):
     def keep_out(layer, x1, y1, x2, y2):
         for column in range(x1 // BIN, x2 // BIN + 1):
             for row in range(y1 // BIN, y2 // BIN + 1):
-                bins.setdefault((column, row), []).append((layer, x1, y1, x2, y2))
+                bins.setdefault((column, row), []).append((layer, x1, y1, x2, y2, cell))
 
     def access_via(layer):
         """Bottom half size and upper pad half sizes of the narrowest via from layer up."""
@@ -232,6 +232,7 @@ def hold_session(args):
                 inst = block.findInst(line.strip())
                 if inst is None:
                     sys.exit(f"route_held: changed cell {line.strip()} is not in the DEF")
+                cell = inst.getName()
                 for iterm in inst.getITerms():
                     if iterm.getSigType() not in ("SIGNAL", "CLOCK"):
                         continue
@@ -268,14 +269,15 @@ def hold_session(args):
     def on_pin_access(layer, x1, y1, x2, y2):
         for column in range(x1 // BIN, x2 // BIN + 1):
             for row in range(y1 // BIN, y2 // BIN + 1):
-                for area_layer, ax1, ay1, ax2, ay2 in bins.get((column, row), ()):
+                for area_layer, ax1, ay1, ax2, ay2, cell in bins.get((column, row), ()):
                     if area_layer == layer and x2 >= ax1 and x1 <= ax2 and y2 >= ay1 and y1 <= ay2:
-                        return True
-        return False
+                        return cell
+        return None
 
     held = 0
     shapes = 0
     released = []
+    clock_blocked = {}
     for net in block.getNets():
         if net.isSpecial():
             continue
@@ -287,7 +289,7 @@ def hold_session(args):
                 odb.dbWire_destroy(wire)
             continue
         if wire is not None and bins:
-            over = False
+            over = None
             paths = odb.dbWirePathItr()
             paths.begin(wire)
             path = odb.dbWirePath()
@@ -302,10 +304,14 @@ def hold_session(args):
                                  for box in via.getBoxes()]
                     else:
                         boxes = [(shape.getTechLayer().getName(), shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())]
-                    if any(on_pin_access(*box) for box in boxes):
-                        over = True
+                    over = next((cell for cell in (on_pin_access(*box) for box in boxes) if cell), None)
+                    if over:
                         break
-            if over:
+            # A clock net keeps its wires under --hold-clocks, and the
+            # changed cell whose pin access it covers is named instead.
+            if over and args.hold_clocks and net.getSigType() == "CLOCK":
+                clock_blocked.setdefault(over, set()).add(name)
+            elif over:
                 odb.dbWire_destroy(wire)
                 released.append(name)
                 continue
@@ -342,6 +348,11 @@ def hold_session(args):
         held += 1
     if routed:
         sys.exit("route_held: listed nets missing from the scratch database: " + " ".join(sorted(routed)))
+    if clock_blocked:
+        with open(os.path.join(os.path.dirname(os.path.abspath(args.nets)), "clock_blocked.txt"), "w") as handle:
+            handle.write("".join(f"{cell} {' '.join(sorted(nets))}\n" for cell, nets in sorted(clock_blocked.items())))
+        sys.exit("route_held: clock wires on the pin access of changed cells: "
+                 + " ".join(f"{cell} ({' '.join(sorted(nets))})" for cell, nets in sorted(clock_blocked.items())))
     if released:
         with open(args.nets, "w") as handle:
             handle.write("\n".join(sorted(listed | set(released))) + "\n")
@@ -644,8 +655,12 @@ def route(args):
         code, _ = openroad(["-python", os.path.abspath(__file__), "--session", "hold", "--def", args.def_file,
                             "--nets", os.path.join(work, "routed_nets.txt"), "--patches", os.path.join(work, "held_patches.txt"),
                             "--out", os.path.join(work, "held.def")] + sum((["--lef", lef] for lef in lefs), [])
-                           + (["--cells", os.path.abspath(args.cells)] if args.cells else []), log)
+                           + (["--cells", os.path.abspath(args.cells)] if args.cells else [])
+                           + (["--hold-clocks"] if args.hold_clocks else []), log)
         if code != 0:
+            blocked = os.path.join(work, "clock_blocked.txt")
+            if os.path.isfile(blocked):
+                raise RouteError(f"clock wires on changed cells' pin access, listed in {blocked}")
             raise RouteError(f"scratch database failed, see {log}:\n{log_tail(log)}")
         with open(os.path.join(work, "routed_nets.txt")) as handle:
             routed = [line.strip() for line in handle if line.strip()]
@@ -658,7 +673,7 @@ def route(args):
         log = os.path.join(work, f"route_{attempt}.log")
         env = dict(os.environ, ROUTE_HELD_DIR=work, ROUTE_HELD_THREADS=str(args.threads),
                    ROUTE_HELD_LEFS=" ".join(lefs), ROUTE_HELD_DRC=drc_report,
-                   ROUTE_HELD_ANTENNAS=antenna_report, ROUTE_HELD_DIODE=DIODE,
+                   ROUTE_HELD_ANTENNAS=antenna_report, ROUTE_HELD_DIODE="" if args.no_diodes else DIODE,
                    ROUTE_HELD_END_ITER=str(args.end_iteration or "") if attempt == args.attempts
                    else str(EARLY_END_ITERATION))
         code, elapsed = openroad([os.path.join(FLOW, "route_held_route.tcl")], log, env)
@@ -691,6 +706,8 @@ def route(args):
         for net in release:
             if net not in nets:
                 raise RouteError(f"the router names net {net}, which is not in the DEF")
+            if args.hold_clocks and "+ USE CLOCK" in nets[net]:
+                raise RouteError(f"clock net {net} would be routed again ({cause}), see {log}")
         print(f"route_held: held nets routed again ({cause}): {' '.join(release)}")
         for net in release:
             causes.setdefault(net, cause)
@@ -701,6 +718,13 @@ def route(args):
         summary = dict(line.split(None, 1) for line in handle.read().strip().split("\n"))
     violations = count_violations(drc_report)
     antennas = int(summary["antenna_violations"])
+    if antennas and args.no_diodes:
+        with open(antenna_report) as handle:
+            antenna_nets = sorted(set(re.findall(r"^\s*Net:\s*(\S+)", handle.read(), re.M)))
+        if len(antenna_nets) == 0:
+            raise RouteError(f"{antennas} antenna violations, but no net read from {antenna_report}")
+        with open(os.path.join(work, "antenna_nets.txt"), "w") as handle:
+            handle.write("".join(name + "\n" for name in antenna_nets))
     if violations or antennas:
         raise RouteError(f"{violations} DRC violations ({drc_report}), {antennas} antenna violations "
                          f"({antenna_report}) on the routed nets")
@@ -748,6 +772,10 @@ def main():
     parser.add_argument("--end-iteration", type=int, help="the last attempt's last detailed-routing iteration (the router's own default if not given)")
     parser.add_argument("--cells", help="new, resized and moved cells, one a line: held nets over them are routed too")
     parser.add_argument("--base", help="database that the patched DEF came from, for its block properties")
+    parser.add_argument("--hold-clocks", action="store_true",
+                        help="never route a clock net again: a clock wire on a changed cell's pin access fails the run")
+    parser.add_argument("--no-diodes", action="store_true",
+                        help="add no diode: antenna violations fail the run, their nets listed in antenna_nets.txt")
     parser.add_argument("--patches", help=argparse.SUPPRESS)
     parser.add_argument("--session", choices=["hold", "finish"], help=argparse.SUPPRESS)
     args = parser.parse_args()

@@ -103,8 +103,10 @@ foreach inst [$block getInsts] {
 set cells [llength [$block getInsts]]
 set existing {}
 foreach inst [$block getInsts] { dict set existing [$inst getName] 1 }
+# Without a diode (a metal-only change) the violations are left for the
+# caller, which wires spare diodes to their nets.
 set rounds 0
-while {[check_antennas] && $rounds < 3} {
+while {$diode ne "" && [check_antennas] && $rounds < 3} {
     repair_antennas $diode -iterations 1 -ratio_margin 30
     route_clean
     incr rounds

@@ -17,22 +17,16 @@ sdc = ["constraints/gcp_func.sdc"]
 name = "shift"
 sdc = ["constraints/gcp_shift.sdc"]
 
-# Everything but the patch stays as the base layout has it: pins, outline,
-# macros, the clock tree and every base cell's place. The patch adds no
-# register, so the tree gets no new sink. Gates that the patch left without a
-# load are removed, and base cells on the patch's paths that the ECO stage
-# resized and had to move (at most 12) are listed under except as the stage
-# wrote them.
+# Revision 1 is a metal-only change of the base: the patch is wired from the
+# base's spare cells, so every cell keeps its master, place and orientation,
+# fill included, and the clock tree, pins and outline stay as they are.
 [frozen]
 start = "build/gcp/final.odb"
-keep = ["pins", "pin_order", "outline", "clock_tree", "placement"]
+keep = ["pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
 layers = ["met5", "via4"]
-reason = "the ECO patches the routed base database; met5 and its vias carry only the power grid, which the patch does not touch; the cells under except are gates that lost every load to the patch and were removed, and base cells on the patch's paths that were resized for its timing and moved by legalisation"
+reason = "the ECO wires revision 1 from the base's spare cells and changes only contact-to-metal and metal masks; met5 and its vias carry only the power grid, which the patch does not touch"
 # begin: removed gates, written by scripts/eco_except.py from the ECO stage's removed.txt
-except = [
-    '_084322_', '_084323_', '_084324_', '_084325_', '_084327_', '_084332_', '_084333_', '_084334_',
-    '_102867_', '_103148_', '_103149_', 'place13979', '_084394_', 'place14507', 'place16698', 'place18358',
-]
+except = []
 # end: removed gates
 
 # At most 150 cells added or moved by the patch

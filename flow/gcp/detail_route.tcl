@@ -3,7 +3,7 @@
 source flow/gcp/setup.tcl
 source flow/common.tcl
 
-open_stage $build_dir/global_route.odb
+open_stage $build_dir/margin.odb
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Decap

@@ -103,7 +103,7 @@ step patch
 # Dead gates
 # A gate whose outputs drive nothing is removed, and its inputs' drivers are
 # looked at again, until no gate is left dead. The clock tree's dummy loads
-# (clkload*) have no loads by design and stay.
+# (clkload*) have no loads by design and stay, and so do the spare cells.
 set removed {}
 set sweep 1
 while {$sweep} {
@@ -111,7 +111,7 @@ while {$sweep} {
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {[$master isBlock] || [$master getType] ne "CORE"} continue
-        if {[regexp {__(s?df|s?dl|dlx|conb)} [$master getName]]} continue
+        if {[regexp {__(s?df|s?dl|dlx|conb)} [$master getName]] || [string match {spare_*} [$inst getName]]} continue
         set clocked 0
         foreach iterm [$inst getITerms] {
             if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { set clocked 1 }

@@ -28,10 +28,13 @@ while {[gets $channel line] >= 0} {
     dict set base_cells $name [list $master $x $y]
 }
 close $channel
-set channel [open $eco_dir/added.txt]
+# A metal-only revision adds no cell: its patch is the spares that it wired.
+set metal [expr {[setting GCP_ECO_STYLE placement] eq "metal"}]
+set channel [open $eco_dir/[expr {$metal ? "wired.txt" : "added.txt"}]]
 set added {}
-set patch_cells ""
+set patch_cells [expr {$metal ? 0 : ""}]
 while {[gets $channel line] >= 0} {
+    if {$line eq ""} continue
     if {[regexp {^patch (\d+)$} $line -> count]} {
         set patch_cells $count
         continue
@@ -73,9 +76,14 @@ foreach inst [$block getInsts] {
     if {[dict exists $added_names [$inst getName]]} continue
     if {$master eq "sky130_fd_sc_hd__diode_2"} { incr diodes } else { incr routed_repair }
 }
-puts [format "ECO cells: %d added (%d patch, %d repair, %d repair after routing, %d diodes), %d moved, %d resized, %d removed" \
-    $new_cells $patch_cells [expr {[llength $added] - $patch_cells}] $routed_repair $diodes \
-    [llength $moved] $resized $removed]
+if {$metal} {
+    puts [format "ECO cells: %d added, %d moved, %d resized, %d removed, %d spares wired" \
+        $new_cells [llength $moved] $resized $removed [llength $added]]
+} else {
+    puts [format "ECO cells: %d added (%d patch, %d repair, %d repair after routing, %d diodes), %d moved, %d resized, %d removed" \
+        $new_cells $patch_cells [expr {[llength $added] - $patch_cells}] $routed_repair $diodes \
+        [llength $moved] $resized $removed]
+}
 
 # Database, DEF and netlists
 write_db $eco_dir/final.odb

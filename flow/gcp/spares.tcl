@@ -1,12 +1,12 @@
 # Spare cells of gcp, in clusters laid over the globally placed design
 
 set spare_masters(control) {
-    inv_1 2 nand2_1 2 nor2_1 2 and2_1 1 or2_1 2 nor3_1 1 a21oi_1 1 o21ai_0 1 a21o_1 1
+    inv_1 2 nand2_1 2 nor2_1 2 and2_1 2 or2_1 2 nor3_1 1 a21oi_1 3 o21ai_0 1 a21o_1 3
     a21boi_0 3 a21bo_1 3 o21bai_1 1 a22oi_1 1 xor2_1 1 mux2_1 1 mux4_1 2
-    buf_4 1 buf_8 1 dlygate4sd3_1 1 diode_2 2 sdfrtp_1 1
+    buf_4 2 buf_8 2 dlygate4sd3_1 1 diode_2 2 sdfrtp_1 1
 }
 set spare_masters(general) {
-    inv_1 2 nand2_1 2 nor2_1 2 a21oi_1 1 o21ai_0 1 a22oi_1 1 xor2_1 1 mux2_1 1
+    inv_1 2 nand2_1 2 nor2_1 2 a21oi_1 1 o21ai_0 1 a21o_1 1 a22oi_1 1 xor2_1 1 mux2_1 1
     buf_4 1 buf_8 1 dlygate4sd3_1 1 diode_2 1 sdfrtp_1 1
 }
 set spare_pitch(control) [setting GCP_SPARE_PITCH_CONTROL {100 90}]
@@ -85,6 +85,20 @@ set control [list [percentile $control_xs 0.1] [percentile $control_ys 0.1] \
     [percentile $control_xs 0.9] [percentile $control_ys 0.9]]
 puts [format "spares: control region %.1f %.1f %.1f %.1f um" {*}$control]
 
+# The control grid has a point on the arbiter's registers, where the grant,
+# select and stall terms meet.
+set arbiter_xs {}
+set arbiter_ys {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] findMTerm SCD] eq "NULL" || ![string match {u_arb.*} [string map {\\ ""} [$inst getName]]]} continue
+    set box [$inst getBBox]
+    lappend arbiter_xs [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    lappend arbiter_ys [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+if {[llength $arbiter_xs] == 0} { error "no arbiter register found" }
+set arbiter [list [expr {[tcl::mathop::+ {*}$arbiter_xs] / [llength $arbiter_xs]}] \
+    [expr {[tcl::mathop::+ {*}$arbiter_ys] / [llength $arbiter_ys]}]]
+
 # Cell density of the global placement on a 10 um grid
 set bin 10.0
 array set spare_used {}
@@ -135,6 +149,13 @@ foreach kind {control general} {
     set lines [expr {max(1, int(floor(($top - $bottom) / $pitch_y)) + 1)}]
     set x0 [expr {($left + $right - ($columns - 1) * $pitch_x) / 2}]
     set y0 [expr {($bottom + $top - ($lines - 1) * $pitch_y) / 2}]
+    if {$kind eq "control"} {
+        lassign $arbiter arbiter_x arbiter_y
+        set x0 [expr {$arbiter_x - ceil(($arbiter_x - $left) / $pitch_x) * $pitch_x}]
+        set y0 [expr {$arbiter_y - ceil(($arbiter_y - $bottom) / $pitch_y) * $pitch_y}]
+        set columns [expr {int(floor(($right - $x0) / $pitch_x)) + 1}]
+        set lines [expr {int(floor(($top - $y0) / $pitch_y)) + 1}]
+    }
     for {set column 0} {$column < $columns} {incr column} {
         for {set line 0} {$line < $lines} {incr line} {
             set x [expr {$x0 + $column * $pitch_x}]

@@ -1,0 +1,50 @@
+#!/bin/bash
+# Revision 1 wired from the base's spare cells, routed with every other net held
+#
+# An attempt assigns the spares and routes the changed nets. A clock wire on
+# a used spare's pin access makes the router stop and name that spare, which
+# the next attempt leaves out, and an antenna violation gets a spare diode on
+# its net in the next attempt.
+set -euo pipefail
+
+eco=${GCP_ECO_BUILD:-build/eco}
+build=${GCP_BUILD:-build/gcp}
+openroad=${OPENROAD:-openroad}
+python=${PYTHON:-python3}
+attempts=${GCP_ECO_ATTEMPTS:-4}
+
+: > "$eco/excluded.txt"
+: > "$eco/diode_nets.txt"
+for attempt in $(seq 1 "$attempts"); do
+    if ! env GCP_ECO_EXCLUDE="$eco/excluded.txt" GCP_ECO_DIODES="$eco/diode_nets.txt" \
+        "$openroad" -exit -no_init flow/gcp/eco_metal.tcl > "$eco/wire$attempt.log" 2>&1; then
+        tail -20 "$eco/wire$attempt.log"
+        echo "eco attempt $attempt: wiring failed, see $eco/wire$attempt.log"
+        exit 1
+    fi
+    grep -E "^ECO (spares|patched)" "$eco/wire$attempt.log"
+    rm -rf "$eco/route"
+    if "$python" flow/route_held.py --def "$eco/patched.def" --nets "$eco/nets.txt" --cells "$eco/cells.txt" \
+        --out "$eco/routed.odb" --dir "$eco/route" --threads "${GCP_THREADS:-7}" --base "$build/final.odb" \
+        --drc-report "$eco/route_drc.rpt" --antenna-report "$eco/route_antennas.rpt" --hold-clocks --no-diodes \
+        > "$eco/route$attempt.log" 2>&1; then
+        grep "^held route" "$eco/route$attempt.log"
+        cp "$eco/route$attempt.log" "$eco/route.log"
+        echo "eco: wired and routed in attempt $attempt"
+        exit 0
+    fi
+    tail -3 "$eco/route$attempt.log"
+    if [ -s "$eco/route/clock_blocked.txt" ]; then
+        cut -d' ' -f1 "$eco/route/clock_blocked.txt" >> "$eco/excluded.txt"
+        echo "eco attempt $attempt: spares under clock wires left out: $(cut -d' ' -f1 "$eco/route/clock_blocked.txt" | tr '\n' ' ')"
+        rm -f "$eco/route/clock_blocked.txt"
+    elif [ -s "$eco/route/antenna_nets.txt" ]; then
+        cat "$eco/route/antenna_nets.txt" >> "$eco/diode_nets.txt"
+        echo "eco attempt $attempt: spare diodes for $(tr '\n' ' ' < "$eco/route/antenna_nets.txt")"
+    else
+        echo "eco attempt $attempt: routing failed, see $eco/route$attempt.log"
+        exit 1
+    fi
+done
+echo "eco: no clean routing in $attempts attempts"
+exit 1

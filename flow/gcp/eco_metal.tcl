@@ -1,0 +1,109 @@
+# Revision 1 of gcp in metal: the functional patch wired from the base's spare cells
+
+source flow/gcp/setup.tcl
+source flow/common.tcl
+source flow/gcp/spare_wiring.tcl
+package require json
+
+set eco_dir [setting GCP_ECO_BUILD build/eco]
+open_stage $build_dir/final.odb
+set ::clock_tree_built 1
+read_sdc $sdc(func)
+set block [ord::get_db_block]
+
+set channel [open $eco_dir/patch.json]
+set patch [json::json2dict [read $channel]]
+close $channel
+
+# Spares that an earlier attempt gave up, one name a line: a clock wire lay on
+# the pin access of each (flow/route_held.py --hold-clocks)
+set excluded {}
+set exclude_file [setting GCP_ECO_EXCLUDE ""]
+if {$exclude_file ne "" && [file exists $exclude_file]} {
+    set channel [open $exclude_file]
+    foreach name [split [read $channel] \n] {
+        if {[string trim $name] ne ""} { dict set excluded [string trim $name] 1 }
+    }
+    close $channel
+}
+
+# Start state
+set base_cells {}
+foreach inst [$block getInsts] {
+    dict set base_cells [$inst getName] [list [$inst getMaster] {*}[$inst getLocation] [$inst getOrient]]
+}
+step start
+
+set free [spare_inventory $excluded]
+lassign [wire_patch $patch free $eco_dir/spares_used.rpt] assigned touched
+lassign [buffer_patch $assigned free $eco_dir/spares_used.rpt] buffers buffer_nets
+foreach net $buffer_nets { dict set touched $net 1 }
+dict for {cell spare} $buffers { dict set assigned buffer_$cell $spare }
+dict for {cell spare} $assigned {
+    puts [format "ECO spare: %-18s -> %s" $cell [$spare getName]]
+}
+step wiring
+
+# Spare diodes for antennas
+# Each line of GCP_ECO_DIODES names a net that the router left with an
+# antenna violation. The nearest free spare diode to the net's driver joins
+# it, and the router is run again.
+set diode_file [setting GCP_ECO_DIODES ""]
+if {$diode_file ne "" && [file exists $diode_file]} {
+    set channel [open $diode_file]
+    set names [lsort -unique [split [string trim [read $channel]] \n]]
+    close $channel
+    foreach name $names {
+        if {$name eq ""} continue
+        set net [spare_net $name]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { error "antenna net $name has no driver" }
+        lassign [spare_take free sky130_fd_sc_hd__diode_2 {*}[spare_centre [$driver getInst]]] diode distance
+        set old [spare_connect [$diode findITerm DIODE] $net]
+        dict set touched [$old getName] 1
+        dict set touched $name 1
+        dict set assigned antenna_$name $diode
+        puts [format "ECO spare: diode for %-30s -> %-28s %7.1f um from its driver" $name [$diode getName] [microns $distance]]
+    }
+}
+
+# Nothing but wiring changed
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $base_cells $name]} { error "cell $name is new" }
+    lassign [dict get $base_cells $name] master x y orient
+    lassign [$inst getLocation] nx ny
+    if {$master ne [$inst getMaster] || $nx != $x || $ny != $y || $orient ne [$inst getOrient]} {
+        error "cell $name changed master, place or orientation"
+    }
+}
+if {[llength [$block getInsts]] != [dict size $base_cells]} { error "cells were removed" }
+
+# Database for the held-wire router
+# Every net whose pins changed loses its wires. The router routes them and
+# holds every other net's, clock nets included.
+set channel [open $eco_dir/nets.txt w]
+foreach net [lsort [dict keys $touched]] {
+    set found [$block findNet $net]
+    if {$found eq "NULL"} continue
+    if {[$found getSigType] eq "CLOCK"} { error "the patch touches clock net $net" }
+    if {[$found getWire] ne "NULL"} { odb::dbWire_destroy [$found getWire] }
+    puts $channel $net
+}
+close $channel
+set used [lsort -unique [lmap inst [dict values $assigned] {$inst getName}]]
+set channel [open $eco_dir/cells.txt w]
+puts -nonewline $channel [join $used \n]
+close $channel
+set channel [open $eco_dir/wired.txt w]
+puts -nonewline $channel [join $used \n]
+close $channel
+set channel [open $eco_dir/base_cells.txt w]
+dict for {name place} $base_cells {
+    lassign $place master x y
+    puts $channel [list $name [$master getName] $x $y]
+}
+close $channel
+write_def $eco_dir/patched.def
+puts "ECO patched database: [llength $used] spares wired, [dict size $touched] nets to route"
+step patched_def
