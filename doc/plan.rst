@@ -1167,8 +1167,12 @@ median of the placed pins that it connects to. The nearest free spare along
 the axes is taken, takeovers first, and a cell that reads another correction
 cell comes after it. The spares are of the smallest drive, so a corrected
 net with four or more loads, or longer than 60 um, gets a free spare buf_8
-(buf_4 once none is left) within 100 um of its driver, the nets with the
-most loads first. ``spares_used.rpt`` gives each cell's spare and its
+(buf_4 once none is left) within 100 um of its driver. On placement
+estimates, the nets with the worst slack get their buffers first, and the
+loads within 0.2 ns of a net's worst slack stay on its driver while the
+buffer takes the rest, so that the buffer's delay falls on the loads that
+can wait. On run 16's base this took the worst path through the wired patch
+after the margin stage's sizing from -0.592 to -0.261 ns at global routing. ``spares_used.rpt`` gives each cell's spare and its
 distance and each buffer. The spare's inputs leave the tie net for the
 patch's nets and the endpoints move. A gate that loses its loads stays as it is, and no gate is
 removed. Every net whose pins changed loses its wires, and the held-wire

@@ -73,7 +73,7 @@ $(ECO_BUILD)/synth.v: $(ECO_BUILD)/synth.stamp
 
 # The patch: the new cells and the pins that move to them
 $(ECO_BUILD)/patch.json: $(ECO_BUILD)/synth.v $(GCP_BUILD)/final.odb $(wildcard eco/engine/*.py) eco/engine/points.txt eco/engine/engine.mk
-	$(MAKE) -f eco/engine/engine.mk eco-patch ECO_NETLIST=$(ECO_BUILD)/synth.v ECO_PATCH=$@
+	$(MAKE) -f eco/engine/engine.mk eco-patch ECO_LAYOUT=$(GCP_BUILD)/final.v ECO_NETLIST=$(ECO_BUILD)/synth.v ECO_PATCH=$@
 
 # The patched layout
 $(ECO_BUILD)/layout.stamp: $(ECO_BUILD)/patch.json gcp-force

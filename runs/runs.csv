@@ -45,3 +45,7 @@ r15-release,6832041,sign-off base release,4,0.523,0.000,0.065,0,0,617392,signoff
 r15-eco-release,6832041,sign-off revision 1 release,4,0.272,0.000,0.065,0,0,617730,signoff --release SIGNOFF PASS with 32 checks (record compared: 22 of 22)
 r15-clean,6832041,make signoff from a clean clone,4,0.523,0.000,0.065,0,0,617392,THREADS=12 held at 6832041: exit 0 after 10908 s; SIGNOFF PASS gcp 31 checks (lock and record 21 of 21 compared); own checks pass; stages from clock on and final odb def netlists gds equal to run 15 (place.odb 3 cells mirrored)
 r15-clean-eco,6832041,make signoff from a clean clone revision 1,4,0.272,0.000,0.065,0,0,617730,SIGNOFF PASS gcp_eco 32 checks (record 22 of 22 compared); ECO stage 995 s; eco-proof and hand-off SDC checks pass; final odb def netlists gds equal to run 15's revision 1
+r16-place,a4d4c3a,placement,4,0.184,0.000,0.094,,,,894 spares in 31 clusters (7350 um2); chains 1674 registers each; flow gate floorplan check and early sign-off pass
+r16-groute,a4d4c3a,global route,4,0.376,0.000,0.094,0,,,no overflow; C3 read +0.720 ns at ss (first spare placement)
+r16-margin,a4d4c3a,margin (trial of the metal-only patch),4,0.376,0.000,0.094,0,,,worst path through the wired patch -2.415 ns wired and -0.592 ns after sizing 66 base cells; -0.261 ns with buffers by slack (build/gcp12b)
+r16t-fix,a4d4c3a,repair stage without margin stage,4,0.574,0.000,0.084,,,,port-register window 0.560 then 0.417 then 0.344 ns at ss (64 clkbuf_1 pads on 26 registers)

@@ -58,7 +58,8 @@ foreach endpoint [dict get $patch endpoints] {
 global_route -start_incremental
 set free [spare_inventory {}]
 lassign [wire_patch $patch free $margin_dir/spares.rpt] assigned touched
-lassign [buffer_patch $assigned free $margin_dir/spares.rpt] buffers
+estimate_parasitics -placement
+lassign [buffer_patch $assigned free $margin_dir/spares.rpt 1] buffers
 global_route -end_incremental
 estimate_parasitics -global_routing
 set spares [lsort -unique [concat [dict values $assigned] [dict values $buffers]]]

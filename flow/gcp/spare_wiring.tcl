@@ -220,8 +220,11 @@ proc wire_patch {patch free_name report_file} {
 # to four or more loads, or over more than 60 um, gets a free spare buf_8
 # (buf_4 once none is left) within 100 um of it, which then drives those
 # loads. Nets with the most loads go first, and a net with no free buffer in
-# reach keeps its driver. Returns the buffers by correction cell and the nets
-# whose pins changed.
+# reach keeps its driver. With timed set, parasitics must be estimated: the
+# nets with the worst slack go first, and the loads within 0.2 ns of a net's
+# worst slack stay on the driver, unless all do, so that the buffer takes
+# only the loads that can wait. Returns the buffers by correction cell and
+# the nets whose pins changed.
 proc spare_nearest {free master x y reach} {
     set best ""
     set best_distance Inf
@@ -238,7 +241,16 @@ proc spare_nearest {free master x y reach} {
     return [expr {$best_distance <= $reach ? $best : ""}]
 }
 
-proc buffer_patch {assigned free_name report_file} {
+proc load_slack {iterm} {
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set rise [get_property $pin slack_max_rise]
+    set fall [get_property $pin slack_max_fall]
+    if {$rise eq "" || $rise eq "INF"} { set rise 1e9 }
+    if {$fall eq "" || $fall eq "INF"} { set fall 1e9 }
+    return [expr {min($rise, $fall)}]
+}
+
+proc buffer_patch {assigned free_name report_file {timed 0}} {
     upvar $free_name free
     set block [ord::get_db_block]
     set candidates {}
@@ -261,17 +273,17 @@ proc buffer_patch {assigned free_name report_file} {
             set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
                 + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
             if {[llength $loads] == 0 || ([llength $loads] < 4 && $span < [dbu 60])} continue
-            lappend candidates [list $cell $spare $net $loads $span]
+            set worst [expr {$timed ? [tcl::mathfunc::min {*}[lmap load $loads {load_slack $load}]] : -[llength $loads]}]
+            lappend candidates [list $cell $spare $net $loads $span $worst]
         }
     }
-    set candidates [lsort -integer -decreasing -index 4 $candidates]
-    set candidates [lsort -command {apply {{a b} {expr {[llength [lindex $b 3]] - [llength [lindex $a 3]]}}}} $candidates]
+    set candidates [lsort -real -index 5 $candidates]
 
     set buffers {}
     set touched {}
     set report [open $report_file a]
     foreach candidate $candidates {
-        lassign $candidate cell spare net loads span
+        lassign $candidate cell spare net loads span worst
         lassign [spare_centre $spare] x y
         set buffer ""
         foreach master {sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_4} {
@@ -281,6 +293,20 @@ proc buffer_patch {assigned free_name report_file} {
         if {$buffer eq ""} {
             puts $report [format "%-18s no spare buffer within 100 um for %d loads over %.1f um" buffer_$cell [llength $loads] [microns $span]]
             continue
+        }
+        set direct {}
+        if {$timed} {
+            set slacks [lmap load $loads {load_slack $load}]
+            set worst [tcl::mathfunc::min {*}$slacks]
+            set waiting {}
+            foreach load $loads slack $slacks {
+                if {$slack < $worst + 0.2} { lappend direct $load } else { lappend waiting $load }
+            }
+            if {[llength $waiting] == 0} {
+                set direct {}
+            } else {
+                set loads $waiting
+            }
         }
         set master [[$buffer getMaster] getName]
         dict set free $master [lsearch -all -inline -exact -not [dict get $free $master] $buffer]
@@ -294,8 +320,8 @@ proc buffer_patch {assigned free_name report_file} {
         dict set touched [$net getName] 1
         dict set touched [$buffered getName] 1
         dict set touched [$tie getName] 1
-        puts $report [format "%-18s %-26s %-28s buffers %d loads over %.1f um, %.1f um from its driver" \
-            buffer_$cell $master [$buffer getName] [llength $loads] [microns $span] [microns [expr {abs($bx - $x) + abs($by - $y)}]]]
+        puts $report [format "%-18s %-26s %-28s buffers %d loads over %.1f um, %.1f um from its driver, %d critical loads on the driver" \
+            buffer_$cell $master [$buffer getName] [llength $loads] [microns $span] [microns [expr {abs($bx - $x) + abs($by - $y)}]] [llength $direct]]
     }
     close $report
     return [list $buffers [dict keys $touched]]
