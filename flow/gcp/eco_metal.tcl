@@ -36,7 +36,8 @@ step start
 
 set free [spare_inventory $excluded]
 lassign [wire_patch $patch free $eco_dir/spares_used.rpt] assigned touched
-lassign [buffer_patch $assigned free $eco_dir/spares_used.rpt] buffers buffer_nets
+estimate_parasitics -placement
+lassign [buffer_patch $assigned free $eco_dir/spares_used.rpt 1] buffers buffer_nets
 foreach net $buffer_nets { dict set touched $net 1 }
 dict for {cell spare} $buffers { dict set assigned buffer_$cell $spare }
 dict for {cell spare} $assigned {
