@@ -55,6 +55,19 @@ The last three rows are release 1.1's own targets, from the design review (Revie
 for power). The IR figure rests on the SRAMs' typical-only views and ideal met5 sources, so it is
 an estimate.
 
+### Release 1.2 at the head of main
+
+The head of main builds release 1.2, which is not signed off. Its base holds 894 spare cells in 31
+clusters, placed by a rule from the data flow (the plan, Spare cells), and revision 1 is wired from
+them with no cell added, moved, resized or removed (the plan, ECO layout and proof). A margin stage
+after global routing sizes the base's cells on revision 1's paths with the patch wired in a scratch
+session. On run 16 (commit `a4d4c3a`, the [run 16 record](runs/r16_spares.rst)) the worst path
+through the wired patch reads -0.592 ns at ss on global routes after that sizing, -0.261 ns with
+the buffering of commit `c3d336d`, against the 0.35 ns that the stage aims at, and the repair
+rounds bring the port-register window from 0.560 to 0.344 ns by their own reading, which now follows
+sign-off's. No base or revision 1 of 1.2 has been through detailed routing and sign-off together
+yet, so every figure of the table above is still release 1.1's.
+
 ## Closed and open
 
 Every target of the specification and of release 1.1 is met in both revisions, and the pending
@@ -71,6 +84,9 @@ list is empty. These limits stay open (release notes, 1.1, Still open):
 - The deselected-port count of `make power-split` only estimates on a gated pin (0.070 to 0.473 mW).
 - The insertion delay of core_clk is 0.235 ns longer at ss than in 1.0.1 (integration notes, Clocks).
 - The Liberty models cover functional mode only, and the hand-off SDCs need the netlist with its SPEF.
+- Release 1.2: the margin stage misses its 0.35 ns on the stall's complement, whose correction passes
+  six spare cells (run 16), and the sign-off of a 1.2 base and its metal-only revision 1 is still to
+  run.
 
 ## Layout of the repository
 
