@@ -3,7 +3,8 @@
 #
 # An attempt assigns the spares and routes the changed nets. A clock wire on
 # a used spare's pin access makes the router stop and name that spare, which
-# the next attempt leaves out, and an antenna violation gets a spare diode on
+# the next attempt leaves out (so does a clock net in the way of a violation
+# beside a used spare), and an antenna violation gets a spare diode on
 # its net in the next attempt.
 set -euo pipefail
 
@@ -11,7 +12,7 @@ eco=${GCP_ECO_BUILD:-build/eco}
 build=${GCP_BUILD:-build/gcp}
 openroad=${OPENROAD:-openroad}
 python=${PYTHON:-python3}
-attempts=${GCP_ECO_ATTEMPTS:-4}
+attempts=${GCP_ECO_ATTEMPTS:-6}
 
 : > "$eco/excluded.txt"
 : > "$eco/diode_nets.txt"

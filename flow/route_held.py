@@ -14,6 +14,7 @@ DIODE = "sky130_fd_sc_hd__diode_2"
 ATTEMPTS = 5
 EARLY_END_ITERATION = 12
 BIN = 10000
+CLOCK_REACH = 10.0
 
 
 class RouteError(Exception):
@@ -595,6 +596,30 @@ def splice(patched_path, routed_path, routed_names, out_path):
     return len(diodes), len(patched_nets)
 
 
+def near_violations(def_path, cells_path, report, reach):
+    """Changed cells whose origin lies within reach (um) of a violation of the report."""
+    if not cells_path:
+        return []
+    with open(cells_path) as handle:
+        cells = {line.strip() for line in handle if line.strip()}
+    _, sections = read_sections(def_path, ["COMPONENTS", "SPECIALNETS", "NETS"])
+    with open(def_path) as handle:
+        units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", handle.read(), re.M)
+    if units is None:
+        raise RouteError(f"{def_path}: no UNITS DISTANCE")
+    scale = int(units.group(1))
+    places = {}
+    for entry in sections["COMPONENTS"][2]:
+        found = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", entry)
+        if entry_name(entry) in cells and found:
+            places[entry_name(entry)] = (int(found.group(1)) / scale, int(found.group(2)) / scale)
+    with open(report) as handle:
+        boxes = [tuple(map(float, box)) for box in
+                 re.findall(r"bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)", handle.read())]
+    return sorted(cell for cell, (x, y) in places.items()
+                  if any(x1 - reach <= x <= x2 + reach and y1 - reach <= y <= y2 + reach for x1, y1, x2, y2 in boxes))
+
+
 def count_violations(report):
     if not os.path.isfile(report):
         raise RouteError(f"no router DRC report {report}")
@@ -706,8 +731,16 @@ def route(args):
         for net in release:
             if net not in nets:
                 raise RouteError(f"the router names net {net}, which is not in the DEF")
-            if args.hold_clocks and "+ USE CLOCK" in nets[net]:
-                raise RouteError(f"clock net {net} would be routed again ({cause}), see {log}")
+        clocks = [net for net in release if "+ USE CLOCK" in nets[net]]
+        if args.hold_clocks and clocks:
+            # A clock net stays, so the changed cells next to the violations
+            # are named instead, for an assignment without them.
+            blocked = near_violations(args.def_file, args.cells, drc_report, CLOCK_REACH)
+            if not blocked:
+                raise RouteError(f"clock net {' '.join(clocks)} in the way ({cause}) of no changed cell, see {log}")
+            with open(os.path.join(work, "clock_blocked.txt"), "w") as handle:
+                handle.write("".join(f"{cell} {' '.join(clocks)}\n" for cell in blocked))
+            raise RouteError(f"clock net {' '.join(clocks)} in the way ({cause}) of {' '.join(blocked)}, see {log}")
         print(f"route_held: held nets routed again ({cause}): {' '.join(release)}")
         for net in release:
             causes.setdefault(net, cause)
