@@ -1177,9 +1177,10 @@ distance and each buffer. The spare's inputs leave the tie net for the
 patch's nets and the endpoints move. A gate that loses its loads stays as it is, and no gate is
 removed. Every net whose pins changed loses its wires, and the held-wire
 router (Layout runs) routes them with every other net held. It never
-routes a clock net again: a clock wire on a used spare's pin access, or in
-the way of a violation within 10 um of a used spare, stops it and names the
-spare, and the assignment is made again without that spare. The router adds no diode either. A net left with an antenna
+routes a clock net again: a clock wire on a used spare's pin access, or a
+clock or supply net in the way of a violation within 10 um of a used spare,
+stops it and names the spare, and the assignment is made again without
+that spare. The router adds no diode either. A net left with an antenna
 violation gets the nearest free spare diode, and the nets are routed again,
 at most four attempts in all. A round of the base's repair stage then only
 judges, with no port-register padding, and fails the stage on any limit

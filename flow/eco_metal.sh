@@ -3,7 +3,7 @@
 #
 # An attempt assigns the spares and routes the changed nets. A clock wire on
 # a used spare's pin access makes the router stop and name that spare, which
-# the next attempt leaves out (so does a clock net in the way of a violation
+# the next attempt leaves out (so does a clock or supply net in the way of a violation
 # beside a used spare), and an antenna violation gets a spare diode on
 # its net in the next attempt.
 set -euo pipefail

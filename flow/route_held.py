@@ -717,11 +717,14 @@ def route(args):
             if net is None or net in routed:
                 raise RouteError(f"DRT-1231 on {access.group(1)}, which no held net owns, see {log}")
             release = [net]
+            grid = []
             cause = "no access point"
         elif os.path.isfile(blocking):
             with open(blocking) as handle:
-                release = sorted(set(line.strip() for line in handle if line.strip()) - set(routed))
-            if not release:
+                named = set(line.strip() for line in handle if line.strip())
+            release = sorted(named - set(routed) - supplies)
+            grid = sorted(named & supplies)
+            if not release and not (grid and args.hold_clocks):
                 raise RouteError(f"violations between routed nets alone, see {drc_report} and {log}")
             cause = "in the way"
         else:
@@ -731,16 +734,17 @@ def route(args):
         for net in release:
             if net not in nets:
                 raise RouteError(f"the router names net {net}, which is not in the DEF")
-        clocks = [net for net in release if "+ USE CLOCK" in nets[net]]
-        if args.hold_clocks and clocks:
-            # A clock net stays, so the changed cells next to the violations
-            # are named instead, for an assignment without them.
+        # Under --hold-clocks neither a clock net nor the grid is released:
+        # the changed cells next to the violations are named instead, for an
+        # assignment without them.
+        kept = ([net for net in release if "+ USE CLOCK" in nets[net]] + grid) if args.hold_clocks else []
+        if kept:
             blocked = near_violations(args.def_file, args.cells, drc_report, CLOCK_REACH)
             if not blocked:
-                raise RouteError(f"clock net {' '.join(clocks)} in the way ({cause}) of no changed cell, see {log}")
+                raise RouteError(f"held net {' '.join(kept)} in the way ({cause}) of no changed cell, see {log}")
             with open(os.path.join(work, "clock_blocked.txt"), "w") as handle:
-                handle.write("".join(f"{cell} {' '.join(clocks)}\n" for cell in blocked))
-            raise RouteError(f"clock net {' '.join(clocks)} in the way ({cause}) of {' '.join(blocked)}, see {log}")
+                handle.write("".join(f"{cell} {' '.join(kept)}\n" for cell in blocked))
+            raise RouteError(f"held net {' '.join(kept)} in the way ({cause}) of {' '.join(blocked)}, see {log}")
         print(f"route_held: held nets routed again ({cause}): {' '.join(release)}")
         for net in release:
             causes.setdefault(net, cause)
