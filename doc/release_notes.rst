@@ -1,6 +1,56 @@
 Wattlebird-GCP release notes
 ============================
 
+1.2 (in progress, not released)
+-------------------------------
+
+Release 1.2 designs spare cells into the base and makes revision 1 from
+them by wiring alone, so that revision 1's stepping changes only the
+contact-to-metal and metal masks. The head of main holds:
+
+- spare cells in clusters after global placement, by the rule of the plan
+  (Spare cells), checked by the floorplan check;
+- the engine's patch in the spare masters, with spare flip-flops proved
+  constant (the plan, ECO layout and proof);
+- a margin stage that sizes the base's cells on revision 1's paths with the
+  patch wired in a scratch session;
+- a metal-only ECO stage, with ``[frozen]`` holding ``base_layers`` and no
+  exception, and ``make mask-list`` for the stepping's masks;
+- the repair rounds' port-register window read as sign-off reads it.
+
+No 1.2 base and revision 1 have been through sign-off yet. The targets of
+the release and their state (run 16 record):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.1 (run 15)
+     - 1.2 target
+     - 1.2 so far
+   * - revision 1's cells against its base
+     - 43 added, 4 diodes, 8 resized, 4 moved, 12 removed
+     - none added, moved, resized or removed
+     - none, by the stage's own check; sign-off's ``[frozen]`` not run
+   * - core_clk setup at ss
+     - +0.523 / +0.272 ns
+     - at least +0.15 ns
+     - base +0.376 ns at global routing; the worst path through the wired
+       patch -0.261 ns on global routes after the margin stage
+   * - port-register window at ss
+     - 0.453 / 0.455 ns
+     - at most 0.40 ns
+     - 0.344 ns by the repair rounds' reading (run 16 without the margin
+       stage)
+   * - total ``power_mw``
+     - 83.999 / 84.005 mW
+     - at most 85.0 mW
+     - not measured
+   * - C3 read at ss after global routing
+     - +0.468 ns
+     - at least +0.2 ns, positive when routed
+     - +0.720 ns
+
 1.1
 ---
 
