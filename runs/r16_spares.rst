@@ -113,3 +113,74 @@ buffers). The held-wire router with ``--hold-clocks`` stopped twice on
 clock wires over the pin access of used spares, seven of them in cluster
 c17, where the cluster's own spare flop brings a leaf clock net, and the
 assignment was made again without them each time.
+
+The base through detailed routing
+---------------------------------
+
+The base of ``build/gcp12`` (commit ``a4d4c3a``: spares, margin stage with
+the first buffering, the repair rounds' new window reading) went through
+detailed routing (5,323 s with three other runs on the machine), the
+repair stage (1,082 s, three rounds) and fill. The repair rounds read the
+port-register window as 0.541 ns, padded 45 registers with 103 clkbuf_1,
+read 0.392 ns, padded 4 more with 8, and ended at 0.349 ns with setup
++0.377 ns and hold +0.084 ns.
+
+A sign-off run on it, from a scratch configuration that points
+``signoff/gcp.toml``'s files at ``build/gcp12``, passed every check that
+had ended when this record was written: lock, design, size, structure,
+equiv, crossings, antenna, placement, bench, grid, coverage, power,
+parasitics, electrical, slack, corners, exceptions, constrained, sdc, lvs,
+ir, macros, routing, gatesim, mutants and rtl. Structure, equiv and rtl
+thus take the spare flip-flops and gates as they are.
+
+Revision 1 on it
+----------------
+
+The ECO stage (outside make, the commands of ``flow/eco.mk``) wired 47
+spares, 28 patch cells and 19 buffers. The router stopped twice on a clock
+wire over a used spare (``spare_c30_mux4_1_1``, then ``spare_c30_buf_4_1``)
+and routed the third assignment with 0 violations and no antenna violation:
+
+::
+
+    held route: 183 nets routed (100 listed, 83 held nets released: 54 on changed cells'
+    pin access, 0 without an access point, 29 in the way of the router), 77405 held,
+    0 diodes added, 1602 s in the router, 0 violations (1720 s in all)
+
+The judging round then failed the stage, as it must on a miss:
+
+::
+
+    port-register window 0.352 ns at ss
+    fix round 1: 35 slew pins over the limit, 76 over 90%, 4 capacitance pins,
+    setup -0.496 ns, hold 0.085 ns
+
+The worst path is the one that the margin stage named, the stall's
+complement through the copied ``write_request`` cone, the urgent term's
+nor3_1, its buf_8 and the stall's nor2_1 (0.690 ns into a 0.802 ns slew),
+at -0.496 ns against -0.592 ns on global routes. The slew and capacitance
+misses are on base nets that the patch loads across clusters: the write
+index bits at the four mux4_1 selects and the xor2_1 of the
+``write_request`` cone (``_075666_``, ``_075667_``). This is the first
+attempt at the metal-only revision 1, and it misses the +0.15 ns target by
+0.646 ns.
+
+On ``build/gcp12t`` (no margin stage) the stage went through all six
+assignments: four ended on clock or supply wires beside used spares, and
+the last routed with 0 violations but left 10 nets with antenna
+violations, whose spare diodes needed a seventh attempt.
+
+What failed or was not checked
+------------------------------
+
+- Revision 1's setup (-0.496 ns), slew (35 pins) and capacitance (4 pins)
+  after its routing, so it has no final database, no sign-off and no mask
+  list yet.
+- The base's sign-off run had not ended its last checks (clocks, drc and
+  the figures' goals) when this record was written, and it ran from a
+  scratch configuration, not ``make signoff``.
+- The margin stage's buffering by slack (commit ``c3d336d``) reads -0.261 ns
+  on global routes, but no base built with it has been routed yet
+  (``build/gcp12b`` was still in detailed routing).
+- Total power, the clock power and the C3 read on the routed 1.2 base were
+  not read.

@@ -49,3 +49,5 @@ r16-place,a4d4c3a,placement,4,0.184,0.000,0.094,,,,894 spares in 31 clusters (73
 r16-groute,a4d4c3a,global route,4,0.376,0.000,0.094,0,,,no overflow; C3 read +0.720 ns at ss (first spare placement)
 r16-margin,a4d4c3a,margin (trial of the metal-only patch),4,0.376,0.000,0.094,0,,,worst path through the wired patch -2.415 ns wired and -0.592 ns after sizing 66 base cells; -0.261 ns with buffers by slack (build/gcp12b)
 r16t-fix,a4d4c3a,repair stage without margin stage,4,0.574,0.000,0.084,,,,port-register window 0.560 then 0.417 then 0.344 ns at ss (64 clkbuf_1 pads on 26 registers)
+r16-fix,a4d4c3a,repair stage,4,0.377,0.000,0.084,0,0,,window 0.541 then 0.392 then 0.349 ns at ss (111 clkbuf_1 pads on 49 registers); sign-off from a scratch configuration: 26 checks passed before the record
+r16-eco,c3d336d,revision 1 metal-only,4,-0.496,-1.127,0.085,0,0,,47 spares wired; routed with 0 violations in the third assignment; judging round failed on setup and 35 slew and 4 capacitance pins

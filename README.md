@@ -61,12 +61,19 @@ The head of main builds release 1.2, which is not signed off. Its base holds 894
 clusters, placed by a rule from the data flow (the plan, Spare cells), and revision 1 is wired from
 them with no cell added, moved, resized or removed (the plan, ECO layout and proof). A margin stage
 after global routing sizes the base's cells on revision 1's paths with the patch wired in a scratch
-session. On run 16 (commit `a4d4c3a`, the [run 16 record](runs/r16_spares.rst)) the worst path
-through the wired patch reads -0.592 ns at ss on global routes after that sizing, -0.261 ns with
-the buffering of commit `c3d336d`, against the 0.35 ns that the stage aims at, and the repair
-rounds bring the port-register window from 0.560 to 0.344 ns by their own reading, which now follows
-sign-off's. No base or revision 1 of 1.2 has been through detailed routing and sign-off together
-yet, so every figure of the table above is still release 1.1's.
+session. On run 16 (commits `a4d4c3a` to `c3d336d`, the [run 16 record](runs/r16_spares.rst)):
+
+| figure | target | run 16 |
+|---|---|---|
+| base setup at ss after the repair stage | >= +0.15 ns | +0.377 ns (the stage's extraction) |
+| port-register window at ss | <= 0.40 ns | base 0.349 ns, revision 1 0.352 ns (the repair rounds' reading, which follows sign-off's) |
+| revision 1 cells added, moved, resized, removed | none | none; 47 spares wired |
+| revision 1 setup at ss | >= +0.15 ns | -0.496 ns after routing (missed, first attempt) |
+| C3 read at ss after global routing | >= +0.2 ns | +0.720 ns |
+
+A sign-off run on run 16's base passed every check that had ended (26 of them, slack, power, equiv,
+rtl and lvs among them). Revision 1's judging round failed on setup, 35 slew pins and 4 capacitance
+pins, so it has no sign-off yet. Every figure of the first table is still release 1.1's.
 
 ## Closed and open
 
@@ -84,9 +91,11 @@ list is empty. These limits stay open (release notes, 1.1, Still open):
 - The deselected-port count of `make power-split` only estimates on a gated pin (0.070 to 0.473 mW).
 - The insertion delay of core_clk is 0.235 ns longer at ss than in 1.0.1 (integration notes, Clocks).
 - The Liberty models cover functional mode only, and the hand-off SDCs need the netlist with its SPEF.
-- Release 1.2: the margin stage misses its 0.35 ns on the stall's complement, whose correction passes
-  six spare cells (run 16), and the sign-off of a 1.2 base and its metal-only revision 1 is still to
-  run.
+- Release 1.2, revision 1 metal-only: setup -0.496 ns at ss on the stall's complement, whose
+  correction passes five spare cells, and slew and capacitance misses on base nets that the patch
+  loads (run 16, first attempt). The margin stage's buffering by slack reads -0.261 ns on global
+  routes and has not been routed yet.
+- Release 1.2: no `make signoff` of a 1.2 base and revision 1 has run, nor `signoff run --release`.
 
 ## Layout of the repository
 
