@@ -31,17 +31,18 @@ the release and their state (run 16 record):
    * - revision 1's cells against its base
      - 43 added, 4 diodes, 8 resized, 4 moved, 12 removed
      - none added, moved, resized or removed
-     - none, by the stage's own check; sign-off's ``[frozen]`` not run
+     - none, by the stage's own check (47 spares wired); sign-off's
+       ``[frozen]`` not run
    * - core_clk setup at ss
      - +0.523 / +0.272 ns
      - at least +0.15 ns
-     - base +0.376 ns at global routing; the worst path through the wired
-       patch -0.261 ns on global routes after the margin stage
+     - base +0.377 ns after the repair stage; revision 1 -0.496 ns after
+       its routing (the first attempt's margin stage), missed
    * - port-register window at ss
      - 0.453 / 0.455 ns
      - at most 0.40 ns
-     - 0.344 ns by the repair rounds' reading (run 16 without the margin
-       stage)
+     - 0.349 ns in the base and 0.352 ns in revision 1, by the repair
+       rounds' reading
    * - total ``power_mw``
      - 83.999 / 84.005 mW
      - at most 85.0 mW

@@ -92,7 +92,7 @@ list is empty. These limits stay open (release notes, 1.1, Still open):
 - The insertion delay of core_clk is 0.235 ns longer at ss than in 1.0.1 (integration notes, Clocks).
 - The Liberty models cover functional mode only, and the hand-off SDCs need the netlist with its SPEF.
 - Release 1.2, revision 1 metal-only: setup -0.496 ns at ss on the stall's complement, whose
-  correction passes five spare cells, and slew and capacitance misses on base nets that the patch
+  correction passes four spare cells, and slew and capacitance misses on base nets that the patch
   loads (run 16, first attempt). The margin stage's buffering by slack reads -0.261 ns on global
   routes and has not been routed yet.
 - Release 1.2: no `make signoff` of a 1.2 base and revision 1 has run, nor `signoff run --release`.
