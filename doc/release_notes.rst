@@ -36,17 +36,17 @@ the release and their state (run 16 record):
    * - core_clk setup at ss
      - +0.523 / +0.272 ns
      - at least +0.15 ns
-     - base +0.377 ns after the repair stage; revision 1 -0.496 ns after
-       its routing (the first attempt's margin stage), missed
+     - base +0.376 ns (sign-off); revision 1 -0.496 ns after its routing
+       (the first attempt's margin stage), missed
    * - port-register window at ss
      - 0.453 / 0.455 ns
      - at most 0.40 ns
-     - 0.349 ns in the base and 0.352 ns in revision 1, by the repair
-       rounds' reading
+     - 0.350 ns in the base (sign-off) and 0.352 ns in revision 1 (the
+       repair rounds' reading)
    * - total ``power_mw``
      - 83.999 / 84.005 mW
      - at most 85.0 mW
-     - not measured
+     - base 84.574 mW; revision 1 not measured
    * - C3 read at ss after global routing
      - +0.468 ns
      - at least +0.2 ns, positive when routed

@@ -126,12 +126,26 @@ read 0.392 ns, padded 4 more with 8, and ended at 0.349 ns with setup
 +0.377 ns and hold +0.084 ns.
 
 A sign-off run on it, from a scratch configuration that points
-``signoff/gcp.toml``'s files at ``build/gcp12``, passed every check that
-had ended when this record was written: lock, design, size, structure,
-equiv, crossings, antenna, placement, bench, grid, coverage, power,
-parasitics, electrical, slack, corners, exceptions, constrained, sdc, lvs,
-ir, macros, routing, gatesim, mutants and rtl. Structure, equiv and rtl
-thus take the spare flip-flops and gates as they are.
+``signoff/gcp.toml``'s files at ``build/gcp12``, ended ``SIGNOFF FAIL gcp12
+(not signed off): 30 passed; failed: record``. The record check failed
+only because ``runs/signoff.csv`` has no row for the scratch name, and every
+other check passed: structure, equiv and rtl take the spare flip-flops and
+gates as they are, and drc and lvs pass with them. Its figures against
+release 1.1's base:
+
+==========================  ===========  ===========
+figure                      run 15       run 16
+==========================  ===========  ===========
+setup at ss                 +0.523 ns    +0.376 ns
+hold                        +0.065 ns    +0.084 ns
+port-register window (ss)   0.453 ns     0.350 ns
+clock network power         11.550 mW    11.958 mW
+total power                 83.999 mW    84.574 mW
+==========================  ===========  ===========
+
+Sign-off's window, 0.350 ns set by ``u_decide.ret_count[3]_reg``, is within
+1 ps of the repair stage's own last reading (0.349 ns), where run 15's
+rounds read the same registers 0.14 ns late.
 
 Revision 1 on it
 ----------------
@@ -176,11 +190,11 @@ What failed or was not checked
 - Revision 1's setup (-0.496 ns), slew (35 pins) and capacitance (4 pins)
   after its routing, so it has no final database, no sign-off and no mask
   list yet.
-- The base's sign-off run had not ended its last checks (clocks, drc and
-  the figures' goals) when this record was written, and it ran from a
-  scratch configuration, not ``make signoff``.
+- The base's sign-off ran from a scratch configuration, not ``make
+  signoff``, so its record check could not pass and no ``--release`` run was
+  made.
 - The margin stage's buffering by slack (commit ``c3d336d``) reads -0.261 ns
   on global routes, but no base built with it has been routed yet
   (``build/gcp12b`` was still in detailed routing).
-- Total power, the clock power and the C3 read on the routed 1.2 base were
-  not read.
+- The C3 read on the routed 1.2 base was not read, and revision 1's power
+  was not measured.

@@ -51,3 +51,4 @@ r16-margin,a4d4c3a,margin (trial of the metal-only patch),4,0.376,0.000,0.094,0,
 r16t-fix,a4d4c3a,repair stage without margin stage,4,0.574,0.000,0.084,,,,port-register window 0.560 then 0.417 then 0.344 ns at ss (64 clkbuf_1 pads on 26 registers)
 r16-fix,a4d4c3a,repair stage,4,0.377,0.000,0.084,0,0,,window 0.541 then 0.392 then 0.349 ns at ss (111 clkbuf_1 pads on 49 registers); sign-off from a scratch configuration: 26 checks passed before the record
 r16-eco,c3d336d,revision 1 metal-only,4,-0.496,-1.127,0.085,0,0,,47 spares wired; routed with 0 violations in the third assignment; judging round failed on setup and 35 slew and 4 capacitance pins
+r16-signoff,a4d4c3a,sign-off base (scratch configuration),4,0.376,0.000,0.084,0,0,625700,SIGNOFF FAIL: 30 passed and only record failed (no row for the scratch name); port-register window 0.350 ns; power 84.574 mW; clock network 11.958 mW

@@ -65,14 +65,15 @@ session. On run 16 (commits `a4d4c3a` to `c3d336d`, the [run 16 record](runs/r16
 
 | figure | target | run 16 |
 |---|---|---|
-| base setup at ss after the repair stage | >= +0.15 ns | +0.377 ns (the stage's extraction) |
-| port-register window at ss | <= 0.40 ns | base 0.349 ns, revision 1 0.352 ns (the repair rounds' reading, which follows sign-off's) |
+| base setup at ss (sign-off) | >= +0.15 ns | +0.376 ns |
+| port-register window at ss | <= 0.40 ns | base 0.350 ns (sign-off), revision 1 0.352 ns (the repair rounds' reading) |
+| total power_mw | <= 85.0 mW | base 84.574 mW (sign-off) |
 | revision 1 cells added, moved, resized, removed | none | none; 47 spares wired |
 | revision 1 setup at ss | >= +0.15 ns | -0.496 ns after routing (missed, first attempt) |
 | C3 read at ss after global routing | >= +0.2 ns | +0.720 ns |
 
-A sign-off run on run 16's base passed every check that had ended (26 of them, slack, power, equiv,
-rtl and lvs among them). Revision 1's judging round failed on setup, 35 slew pins and 4 capacitance
+A sign-off run on run 16's base, from a scratch configuration, passed 30 checks and failed only its
+record check, for which the scratch name has no row. Revision 1's judging round failed on setup, 35 slew pins and 4 capacitance
 pins, so it has no sign-off yet. Every figure of the first table is still release 1.1's.
 
 ## Closed and open
