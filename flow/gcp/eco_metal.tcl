@@ -39,7 +39,14 @@ lassign [wire_patch $patch free $eco_dir/spares_used.rpt] assigned touched
 estimate_parasitics -placement
 lassign [buffer_patch $assigned free $eco_dir/spares_used.rpt 1] buffers buffer_nets
 foreach net $buffer_nets { dict set touched $net 1 }
+estimate_parasitics -placement
+foreach net [strengthen_patch assigned free $eco_dir/spares_used.rpt [setting GCP_STEPPING_MARGIN 0.35]] {
+    dict set touched $net 1
+}
 dict for {cell spare} $buffers { dict set assigned buffer_$cell $spare }
+lassign [fix_patch_loads $assigned free $eco_dir/spares_used.rpt 0] load_nets
+foreach net $load_nets { dict set touched $net 1 }
+foreach buffer $::spare_load_buffers { dict set assigned load_[$buffer getName] $buffer }
 dict for {cell spare} $assigned {
     puts [format "ECO spare: %-18s -> %s" $cell [$spare getName]]
 }

@@ -55,14 +55,20 @@ foreach endpoint [dict get $patch endpoints] {
 }
 
 # Patch wired
+set margin [setting GCP_STEPPING_MARGIN 0.35]
 global_route -start_incremental
 set free [spare_inventory {}]
 lassign [wire_patch $patch free $margin_dir/spares.rpt] assigned touched
 estimate_parasitics -placement
 lassign [buffer_patch $assigned free $margin_dir/spares.rpt 1] buffers
+estimate_parasitics -placement
+strengthen_patch assigned free $margin_dir/spares.rpt $margin
+dict for {cell spare} $buffers { dict set assigned buffer_$cell $spare }
+lassign [fix_patch_loads $assigned free $margin_dir/spares.rpt 1] load_nets load_resized
+puts "margin: [llength $load_resized] base drivers of patch-loaded nets resized, [llength $::spare_load_buffers] spare buffers on them"
 global_route -end_incremental
 estimate_parasitics -global_routing
-set spares [lsort -unique [concat [dict values $assigned] [dict values $buffers]]]
+set spares [lsort -unique [concat [dict values $assigned] $::spare_load_buffers]]
 step wiring
 
 proc patch_pins {cells} {
@@ -107,7 +113,6 @@ tee -file $margin_dir/patch_paths.rpt -quiet [list report_checks -through [patch
 # rounds, setup repair resizes the base's combinational cells on the worst
 # such paths, with every other cell held and no buffer added. The spares keep
 # their masters, since a metal-only revision cannot change them.
-set margin [setting GCP_STEPPING_MARGIN 0.35]
 proc path_cells {margin} {
     set found {}
     set paths [find_timing_paths -through [patch_pins $::spares] -path_delay max -group_path_count 100 \

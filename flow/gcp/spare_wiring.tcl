@@ -6,6 +6,7 @@
 
 set ::spare_undo {}
 set ::spare_new_nets {}
+set ::spare_load_buffers {}
 
 proc spare_connect {iterm net} {
     set inst [$iterm getInst]
@@ -47,6 +48,7 @@ proc spare_undo_all {} {
     foreach net $::spare_new_nets { odb::dbNet_destroy $net }
     set ::spare_undo {}
     set ::spare_new_nets {}
+    set ::spare_load_buffers {}
 }
 
 proc spare_centre {inst} {
@@ -325,4 +327,242 @@ proc buffer_patch {assigned free_name report_file {timed 0}} {
     }
     close $report
     return [list $buffers [dict keys $touched]]
+}
+
+# Stronger spares
+# A correction cell is written in the smallest drive of its function, but a
+# cell that takes over a base net drives what the base sized a stronger cell
+# for. With parasitics estimated, the cells whose output has less than margin
+# of setup slack, worst first, are tried on the nearest free spare of the
+# same function and a larger drive within reach (inv_4 for inv_1, nor2_4 for
+# nor2_1 and so on). A move is kept only where the slack at the cell's output
+# improves. Returns the nets whose pins changed.
+proc spare_function {master} {
+    if {[regexp {^(.*)_([0-9]+)$} $master -> function drive]} { return [list $function $drive] }
+    return [list $master 0]
+}
+
+proc spare_original_net {iterm} {
+    foreach change $::spare_undo {
+        lassign $change kind object old
+        if {$kind eq "iterm" && $object eq $iterm} { return $old }
+    }
+    return [$iterm getNet]
+}
+
+proc spare_reconnect {iterm net} {
+    set held [expr {$net ne "NULL" && [$net isDoNotTouch]}]
+    if {$held} { $net setDoNotTouch 0 }
+    if {$net eq "NULL"} {
+        set old [$iterm getNet]
+        lappend ::spare_undo [list iterm $iterm $old]
+        if {$old ne "NULL"} { $iterm disconnect }
+    } else {
+        spare_connect $iterm $net
+    }
+    if {$held} { $net setDoNotTouch 1 }
+}
+
+# Moves every signal connection of spare old to spare new, and puts old's
+# pins back on the nets it had at the start. Returns the nets touched.
+proc spare_move {old new} {
+    set touched {}
+    foreach iterm [$old getITerms] {
+        if {!([$iterm isInputSignal] || [$iterm isOutputSignal])} continue
+        set net [$iterm getNet]
+        set original [spare_original_net $iterm]
+        if {$net eq $original} continue
+        set target [$new findITerm [[$iterm getMTerm] getName]]
+        if {$target eq "NULL"} { error "[$new getName] has no pin [[$iterm getMTerm] getName]" }
+        spare_reconnect $iterm $original
+        set tie [spare_connect $target $net]
+        foreach touched_net [list $net $original $tie] {
+            if {$touched_net ne "NULL"} { dict set touched [$touched_net getName] 1 }
+        }
+    }
+    $old setDoNotTouch 1
+    return [dict keys $touched]
+}
+
+proc spare_output_slack {inst} {
+    set worst 1e9
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            set worst [expr {min($worst, [load_slack $iterm])}]
+        }
+    }
+    return $worst
+}
+
+proc strengthen_patch {assigned_name free_name report_file margin {reach 60}} {
+    upvar $assigned_name assigned
+    upvar $free_name free
+    set touched {}
+    set candidates {}
+    dict for {cell spare} $assigned {
+        set slack [spare_output_slack $spare]
+        if {$slack < $margin} { lappend candidates [list $cell $slack] }
+    }
+    set report [open $report_file a]
+    foreach candidate [lsort -real -index 1 $candidates] {
+        lassign $candidate cell
+        set spare [dict get $assigned $cell]
+        set before [spare_output_slack $spare]
+        lassign [spare_function [[$spare getMaster] getName]] function drive
+        lassign [spare_centre $spare] x y
+        set stronger ""
+        set stronger_drive Inf
+        dict for {master list} $free {
+            lassign [spare_function $master] other other_drive
+            if {$other ne $function || $other_drive <= $drive || $other_drive > $stronger_drive} continue
+            set found [spare_nearest $free $master $x $y [dbu $reach]]
+            if {$found ne ""} {
+                set stronger $found
+                set stronger_drive $other_drive
+            }
+        }
+        if {$stronger eq ""} continue
+        set master [[$stronger getMaster] getName]
+        dict set free $master [lsearch -all -inline -exact -not [dict get $free $master] $stronger]
+        set nets [spare_move $spare $stronger]
+        estimate_parasitics -placement
+        set after [spare_output_slack $stronger]
+        if {$after > $before} {
+            dict set assigned $cell $stronger
+            dict lappend free [[$spare getMaster] getName] $spare
+            foreach net $nets { dict set touched $net 1 }
+            puts $report [format "%-18s %-26s %-28s stronger spare for %s, slack at its output %.3f -> %.3f ns" \
+                $cell $master [$stronger getName] [$spare getName] $before $after]
+        } else {
+            spare_move $stronger $spare
+            estimate_parasitics -placement
+            dict lappend free $master $stronger
+            puts $report [format "%-18s %-26s %-28s not taken, slack at the output %.3f -> %.3f ns" \
+                $cell $master [$stronger getName] $before $after]
+        }
+    }
+    close $report
+    return [dict keys $touched]
+}
+
+# Base nets that the patch loads
+# A base net that gains patch loads can miss the slew or capacitance limit at
+# ss. Where the net's driver is a base cell and sizing is allowed (the base's
+# margin step), the driver takes the next drive of its function. Otherwise, or
+# where the driver still misses, the nearest free spare buf_4 (buf_8 once none
+# is left) within 100 um of the patch loads drives them. Returns the nets
+# touched and the base cells resized.
+proc spare_limit_pins {kind limit} {
+    set pins {}
+    if {$kind eq "slew"} {
+        set_max_transition $limit [current_design]
+        sta::redirect_string_begin
+        report_check_types -max_slew -violators -scenes ss
+    } else {
+        sta::redirect_string_begin
+        report_check_types -max_capacitance -violators
+    }
+    set text [sta::redirect_string_end]
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+            lappend pins [string map {\\ {}} $pin]
+        } elseif {[regexp {VIOLATED} $line]} {
+            error "$kind report: unparsed line: $line"
+        }
+    }
+    return $pins
+}
+
+proc spare_stronger_master {master} {
+    if {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_([0-9]+)$} $master -> function drive]} { return "" }
+    foreach next {1 2 4 6 8 12 16} {
+        if {$next <= $drive} continue
+        set cell [get_lib_cells -quiet */${function}_$next]
+        if {[llength $cell] > 0 && ![get_property [lindex $cell 0] dont_use]} { return [get_name [lindex $cell 0]] }
+    }
+    return ""
+}
+
+proc fix_patch_loads {assigned free_name report_file sizing {slew_limit 0.75}} {
+    upvar $free_name free
+    set block [ord::get_db_block]
+    set spares {}
+    dict for {cell spare} $assigned { dict set spares [$spare getName] 1 }
+    set touched {}
+    set resized {}
+    set report [open $report_file a]
+    for {set pass 1} {$pass <= 3} {incr pass} {
+        estimate_parasitics -placement
+        set pins [concat [spare_limit_pins slew [expr {0.9 * $slew_limit}]] [spare_limit_pins capacitance 0]]
+        set_max_transition $slew_limit [current_design]
+        set nets {}
+        foreach pin $pins {
+            set iterm [$block findITerm $pin]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+            set net [$iterm getNet]
+            if {[$net getSigType] ne "SIGNAL"} continue
+            set patch_loads {}
+            foreach other [$net getITerms] {
+                if {[$other isInputSignal] && [dict exists $spares [[$other getInst] getName]]} { lappend patch_loads $other }
+            }
+            if {[llength $patch_loads] == 0} continue
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || [dict exists $spares [[$driver getInst] getName]]} continue
+            dict set nets [$net getName] [list $net $driver $patch_loads]
+        }
+        if {[dict size $nets] == 0} break
+        set changed 0
+        dict for {name entry} $nets {
+            lassign $entry net driver patch_loads
+            set inst [$driver getInst]
+            set master [$inst getMaster]
+            if {$sizing && ![$master isSequential] && ![$inst isDoNotTouch] && ![string match {spare_*} [$inst getName]]} {
+                set stronger [spare_stronger_master [$master getName]]
+                if {$stronger ne "" && ![dict exists $resized [$inst getName]]} {
+                    puts $report [format "%-18s base driver %s %s -> %s for the patch loads" load_$name [$inst getName] [$master getName] $stronger]
+                    replace_cell [$inst getName] $stronger
+                    dict set resized [$inst getName] 1
+                    dict set touched $name 1
+                    incr changed
+                    continue
+                }
+            }
+            set xs {}
+            set ys {}
+            foreach load $patch_loads {
+                lassign [spare_centre [$load getInst]] x y
+                lappend xs $x
+                lappend ys $y
+            }
+            set x [spare_median $xs]
+            set y [spare_median $ys]
+            set buffer ""
+            foreach candidate {sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_8} {
+                set buffer [spare_nearest $free $candidate $x $y [dbu 100]]
+                if {$buffer ne ""} break
+            }
+            if {$buffer eq ""} {
+                puts $report [format "%-18s no spare buffer within 100 um for %d patch loads" load_$name [llength $patch_loads]]
+                continue
+            }
+            set buffer_master [[$buffer getMaster] getName]
+            dict set free $buffer_master [lsearch -all -inline -exact -not [dict get $free $buffer_master] $buffer]
+            set buffered [odb::dbNet_create $block "${name}_patch"]
+            lappend ::spare_new_nets $buffered
+            foreach load $patch_loads { spare_connect $load $buffered }
+            set tie [spare_connect [$buffer findITerm A] $net]
+            spare_connect [$buffer findITerm X] $buffered
+            dict set spares [$buffer getName] 1
+            dict set touched $name 1
+            dict set touched [$buffered getName] 1
+            dict set touched [$tie getName] 1
+            lappend ::spare_load_buffers $buffer
+            puts $report [format "%-18s %-26s %-28s buffers %d patch loads of base net %s" \
+                load_$name $buffer_master [$buffer getName] [llength $patch_loads] $name]
+            incr changed
+        }
+        if {$changed == 0} break
+    }
+    close $report
+    return [list [dict keys $touched] [dict keys $resized]]
 }

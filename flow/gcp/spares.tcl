@@ -3,10 +3,12 @@
 set spare_masters(control) {
     inv_1 2 nand2_1 2 nor2_1 2 and2_1 2 or2_1 2 nor3_1 1 a21oi_1 3 o21ai_0 1 a21o_1 3
     a21boi_0 3 a21bo_1 3 o21bai_1 1 a22oi_1 1 xor2_1 1 mux2_1 1 mux4_1 2
+    inv_4 1 nand2_4 1 nor2_4 1 or2_4 1
     buf_4 2 buf_8 2 dlygate4sd3_1 1 diode_2 2 sdfrtp_1 1
 }
 set spare_masters(general) {
     inv_1 2 nand2_1 2 nor2_1 2 a21oi_1 1 o21ai_0 1 a21o_1 1 a22oi_1 1 xor2_1 1 mux2_1 1
+    inv_4 1 nor2_4 1
     buf_4 1 buf_8 1 dlygate4sd3_1 1 diode_2 1 sdfrtp_1 1
 }
 set spare_pitch(control) [setting GCP_SPARE_PITCH_CONTROL {100 90}]
