@@ -833,6 +833,9 @@ which must be made in one level of logic where it sits on a timed path:
    * - new state
      - a register on the nearest clock leaf and in a chain
      - sdfrtp_1
+   * - a corrected net that a base cell of drive 2 to 8 drove before
+     - the same gate, strong enough for the base's loads
+     - inv_4, nand2_4, nor2_4, or2_4
    * - long nets, hold and antennas
      - a stronger driver, a delay, a diode on a net
      - buf_4, buf_8, dlygate4sd3_1, diode_2
@@ -841,7 +844,13 @@ Each cluster holds one of two mixes. A control cluster can correct the
 grant and port select of one and a half lanes in both polarities, with or
 without an inverted input (three each of a21boi_0, a21bo_1, a21oi_1 and
 a21o_1), pick among four twice (two mux4_1) and drive two corrected nets
-that reach several clusters or a buffer tree (two each of buf_4 and buf_8):
+that reach several clusters or a buffer tree (two each of buf_4 and buf_8).
+A correction that takes over a stall or grant net drives what the base gave
+a cell of drive 2 to 8, and a spare of drive 1 there costs about half a
+nanosecond at ss: run 16's first revision 1 lost 0.56 ns in a nor2_1 with a
+0.64 ns output slew and 0.42 ns in an inv_1 on the stall's complement. Each
+control cluster therefore also holds one each of inv_4, nand2_4, nor2_4 and
+or2_4, and each general cluster one inv_4 and one nor2_4:
 
 .. list-table::
    :header-rows: 1
@@ -851,12 +860,13 @@ that reach several clusters or a buffer tree (two each of buf_4 and buf_8):
    * - control
      - inv_1 2, nand2_1 2, nor2_1 2, and2_1 2, or2_1 2, nor3_1 1, a21oi_1 3,
        o21ai_0 1, a21o_1 3, a21boi_0 3, a21bo_1 3, o21bai_1 1, a22oi_1 1,
-       xor2_1 1, mux2_1 1, mux4_1 2, buf_4 2, buf_8 2, dlygate4sd3_1 1,
-       diode_2 2, sdfrtp_1 1 and the tie (39 cells)
+       xor2_1 1, mux2_1 1, mux4_1 2, inv_4 1, nand2_4 1, nor2_4 1, or2_4 1,
+       buf_4 2, buf_8 2, dlygate4sd3_1 1, diode_2 2, sdfrtp_1 1 and the tie
+       (43 cells)
    * - general
      - inv_1 2, nand2_1 2, nor2_1 2, a21oi_1 1, o21ai_0 1, a21o_1 1,
-       a22oi_1 1, xor2_1 1, mux2_1 1, buf_4 1, buf_8 1, dlygate4sd3_1 1,
-       diode_2 1, sdfrtp_1 1 and the tie (18 cells)
+       a22oi_1 1, xor2_1 1, mux2_1 1, inv_4 1, nor2_4 1, buf_4 1, buf_8 1,
+       dlygate4sd3_1 1, diode_2 1, sdfrtp_1 1 and the tie (20 cells)
 
 Control clusters sit on a 100 by 90 um pitch over the control region, the
 box from the 10th to the 90th percentile of the registers of the lane front
@@ -1172,8 +1182,21 @@ estimates, the nets with the worst slack get their buffers first, and the
 loads within 0.2 ns of a net's worst slack stay on its driver while the
 buffer takes the rest, so that the buffer's delay falls on the loads that
 can wait. On run 16's base this took the worst path through the wired patch
-after the margin stage's sizing from -0.592 to -0.261 ns at global routing. ``spares_used.rpt`` gives each cell's spare and its
-distance and each buffer. The spare's inputs leave the tie net for the
+after the margin stage's sizing from -0.592 to -0.261 ns at global routing.
+Then each correction cell with less than the stepping margin (below) at its
+output, worst first, is tried on the nearest free spare of its function and
+a larger drive within 60 um (inv_4 for inv_1, nor2_4 for nor2_1), and the
+move is kept only where the slack at its output improves. Last, a base net
+that the patch loads and that is over 90% of the slew limit (0.75 ns) or
+over the capacitance limit at ss gets the nearest free spare buf_4 (buf_8
+once none is left) within 100 um of the patch loads, which then drives
+them; in the margin stage the net's base driver first takes the next drive
+of its function. Run 16's first revision 1 failed its judging round on 35
+such slew pins and 4 capacitance pins; on run 16's second base the margin
+stage resized the four drivers concerned (two xor2_1, an o31ai_1 and a
+nor2_1) and buffered three of the nets. ``spares_used.rpt`` gives each
+cell's spare and its distance, each buffer and each move to a stronger
+spare. The spare's inputs leave the tie net for the
 patch's nets and the endpoints move. A gate that loses its loads stays as it is, and no gate is
 removed. Every net whose pins changed loses its wires, and the held-wire
 router (Layout runs) routes them with every other net held. It never

@@ -283,11 +283,11 @@ eco-metal-fault: $(ECO_BUILD)/final.odb
 	    echo "eco-metal-fault: the router failed without naming $$register, see $(ECO_GUARD_DIR)/route.log"; status=1; \
 	else echo "eco-metal-fault: the router stopped on the clock wire over $$register"; fi; \
 	$(PYTHON) -c "import json, re, sys; patch = json.load(open(sys.argv[1])); cell = patch['cells'][0]; \
-	    cell['master'] = re.sub(r'_[0-9]+$$', '_4', cell['master']); json.dump(patch, open(sys.argv[2], 'w'))" \
+	    cell['master'] = re.sub(r'_[0-9]+$$', '_2', cell['master']); json.dump(patch, open(sys.argv[2], 'w'))" \
 	    $(ECO_BUILD)/patch.json $(ECO_GUARD_DIR)/wire/patch.json; \
 	if env GCP_ECO_BUILD=$(ECO_GUARD_DIR)/wire $(OPENROAD) -exit -no_init flow/gcp/eco_metal.tcl > $(ECO_GUARD_DIR)/wire.log 2>&1; then \
 	    echo "eco-metal-fault: the wiring accepted a master that no spare offers"; status=1; \
-	elif ! grep -q "no free spare sky130_fd_sc_hd__.*_4" $(ECO_GUARD_DIR)/wire.log; then \
+	elif ! grep -q "no free spare sky130_fd_sc_hd__.*_2" $(ECO_GUARD_DIR)/wire.log; then \
 	    echo "eco-metal-fault: the wiring failed otherwise, see $(ECO_GUARD_DIR)/wire.log"; status=1; \
 	else echo "eco-metal-fault: the wiring refused $$(grep -m1 -o 'no free spare [^ ]*' $(ECO_GUARD_DIR)/wire.log)"; fi; \
 	exit $$status

@@ -490,6 +490,7 @@ proc fix_patch_loads {assigned free_name report_file sizing {slew_limit 0.75}} {
     dict for {cell spare} $assigned { dict set spares [$spare getName] 1 }
     set touched {}
     set resized {}
+    set buffered_nets {}
     set report [open $report_file a]
     for {set pass 1} {$pass <= 3} {incr pass} {
         estimate_parasitics -placement
@@ -505,7 +506,7 @@ proc fix_patch_loads {assigned free_name report_file sizing {slew_limit 0.75}} {
             foreach other [$net getITerms] {
                 if {[$other isInputSignal] && [dict exists $spares [[$other getInst] getName]]} { lappend patch_loads $other }
             }
-            if {[llength $patch_loads] == 0} continue
+            if {[llength $patch_loads] == 0 || [dict exists $buffered_nets [$net getName]]} continue
             set driver [$net getFirstOutput]
             if {$driver eq "NULL" || [dict exists $spares [[$driver getInst] getName]]} continue
             dict set nets [$net getName] [list $net $driver $patch_loads]
@@ -548,11 +549,14 @@ proc fix_patch_loads {assigned free_name report_file sizing {slew_limit 0.75}} {
             set buffer_master [[$buffer getMaster] getName]
             dict set free $buffer_master [lsearch -all -inline -exact -not [dict get $free $buffer_master] $buffer]
             set buffered [odb::dbNet_create $block "${name}_patch"]
+            if {$buffered eq "NULL"} { error "net ${name}_patch exists" }
             lappend ::spare_new_nets $buffered
             foreach load $patch_loads { spare_connect $load $buffered }
             set tie [spare_connect [$buffer findITerm A] $net]
             spare_connect [$buffer findITerm X] $buffered
             dict set spares [$buffer getName] 1
+            dict set buffered_nets $name 1
+            dict set buffered_nets [$buffered getName] 1
             dict set touched $name 1
             dict set touched [$buffered getName] 1
             dict set touched [$tie getName] 1
