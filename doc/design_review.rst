@@ -674,3 +674,26 @@ sign-off's ``[frozen]`` rules before any work, are named N.
        the pin fronts in the gaps between macros.
      - the floorplan check on the placed base; the C3 read after global
        routing
+   * - N6
+     - Spares of drive 1 cost the stall path about a nanosecond where a
+       correction takes over a net that the base drove with a cell of drive
+       2 to 8: run 16's first revision 1 read -0.496 ns at ss, with 0.42 ns
+       in an inv_1 and 0.56 ns in a nor2_1 (0.64 ns output slew).
+     - major
+     - Each control cluster holds one inv_4, nand2_4, nor2_4 and or2_4 and
+       each general cluster an inv_4 and a nor2_4, and the margin and ECO
+       stages move a correction with less than the stepping margin at its
+       output to the nearest stronger spare of its function where that
+       improves its slack (the plan, Spare cells, and ECO layout and proof).
+     - the margin stage's report; revision 1's judging round and sign-off
+       at ss
+   * - N7
+     - Patch loads on base nets break the slew and capacitance limits: run
+       16's first revision 1 failed its judging round on 35 slew pins (the
+       spare mux4_1 selects on two xor2_1 outputs) and 4 capacitance pins.
+     - major
+     - A base net that the patch loads over 90% of the slew limit or over
+       the capacitance limit gets a stronger base driver in the margin
+       stage and a spare buffer for the patch loads in both stages.
+     - the margin stage's report (``spares.rpt``); revision 1's judging
+       round

@@ -75,6 +75,13 @@ if {$diode_file ne "" && [file exists $diode_file]} {
     }
 }
 
+# Free spare gates are dont_touch again, as in the base
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match {spare_*} $name] || [string match {spare_*_tie} $name]} continue
+    if {[[$inst getMaster] findMTerm SCD] eq "NULL" && [spare_free $inst]} { $inst setDoNotTouch 1 }
+}
+
 # Nothing but wiring changed
 foreach inst [$block getInsts] {
     set name [$inst getName]

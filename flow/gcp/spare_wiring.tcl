@@ -364,7 +364,10 @@ proc spare_reconnect {iterm net} {
 }
 
 # Moves every signal connection of spare old to spare new, and puts old's
-# pins back on the nets it had at the start. Returns the nets touched.
+# pins back on the nets it had at the start. Old stays without dont_touch
+# while the session may move it again: the margin stage's undo restores it,
+# and the ECO stage sets it on every free spare gate at the end. Returns the
+# nets touched.
 proc spare_move {old new} {
     set touched {}
     foreach iterm [$old getITerms] {
@@ -380,7 +383,6 @@ proc spare_move {old new} {
             if {$touched_net ne "NULL"} { dict set touched [$touched_net getName] 1 }
         }
     }
-    $old setDoNotTouch 1
     return [dict keys $touched]
 }
 
