@@ -660,8 +660,10 @@ sign-off's ``[frozen]`` rules before any work, are named N.
        either changes the clock network that the stepping must keep.
      - major
      - Revision 1's rounds only judge the window, and the router with
-       ``--hold-clocks`` never routes a clock net again: it names the spare
-       under a clock wire, and the assignment is made again without it.
+       ``--hold-clocks`` names the spare under a clock wire, or nearest a
+       violation that a clock net takes part in, and the assignment is made
+       again without it. Only a clock net in the way with no used spare
+       within 10 um is routed again, its cells, places and sinks unchanged.
      - ``make eco-metal-fault`` (a register named as a changed cell stops
        the router); ``[frozen]`` clock_tree and the clocks check on revision
        1

@@ -1199,11 +1199,16 @@ cell's spare and its distance, each buffer and each move to a stronger
 spare. The spare's inputs leave the tie net for the
 patch's nets and the endpoints move. A gate that loses its loads stays as it is, and no gate is
 removed. Every net whose pins changed loses its wires, and the held-wire
-router (Layout runs) routes them with every other net held. It never
-routes a clock net again: a clock wire on a used spare's pin access, or a
-clock or supply net in the way of a violation within 10 um of a used spare,
-stops it and names the spare, and the assignment is made again without
-that spare. The router adds no diode either. A net left with an antenna
+router (Layout runs) routes them with every other net held. A clock wire
+on a used spare's pin access, or a clock or supply net in the way of a
+violation within 10 um of a used spare, stops it and names the spare
+nearest each such violation, and the assignment is made again without
+that spare. A clock net in the way of violations with no used spare within
+10 um is routed again, since no other assignment would clear it: sign-off's
+``[frozen]`` clock_tree keeps the tree's cells, places and sinks, and the
+judging round times its new wires. (Run 16's second base lost its first
+revision 1 on such a net after naming all fourteen used spares of one
+cluster.) The router adds no diode either. A net left with an antenna
 violation gets the nearest free spare diode, and the nets are routed again,
 at most four attempts in all. A round of the base's repair stage then only
 judges, with no port-register padding, and fails the stage on any limit

@@ -596,8 +596,11 @@ def splice(patched_path, routed_path, routed_names, out_path):
     return len(diodes), len(patched_nets)
 
 
-def near_violations(def_path, cells_path, report, reach):
-    """Changed cells whose origin lies within reach (um) of a violation of the report."""
+def near_violations(def_path, cells_path, report, reach, nets=None):
+    """For each violation of the report, the changed cell whose origin lies
+    nearest to it, within reach (um) along each axis. With nets, only the
+    violations that one of those nets takes part in count, or all of them if
+    none does."""
     if not cells_path:
         return []
     with open(cells_path) as handle:
@@ -614,10 +617,30 @@ def near_violations(def_path, cells_path, report, reach):
         if entry_name(entry) in cells and found:
             places[entry_name(entry)] = (int(found.group(1)) / scale, int(found.group(2)) / scale)
     with open(report) as handle:
-        boxes = [tuple(map(float, box)) for box in
-                 re.findall(r"bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)", handle.read())]
-    return sorted(cell for cell, (x, y) in places.items()
-                  if any(x1 - reach <= x <= x2 + reach and y1 - reach <= y <= y2 + reach for x1, y1, x2, y2 in boxes))
+        text = handle.read()
+    boxes = []
+    named = []
+    wanted = {net.replace("\\", "") for net in nets} if nets else set()
+    for block in re.split(r"(?=violation type:)", text):
+        found = re.search(r"bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)", block)
+        if found is None:
+            continue
+        box = tuple(map(float, found.groups()))
+        boxes.append(box)
+        sources = {name.replace("\\", "") for name in re.findall(r"net:(\S+)", block)}
+        if sources & wanted:
+            named.append(box)
+    chosen = set()
+    for x1, y1, x2, y2 in named or boxes:
+        best = None
+        for cell, (x, y) in places.items():
+            dx = max(x1 - x, 0.0, x - x2)
+            dy = max(y1 - y, 0.0, y - y2)
+            if dx <= reach and dy <= reach and (best is None or dx + dy < best[0]):
+                best = (dx + dy, cell)
+        if best is not None:
+            chosen.add(best[1])
+    return sorted(chosen)
 
 
 def count_violations(report):
@@ -734,14 +757,23 @@ def route(args):
         for net in release:
             if net not in nets:
                 raise RouteError(f"the router names net {net}, which is not in the DEF")
-        # Under --hold-clocks neither a clock net nor the grid is released:
-        # the changed cells next to the violations are named instead, for an
-        # assignment without them.
+        # Under --hold-clocks neither a clock net nor the grid is released
+        # where a changed cell lies within reach of the violations: the cell
+        # nearest each violation is named instead, for an assignment without
+        # it.
         kept = ([net for net in release if "+ USE CLOCK" in nets[net]] + grid) if args.hold_clocks else []
         if kept:
-            blocked = near_violations(args.def_file, args.cells, drc_report, CLOCK_REACH)
-            if not blocked:
+            blocked = near_violations(args.def_file, args.cells, drc_report, CLOCK_REACH, kept)
+            if not blocked and not grid:
+                # A clock net in the way away from every changed cell is
+                # routed again rather than given up: [frozen] keeps the
+                # tree's cells, places and sinks, and the judging round
+                # times the new wires.
+                print(f"route_held: held clock nets routed again (in the way of no changed cell): {' '.join(kept)}")
+                kept = []
+            elif not blocked:
                 raise RouteError(f"held net {' '.join(kept)} in the way ({cause}) of no changed cell, see {log}")
+        if kept:
             with open(os.path.join(work, "clock_blocked.txt"), "w") as handle:
                 handle.write("".join(f"{cell} {' '.join(kept)}\n" for cell in blocked))
             raise RouteError(f"held net {' '.join(kept)} in the way ({cause}) of {' '.join(blocked)}, see {log}")
