@@ -60,7 +60,9 @@ pin-order: place
 # finished, its sign-off and own checks (signoff-rev0) run beside revision
 # 1's layout, sign-off and own checks (signoff-rev1), which read only the
 # base's final database. Every check runs even when an earlier one fails,
-# and the target fails if any did.
+# and the target fails if any did. A record run gives both sign-offs
+# --record: make signoff SIGNOFF='signoff run signoff/gcp.toml --record'
+# ECO_SIGNOFF='signoff run signoff/gcp_eco.toml --record'.
 signoff:
 	$(MAKE) gds views THREADS=$(THREADS)
 	@status=0; \
@@ -76,7 +78,7 @@ signoff-rev0:
 signoff-rev1:
 	@status=0; \
 	$(MAKE) eco-gds handoff-rev1 THREADS=$(THREADS) || status=1; \
-	signoff run signoff/gcp_eco.toml --out build/signoff-eco -j $(THREADS) || status=1; \
+	$(ECO_SIGNOFF) --out build/signoff-eco -j $(THREADS) || status=1; \
 	for check in eco-own-checks eco-checks eco-proof handoff-sdc-check-rev1 mask-list; do $(MAKE) -k $$check THREADS=$(THREADS) || status=1; done; \
 	echo "make signoff-rev1: exit $$status"; exit $$status
 
