@@ -662,8 +662,10 @@ sign-off's ``[frozen]`` rules before any work, are named N.
      - Revision 1's rounds only judge the window, and the router with
        ``--hold-clocks`` names the spare under a clock wire, or nearest a
        violation that a clock net takes part in, and the assignment is made
-       again without it. Only a clock net in the way with no used spare
-       within 10 um is routed again, its cells, places and sinks unchanged.
+       again without it, in the first two attempts. A clock net in the way
+       with no used spare within 10 um, and from the third attempt any clock
+       net in the way, is routed again, its cells, places and sinks
+       unchanged.
      - ``make eco-metal-fault`` (a register named as a changed cell stops
        the router); ``[frozen]`` clock_tree and the clocks check on revision
        1

@@ -1204,13 +1204,15 @@ on a used spare's pin access, or a clock or supply net in the way of a
 violation within 10 um of a used spare, stops it and names the spare
 nearest each such violation, and the assignment is made again without
 that spare. A clock net in the way of violations with no used spare within
-10 um is routed again, since no other assignment would clear it: sign-off's
-``[frozen]`` clock_tree keeps the tree's cells, places and sinks, and the
-judging round times its new wires. (Run 16's second base lost its first
-revision 1 on such a net after naming all fourteen used spares of one
-cluster.) The router adds no diode either. A net left with an antenna
+10 um is routed again, since no other assignment would clear it, and so is
+any clock net in the way from the third attempt on, so that the patch is not
+pushed ever further from its nets: sign-off's ``[frozen]`` clock_tree keeps
+the tree's cells, places and sinks, and the judging round times the new
+wires. The grid is never routed again. (On run 16's second base, revision 1
+lost all fourteen used spares of one cluster to one violation, and then
+failed on a clock net with no spare near.) The router adds no diode either. A net left with an antenna
 violation gets the nearest free spare diode, and the nets are routed again,
-at most four attempts in all. A round of the base's repair stage then only
+at most six attempts in all. A round of the base's repair stage then only
 judges, with no port-register padding, and fails the stage on any limit
 missed, a register more than 0.40 ns from its clock's mean among them. The
 sign-off configuration ``gcp_eco`` holds the result to the base under

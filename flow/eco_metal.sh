@@ -1,10 +1,11 @@
 #!/bin/bash
 # Revision 1 wired from the base's spare cells, routed with every other net held
 #
-# An attempt assigns the spares and routes the changed nets. A clock wire on
-# a used spare's pin access makes the router stop and name that spare, which
-# the next attempt leaves out (so does a clock or supply net in the way of a violation
-# beside a used spare), and an antenna violation gets a spare diode on
+# An attempt assigns the spares and routes the changed nets. In the first
+# attempts a clock wire on a used spare's pin access makes the router stop
+# and name that spare, which the next attempt leaves out (so does a clock or
+# supply net in the way of a violation beside a used spare); later attempts
+# route such a clock net again. An antenna violation gets a spare diode on
 # its net in the next attempt.
 set -euo pipefail
 
@@ -13,6 +14,11 @@ build=${GCP_BUILD:-build/gcp}
 openroad=${OPENROAD:-openroad}
 python=${PYTHON:-python3}
 attempts=${GCP_ECO_ATTEMPTS:-6}
+# Attempts up to this one hold every clock wire and leave out the spares that
+# clock wires block; later ones route a clock net in the way again, its
+# cells, places and sinks unchanged, rather than push the patch further from
+# its nets.
+hold_clock_attempts=${GCP_ECO_HOLD_CLOCK_ATTEMPTS:-2}
 
 : > "$eco/excluded.txt"
 : > "$eco/diode_nets.txt"
@@ -25,9 +31,11 @@ for attempt in $(seq 1 "$attempts"); do
     fi
     grep -E "^ECO (spares|patched)" "$eco/wire$attempt.log"
     rm -rf "$eco/route"
+    hold_clocks=--hold-clocks
+    if [ "$attempt" -gt "$hold_clock_attempts" ]; then hold_clocks=""; fi
     if "$python" flow/route_held.py --def "$eco/patched.def" --nets "$eco/nets.txt" --cells "$eco/cells.txt" \
         --out "$eco/routed.odb" --dir "$eco/route" --threads "${GCP_THREADS:-7}" --base "$build/final.odb" \
-        --drc-report "$eco/route_drc.rpt" --antenna-report "$eco/route_antennas.rpt" --hold-clocks --no-diodes \
+        --drc-report "$eco/route_drc.rpt" --antenna-report "$eco/route_antennas.rpt" $hold_clocks --no-diodes \
         > "$eco/route$attempt.log" 2>&1; then
         grep "^held route" "$eco/route$attempt.log"
         cp "$eco/route$attempt.log" "$eco/route.log"

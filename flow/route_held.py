@@ -747,7 +747,7 @@ def route(args):
                 named = set(line.strip() for line in handle if line.strip())
             release = sorted(named - set(routed) - supplies)
             grid = sorted(named & supplies)
-            if not release and not (grid and args.hold_clocks):
+            if not release and not grid:
                 raise RouteError(f"violations between routed nets alone, see {drc_report} and {log}")
             cause = "in the way"
         else:
@@ -757,11 +757,15 @@ def route(args):
         for net in release:
             if net not in nets:
                 raise RouteError(f"the router names net {net}, which is not in the DEF")
-        # Under --hold-clocks neither a clock net nor the grid is released
+        # The grid is never released, nor under --hold-clocks a clock net,
         # where a changed cell lies within reach of the violations: the cell
         # nearest each violation is named instead, for an assignment without
-        # it.
-        kept = ([net for net in release if "+ USE CLOCK" in nets[net]] + grid) if args.hold_clocks else []
+        # it. Without --hold-clocks that happens only when the grid alone is
+        # in the way.
+        if args.hold_clocks:
+            kept = [net for net in release if "+ USE CLOCK" in nets[net]] + grid
+        else:
+            kept = [] if release else grid
         if kept:
             blocked = near_violations(args.def_file, args.cells, drc_report, CLOCK_REACH, kept)
             if not blocked and not grid:
