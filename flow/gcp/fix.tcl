@@ -159,6 +159,28 @@ set over_limit [slew_violators $slew_limit]
 set over_margin [slew_violators [expr {0.9 * $slew_limit}]]
 set_max_transition $slew_limit [current_design]
 set capacitance [capacitance_violators]
+# Antennas
+# Nets that the route stage's antenna rounds left over the ratio (run 17: two
+# nets at 419 and 538 against 400 side area) lose their wires in an editing
+# round and are routed again by the held-wire router, which adds diodes
+# where they still need them.
+proc antenna_violators {report} {
+    check_antennas -report_file $report
+    set nets {}
+    set net ""
+    set channel [open $report]
+    foreach line [split [read $channel] "\n"] {
+        if {[regexp {^\s*Net:\s*(\S+)} $line -> name]} {
+            set net [string map {\\ {}} $name]
+        } elseif {[string match {*(VIOLATED)*} $line]} {
+            if {$net eq ""} { error "antenna report: a violation before any net in $report" }
+            dict set nets $net 1
+        }
+    }
+    close $channel
+    return [dict keys $nets]
+}
+set antennas [antenna_violators $round_dir/antennas_before.rpt]
 set_case_analysis 0 [get_ports scan_en]
 set setup [sta::worst_slack -max -scene ss]
 set hold [sta::worst_slack -min -scene ff]
@@ -167,18 +189,19 @@ set status [open $round_dir/status w]
 puts $status "slew over the limit: [llength $over_limit] [lrange $over_limit 0 9]"
 puts $status "slew over 90%: [llength $over_margin]"
 puts $status "capacitance over the limit: [llength $capacitance] [lrange $capacitance 0 9]"
+puts $status "antenna nets: [llength $antennas] $antennas"
 puts $status [format "setup %.3f ns at ss, hold %.3f ns at ff" $setup $hold]
 close $status
-puts [format "fix round %d: %d slew pins over the limit, %d over 90%%, %d capacitance pins, setup %.3f ns, hold %.3f ns" \
-    $round [llength $over_limit] [llength $over_margin] [llength $capacitance] $setup $hold]
+puts [format "fix round %d: %d slew pins over the limit, %d over 90%%, %d capacitance pins, %d antenna nets, setup %.3f ns, hold %.3f ns" \
+    $round [llength $over_limit] [llength $over_margin] [llength $capacitance] [llength $antennas] $setup $hold]
 proc round_result {round_dir result} {
     set out [open $round_dir/result w]
     puts $out $result
     close $out
     puts "fix round [file tail $round_dir]: $result"
 }
-set within [expr {[llength $over_limit] == 0 && [llength $capacitance] == 0 && $setup >= 0 && $hold >= 0}]
-if {[llength $over_margin] == 0 && [llength $capacitance] == 0 && $setup >= $setup_margin && $hold >= 0 && $early == 0} {
+set within [expr {[llength $over_limit] == 0 && [llength $capacitance] == 0 && [llength $antennas] == 0 && $setup >= 0 && $hold >= 0}]
+if {[llength $over_margin] == 0 && [llength $capacitance] == 0 && [llength $antennas] == 0 && $setup >= $setup_margin && $hold >= 0 && $early == 0} {
     round_result $round_dir clean
     exit 0
 }
@@ -189,7 +212,7 @@ if {[llength $over_margin] == 0 && [llength $capacitance] == 0 && $setup >= $set
 # routing of every net (GCP_FIX_ROUTER=full), which moves slews and slack
 # again, and pins between 90% and 100% alone do not pay for one (run 13's
 # second round: 0 pins over the limit, 39 over 90%, setup +0.278 ns).
-if {[llength $over_limit] == 0 && [llength $capacitance] == 0 && $setup >= $setup_margin && $hold >= 0 && $early == 0} {
+if {[llength $over_limit] == 0 && [llength $capacitance] == 0 && [llength $antennas] == 0 && $setup >= $setup_margin && $hold >= 0 && $early == 0} {
     round_result $round_dir within
     exit 0
 }
@@ -202,7 +225,7 @@ if {[setting GCP_FIX_LAST 0]} {
     }
     round_result $round_dir failed
     error "fix: limits missed after the last round: [llength $over_limit] slew pins ([lrange $over_limit 0 9]),\
-        [llength $capacitance] capacitance pins ([lrange $capacitance 0 9]), setup $setup ns, hold $hold ns, $early port registers early, $padded padded"
+        [llength $capacitance] capacitance pins ([lrange $capacitance 0 9]), [llength $antennas] antenna nets, setup $setup ns, hold $hold ns, $early port registers early, $padded padded"
 }
 step violations
 
@@ -326,7 +349,11 @@ foreach inst [$block getInsts] {
         if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set touched [$net getName] 1 }
     }
 }
-puts "fix cells: [llength $changed] new or resized, $moved moved or resized in all, [dict size $touched] nets routed again"
+foreach net $antennas {
+    if {[$block findNet $net] eq "NULL"} { error "antenna net $net is not in the database" }
+    dict set touched $net 1
+}
+puts "fix cells: [llength $changed] new or resized, $moved moved or resized in all, [dict size $touched] nets routed again ([llength $antennas] for antennas)"
 step legalisation
 
 # Patched database for the held-wire router
