@@ -39,8 +39,11 @@ lassign [wire_patch $patch free $eco_dir/spares_used.rpt] assigned touched
 estimate_parasitics -placement
 lassign [buffer_patch $assigned free $eco_dir/spares_used.rpt 1] buffers buffer_nets
 foreach net $buffer_nets { dict set touched $net 1 }
+# Placement estimates read the patch's paths 0.6 to 1.2 ns better than global
+# routes did in the margin stage (run 17), so a cell is tried on a stronger
+# spare while its output has less than the stepping margin plus 1 ns.
 estimate_parasitics -placement
-foreach net [strengthen_patch assigned free $eco_dir/spares_used.rpt [setting GCP_STEPPING_MARGIN 0.35]] {
+foreach net [strengthen_patch assigned free $eco_dir/spares_used.rpt [expr {[setting GCP_STEPPING_MARGIN 0.35] + 1.0}]] {
     dict set touched $net 1
 }
 dict for {cell spare} $buffers { dict set assigned buffer_$cell $spare }
