@@ -171,7 +171,7 @@ proc antenna_violators {report} {
     set channel [open $report]
     foreach line [split [read $channel] "\n"] {
         if {[regexp {^\s*Net:\s*(\S+)} $line -> name]} {
-            set net [string map {\\ {}} $name]
+            set net $name
         } elseif {[string match {*(VIOLATED)*} $line]} {
             if {$net eq ""} { error "antenna report: a violation before any net in $report" }
             dict set nets $net 1
@@ -350,8 +350,10 @@ foreach inst [$block getInsts] {
     }
 }
 foreach net $antennas {
-    if {[$block findNet $net] eq "NULL"} { error "antenna net $net is not in the database" }
-    dict set touched $net 1
+    set found [$block findNet $net]
+    if {$found eq "NULL"} { set found [$block findNet [string map {\\ {}} $net]] }
+    if {$found eq "NULL"} { error "antenna net $net is not in the database" }
+    dict set touched [$found getName] 1
 }
 puts "fix cells: [llength $changed] new or resized, $moved moved or resized in all, [dict size $touched] nets routed again ([llength $antennas] for antennas)"
 step legalisation
