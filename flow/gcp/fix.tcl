@@ -164,23 +164,33 @@ set capacitance [capacitance_violators]
 # nets at 419 and 538 against 400 side area) lose their wires in an editing
 # round and are routed again by the held-wire router, which adds diodes
 # where they still need them.
+# A gate whose own pin is over the ratio also takes drive 4 of its function,
+# since drives 1 and 2 share one input stage in most of the library's
+# functions (and2_1 and and2_2: 0.126 um2 at B, and2_4: 0.2475 um2); the
+# route stage's diodes left u_bin.gen_tilt[0].level[15] at 420 against 400.
 proc antenna_violators {report} {
     check_antennas -report_file $report
     set nets {}
+    set gates {}
     set net ""
+    set pin ""
     set channel [open $report]
     foreach line [split [read $channel] "\n"] {
         if {[regexp {^\s*Net:\s*(\S+)} $line -> name]} {
             set net $name
+            set pin ""
+        } elseif {[regexp {^\s*Pin:\s*(\S+)} $line -> name]} {
+            set pin $name
         } elseif {[string match {*(VIOLATED)*} $line]} {
-            if {$net eq ""} { error "antenna report: a violation before any net in $report" }
+            if {$net eq "" || $pin eq ""} { error "antenna report: a violation before any net and pin in $report" }
             dict set nets $net 1
+            dict set gates [string map {\\ {}} [file dirname $pin]] 1
         }
     }
     close $channel
-    return [dict keys $nets]
+    return [list [dict keys $nets] [dict keys $gates]]
 }
-set antennas [antenna_violators $round_dir/antennas_before.rpt]
+lassign [antenna_violators $round_dir/antennas_before.rpt] antennas antenna_gates
 set_case_analysis 0 [get_ports scan_en]
 set setup [sta::worst_slack -max -scene ss]
 set hold [sta::worst_slack -min -scene ff]
@@ -304,6 +314,15 @@ puts "slew drivers upsized: $upsized, repeaters: $repeaters"
 # Setup and hold
 # Setup is repaired by sizing alone, since a new net has no extracted wire in
 # this round. Hold takes delay buffers with scan_en free.
+foreach name $antenna_gates {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [[$inst getMaster] isSequential]} continue
+    if {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_([0-9]+)$} [[$inst getMaster] getName] -> function drive] || $drive >= 4} continue
+    set cell [get_lib_cells -quiet */${function}_4]
+    if {[llength $cell] == 0 || [get_property [lindex $cell 0] dont_use]} continue
+    puts "antenna: $name [[$inst getMaster] getName] -> [get_name [lindex $cell 0]]"
+    replace_cell $name [get_name [lindex $cell 0]]
+}
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap \
     -skip_buffering -skip_gate_cloning -skip_buffer_removal
