@@ -166,8 +166,12 @@ set capacitance [capacitance_violators]
 # where they still need them.
 # A gate whose own pin is over the ratio also takes drive 4 of its function,
 # since drives 1 and 2 share one input stage in most of the library's
-# functions (and2_1 and and2_2: 0.126 um2 at B, and2_4: 0.2475 um2); the
-# route stage's diodes left u_bin.gen_tilt[0].level[15] at 420 against 400.
+# functions (and2_1 and and2_2: 0.126 um2 at B, and2_4: 0.2475 um2). A pin
+# of a register, or of a gate that has no larger input, on a signal net gets
+# a buf_6 beside it (0.495 um2 at A), which then takes the long wire: run
+# 17's diodes left u_bin.gen_tilt[0].level[15] at 420 against 400 on a scan
+# flop's SCD pin (0.159 um2 at every drive). A clock net is only routed
+# again.
 proc antenna_violators {report} {
     check_antennas -report_file $report
     set nets {}
@@ -184,7 +188,7 @@ proc antenna_violators {report} {
         } elseif {[string match {*(VIOLATED)*} $line]} {
             if {$net eq "" || $pin eq ""} { error "antenna report: a violation before any net and pin in $report" }
             dict set nets $net 1
-            dict set gates [string map {\\ {}} [file dirname $pin]] 1
+            dict set gates $pin 1
         }
     }
     close $channel
@@ -314,14 +318,32 @@ puts "slew drivers upsized: $upsized, repeaters: $repeaters"
 # Setup and hold
 # Setup is repaired by sizing alone, since a new net has no extracted wire in
 # this round. Hold takes delay buffers with scan_en free.
-foreach name $antenna_gates {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [[$inst getMaster] isSequential]} continue
-    if {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_([0-9]+)$} [[$inst getMaster] getName] -> function drive] || $drive >= 4} continue
-    set cell [get_lib_cells -quiet */${function}_4]
-    if {[llength $cell] == 0 || [get_property [lindex $cell 0] dont_use]} continue
-    puts "antenna: $name [[$inst getMaster] getName] -> [get_name [lindex $cell 0]]"
-    replace_cell $name [get_name [lindex $cell 0]]
+set antenna_buffers 0
+foreach pin_name $antenna_gates {
+    set iterm [$block findITerm [string map {\\ {}} $pin_name]]
+    if {$iterm eq "NULL"} { set iterm [$block findITerm $pin_name] }
+    if {$iterm eq "NULL"} { error "antenna pin $pin_name is not in the database" }
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
+    set cell {}
+    if {![$master isSequential] && [regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_([0-9]+)$} [$master getName] -> function drive] && $drive < 4} {
+        set cell [get_lib_cells -quiet */${function}_4]
+    }
+    if {[llength $cell] > 0 && ![get_property [lindex $cell 0] dont_use]} {
+        puts "antenna: $name [$master getName] -> [get_name [lindex $cell 0]]"
+        replace_cell $name [get_name [lindex $cell 0]]
+        continue
+    }
+    incr antenna_buffers
+    set box [$iterm getBBox]
+    set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set net_name [[$iterm getNet] getName]
+    puts [format "antenna: buf_6 on %s for %s at (%.1f, %.1f)" $net_name $pin_name $x $y]
+    insert_buffer -net $net_name -load_pins [get_pins $pin_name] -buffer_cell sky130_fd_sc_hd__buf_6 -location [list $x $y] \
+        -buffer_name fix_antenna_${round}_$antenna_buffers -net_name fix_antenna_net_${round}_$antenna_buffers
 }
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap \
