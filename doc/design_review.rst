@@ -701,3 +701,17 @@ sign-off's ``[frozen]`` rules before any work, are named N.
        stage and a spare buffer for the patch loads in both stages.
      - the margin stage's report (``spares.rpt``); revision 1's judging
        round
+   * - N8
+     - Antenna repair on a clock leaf net breaks its slew: run 17's route
+       stage left a core_clk leaf net and a signal net over the antenna
+       ratio, which the repair rounds passed by; once the rounds routed
+       them again, the leaf net carried four diodes and eleven of its pins
+       read 0.7501 to 0.7510 ns at ss against the 0.75 ns limit in
+       sign-off, which the rounds' own extraction read within it.
+     - major
+     - Open. The rounds count antenna nets as a missed limit and give a
+       register pin a buf_6 (done); a clock net's antenna still needs a
+       repair that adds no load to the leaf (a jumper, or a diode at the
+       clock gate's pin in place of the router's), and the rounds' slew
+       check needs margin on clock nets.
+     - sign-off's electrical check on the base

@@ -887,7 +887,8 @@ and their neighbours by a few sites. On the placement of run 16 this gives
 16 control and 15 general clusters, 894 cells of 7,350 um2 (0.12% of the
 core) with 31 flip-flops, and the floorplan check finds four clusters
 within 150 um of the arbiter's registers with 12 a21boi_0, 12 a21bo_1 and
-8 mux4_1. The check also holds
+8 mux4_1. With the drive-4 gates, run 17's placement holds 988 spares of
+8,213 um2 in the same 31 clusters. The check also holds
 every spare to its keep-outs, its tie nets and its dont_touch setting.
 
 

@@ -16,10 +16,18 @@ contact-to-metal and metal masks. The head of main holds:
   patch wired in a scratch session;
 - a metal-only ECO stage, with ``[frozen]`` holding ``base_layers`` and no
   exception, and ``make mask-list`` for the stepping's masks;
-- the repair rounds' port-register window read as sign-off reads it.
+- the repair rounds' port-register window read as sign-off reads it;
+- drive-4 spares for the stall and grant class, with a move of a
+  correction to a stronger spare, and spare buffers or stronger base
+  drivers for base nets that the patch loads (run 17);
+- repair rounds that route antenna nets again and buffer a register pin
+  over the antenna ratio (run 17).
 
-No 1.2 base and revision 1 have been through sign-off yet. The targets of
-the release and their state (run 16 record):
+Run 17's base (commit ``405fbc0``) went through ``signoff run --record``
+and failed only ``electrical``, on one clock leaf net by at most 1.0 ps of
+slew (design review, N8); its record row was not committed. No revision 1
+has been through sign-off. The targets of the release and their state (run
+16 and run 17 records):
 
 .. list-table::
    :header-rows: 1
@@ -31,26 +39,28 @@ the release and their state (run 16 record):
    * - revision 1's cells against its base
      - 43 added, 4 diodes, 8 resized, 4 moved, 12 removed
      - none added, moved, resized or removed
-     - none, by the stage's own check (47 spares wired); sign-off's
-       ``[frozen]`` not run
+     - none, by the stage's own check (run 16: 47 spares wired; run 17:
+       49 to 51); sign-off's ``[frozen]`` not run
    * - core_clk setup at ss
      - +0.523 / +0.272 ns
      - at least +0.15 ns
-     - base +0.376 ns (sign-off); revision 1 -0.496 ns after its routing
-       (the first attempt's margin stage), missed
+     - base +0.581 ns (run 17, sign-off); revision 1 -0.496 ns after its
+       routing on run 16 (missed), not yet routed and judged on run 17,
+       whose margin stage read +0.344 ns through the wired patch on global
+       routes
    * - port-register window at ss
      - 0.453 / 0.455 ns
      - at most 0.40 ns
-     - 0.350 ns in the base (sign-off) and 0.352 ns in revision 1 (the
-       repair rounds' reading)
+     - 0.347 ns in run 17's base (sign-off); run 16's revision 1 0.352 ns
+       (the repair rounds' reading)
    * - total ``power_mw``
      - 83.999 / 84.005 mW
      - at most 85.0 mW
-     - base 84.574 mW; revision 1 not measured
+     - base 84.629 mW (run 17, sign-off); revision 1 not measured
    * - C3 read at ss after global routing
      - +0.468 ns
      - at least +0.2 ns, positive when routed
-     - +0.720 ns
+     - +0.720 ns (run 16); not read on run 17
 
 1.1
 ---

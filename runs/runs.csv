@@ -52,3 +52,8 @@ r16t-fix,a4d4c3a,repair stage without margin stage,4,0.574,0.000,0.084,,,,port-r
 r16-fix,a4d4c3a,repair stage,4,0.377,0.000,0.084,0,0,,window 0.541 then 0.392 then 0.349 ns at ss (111 clkbuf_1 pads on 49 registers); sign-off from a scratch configuration: 26 checks passed before the record
 r16-eco,c3d336d,revision 1 metal-only,4,-0.496,-1.127,0.085,0,0,,47 spares wired; routed with 0 violations in the third assignment; judging round failed on setup and 35 slew and 4 capacitance pins
 r16-signoff,a4d4c3a,sign-off base (scratch configuration),4,0.376,0.000,0.084,0,0,625700,SIGNOFF FAIL: 30 passed and only record failed (no row for the scratch name); port-register window 0.350 ns; power 84.574 mW; clock network 11.958 mW
+r17-place,0a8d1a5,placement,4,0.184,0.000,0.094,,,,988 spares in 31 clusters (8213 um2) with inv_4 nand2_4 nor2_4 or2_4; floorplan check and flow gate pass
+r17-groute,0a8d1a5,global route,4,0.384,0.000,0.076,0,,,no overflow (met1 23.75% met2 17.47% met3 16.49% met4 6.51%)
+r17-margin,6a56298,margin (trial of the metal-only patch),4,0.405,0.000,0.097,0,,,worst path through the wired patch -1.513 ns wired and +0.344 ns after sizing 200 base cells; stronger spares nor2_4 inv_4 nand2_4; 4 base drivers resized for patch loads
+r17-fix,405fbc0,repair stage,4,0.581,0.000,0.064,0,0,,5 rounds; 2 antenna nets routed again (buf_6 on a scan SCD pin); port-register window 0.350 ns in the rounds
+r17-signoff,405fbc0,sign-off base (record run; row not committed),4,0.581,0.000,0.065,0,0,628250,SIGNOFF FAIL: 29 passed and electrical failed on 11 pins of one clock leaf net at 0.7501 to 0.7510 ns (4 antenna diodes); port window 0.347 ns; power 84.629 mW

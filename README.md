@@ -57,24 +57,25 @@ an estimate.
 
 ### Release 1.2 at the head of main
 
-The head of main builds release 1.2, which is not signed off. Its base holds 894 spare cells in 31
-clusters, placed by a rule from the data flow (the plan, Spare cells), and revision 1 is wired from
-them with no cell added, moved, resized or removed (the plan, ECO layout and proof). A margin stage
-after global routing sizes the base's cells on revision 1's paths with the patch wired in a scratch
-session. On run 16 (commits `a4d4c3a` to `c3d336d`, the [run 16 record](runs/r16_spares.rst)):
+The head of main builds release 1.2, which is not signed off. Its base holds 988 spare cells in 31
+clusters, placed by a rule from the data flow (the plan, Spare cells), with drive-4 gates for the
+stall and grant class, and revision 1 is wired from them with no cell added, moved, resized or
+removed (the plan, ECO layout and proof). A margin stage after global routing sizes the base's
+cells on revision 1's paths with the patch wired in a scratch session. Run 17 (stage inputs of
+commit `405fbc0`, the [run 17 record](runs/r17_strong_spares.rst); run 16 in its own record):
 
-| figure | target | run 16 |
-|---|---|---|
-| base setup at ss (sign-off) | >= +0.15 ns | +0.376 ns |
-| port-register window at ss | <= 0.40 ns | base 0.350 ns (sign-off), revision 1 0.352 ns (the repair rounds' reading) |
-| total power_mw | <= 85.0 mW | base 84.574 mW (sign-off) |
-| revision 1 cells added, moved, resized, removed | none | none; 47 spares wired |
-| revision 1 setup at ss | >= +0.15 ns | -0.496 ns after routing (missed, first attempt) |
-| C3 read at ss after global routing | >= +0.2 ns | +0.720 ns |
+| figure | target | run 16 | run 17 |
+|---|---|---|---|
+| base sign-off | SIGNOFF PASS | scratch configuration: 30 passed, record failed | 29 passed, `electrical` failed: 11 pins of one clock leaf net at 0.7501 to 0.7510 ns against 0.75 |
+| base setup at ss (sign-off) | >= +0.15 ns | +0.376 ns | +0.581 ns |
+| port-register window at ss | <= 0.40 ns | 0.350 ns | 0.347 ns |
+| total power_mw | <= 85.0 mW | 84.574 mW | 84.629 mW |
+| worst path through revision 1's wired patch, margin stage, global routes | >= +0.35 ns | -0.261 ns | +0.344 ns |
+| revision 1 cells added, moved, resized, removed | none | none; 47 spares wired | none; 49 to 51 spares wired |
+| revision 1 setup at ss | >= +0.15 ns | -0.496 ns after routing (missed) | not measured: still routing |
+| C3 read at ss after global routing | >= +0.2 ns | +0.720 ns | not read |
 
-A sign-off run on run 16's base, from a scratch configuration, passed 30 checks and failed only its
-record check, for which the scratch name has no row. Revision 1's judging round failed on setup, 35 slew pins and 4 capacitance
-pins, so it has no sign-off yet. Every figure of the first table is still release 1.1's.
+Every figure of the first table is still release 1.1's.
 
 ## Closed and open
 
@@ -92,11 +93,15 @@ list is empty. These limits stay open (release notes, 1.1, Still open):
 - The deselected-port count of `make power-split` only estimates on a gated pin (0.070 to 0.473 mW).
 - The insertion delay of core_clk is 0.235 ns longer at ss than in 1.0.1 (integration notes, Clocks).
 - The Liberty models cover functional mode only, and the hand-off SDCs need the netlist with its SPEF.
-- Release 1.2, revision 1 metal-only: setup -0.496 ns at ss on the stall's complement, whose
-  correction passes four spare cells, and slew and capacitance misses on base nets that the patch
-  loads (run 16, first attempt). The margin stage's buffering by slack reads -0.261 ns on global
-  routes and has not been routed yet.
-- Release 1.2: no `make signoff` of a 1.2 base and revision 1 has run, nor `signoff run --release`.
+- Release 1.2, base (run 17): sign-off fails `electrical` by at most 1.0 ps of slew on one core_clk
+  leaf net that carries four antenna diodes, two of them from the repair round that routed it again
+  for an antenna violation (design review, N8). A clock net's antenna repair that adds no load is
+  still to be written.
+- Release 1.2, revision 1 metal-only: no routed and judged revision 1 on run 17's base yet; its
+  wiring took 49 to 51 spares and its third attempt routed with three antenna nets left. Run 16's
+  revision 1 missed setup at -0.496 ns. The revision 1 setup target has one measured miss, so it is
+  not in the pending list.
+- Release 1.2: no `make signoff`, `signoff run --release` or clean-checkout run has passed.
 
 ## Layout of the repository
 
