@@ -134,6 +134,7 @@ GCP_FIX_ROUNDS := 4
 # the round's own session instead.
 GCP_FIX_ROUTER := held
 GCP_FIX_IN := $(GCP_BUILD)/route.odb $(GCP_SETUP) flow/fix_rounds.sh flow/gcp/extract.tcl flow/reroute.tcl flow/gcp/fix.tcl flow/route_held.py \
+              flow/gcp/spare_wiring.tcl \
               $(wildcard flow/route_held_*.tcl) constraints/gcp_func.sdc
 GCP_FIXED  := $(GCP_BUILD)/fix.odb
 

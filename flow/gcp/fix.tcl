@@ -3,6 +3,7 @@
 source flow/gcp/setup.tcl
 source flow/common.tcl
 source flow/reroute.tcl
+source flow/gcp/spare_wiring.tcl
 
 set round [setting GCP_FIX_ROUND 1]
 set round_dir [setting GCP_FIX_DIR $build_dir/fix/round$round]
@@ -250,15 +251,6 @@ step violations
 # then drives those loads. Any other driver takes the next drive strength of
 # its function, and a repeater once none is left. Clock tree drivers stay as
 # the tree built them.
-proc stronger_master {master} {
-    if {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_([0-9]+)$} $master -> function drive]} { return "" }
-    foreach next {1 2 4 6 8 12 16} {
-        if {$next <= $drive} continue
-        set cell [get_lib_cells -quiet */${function}_$next]
-        if {[llength $cell] > 0 && ![get_property [lindex $cell 0] dont_use]} { return [get_name [lindex $cell 0]] }
-    }
-    return ""
-}
 proc pin_centre {iterm} {
     set box [$iterm getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -289,7 +281,7 @@ dict for {net_name pins} $late_loads {
     }
     set master ""
     if {[llength $loads] == 0 || $driver_slew > 0.5 * $slew_limit} {
-        set master [stronger_master [[$inst getMaster] getName]]
+        set master [spare_stronger_master [[$inst getMaster] getName]]
     }
     if {$master ne ""} {
         puts "slew: $name [[$inst getMaster] getName] -> $master"
