@@ -40,7 +40,7 @@ has been through sign-off. The targets of the release and their state (run
      - 43 added, 4 diodes, 8 resized, 4 moved, 12 removed
      - none added, moved, resized or removed
      - none, by the stage's own check (run 16: 47 spares wired; run 17:
-       49 to 51); sign-off's ``[frozen]`` not run
+       49 to 52); sign-off's ``[frozen]`` not run
    * - core_clk setup at ss
      - +0.523 / +0.272 ns
      - at least +0.15 ns

@@ -150,6 +150,8 @@ took none, since placement estimates read the patch's outputs at +0.4 to
 +1.2 ns). The first attempt named four spares under clock wires and the
 second three; the third, which routes clock nets again, took five passes of
 the held-wire router, ended with no DRC violation and three antenna nets,
-and the fourth, with spare diodes on them, was still routing when this
-record was written. No judging round, setup figure or sign-off of revision 1
-exists from run 17.
+the fourth, with spare diodes on them, ended with no DRC violation and
+one antenna net (``gen_lane[0].u_lane.in_tilt_a[4]``), and the fifth, with
+a spare diode on that net too (52 spares), was still routing when this
+record was written. No judging round, setup figure or sign-off of revision
+1 exists from run 17.

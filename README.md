@@ -71,8 +71,8 @@ commit `405fbc0`, the [run 17 record](runs/r17_strong_spares.rst); run 16 in its
 | port-register window at ss | <= 0.40 ns | 0.350 ns | 0.347 ns |
 | total power_mw | <= 85.0 mW | 84.574 mW | 84.629 mW |
 | worst path through revision 1's wired patch, margin stage, global routes | >= +0.35 ns | -0.261 ns | +0.344 ns |
-| revision 1 cells added, moved, resized, removed | none | none; 47 spares wired | none; 49 to 51 spares wired |
-| revision 1 setup at ss | >= +0.15 ns | -0.496 ns after routing (missed) | not measured: still routing |
+| revision 1 cells added, moved, resized, removed | none | none; 47 spares wired | none; 49 to 52 spares wired |
+| revision 1 setup at ss | >= +0.15 ns | -0.496 ns after routing (missed) | not measured: fifth routing attempt unfinished |
 | C3 read at ss after global routing | >= +0.2 ns | +0.720 ns | not read |
 
 Every figure of the first table is still release 1.1's.
@@ -98,7 +98,7 @@ list is empty. These limits stay open (release notes, 1.1, Still open):
   for an antenna violation (design review, N8). A clock net's antenna repair that adds no load is
   still to be written.
 - Release 1.2, revision 1 metal-only: no routed and judged revision 1 on run 17's base yet; its
-  wiring took 49 to 51 spares and its third attempt routed with three antenna nets left. Run 16's
+  wiring took 49 to 52 spares, and its fourth attempt routed with one antenna net left. Run 16's
   revision 1 missed setup at -0.496 ns. The revision 1 setup target has one measured miss, so it is
   not in the pending list.
 - Release 1.2: no `make signoff`, `signoff run --release` or clean-checkout run has passed.
