@@ -118,7 +118,7 @@ Register ring
 The node adds eight ``ring_clk`` cycles of delay to every byte. A master
 addresses this node with a hop count equal to the number of nodes before it
 on the ring. A read frame that follows a write to this node needs at least
-three idle ring cycles between the two, or it comes back refused.
+three idle ring cycles between the two, or it may come back refused.
 ``ring_rst_n`` should be shared by every node of the ring and its master, so
 that framing restarts everywhere at once; a node released while its upstream
 neighbour is in the middle of a frame can take the rest of that frame as a new

@@ -296,14 +296,14 @@ Flow control
 ------------
 
 The measured returns are a stream of 512 words per beam, in bin order, with
-no beam marker. They wait in a 512-word return buffer. ``ret_ready`` is high
-while the buffer has space, so the returns of the next beam may arrive while
-the current beam runs. Returns may also arrive late. A bin is admitted, and
-its first sample issued, only when its return is in the buffer and a place in
-the 16-entry output queue is reserved for it. A group that touches two bins
-waits until both are admitted. Nothing after the sample issue stage ever
-waits, so ``out_ready`` low and late returns only delay the issue of further
-bins.
+no beam marker. They wait in a 512-word return buffer, the pin register
+included. ``ret_ready`` is high while the buffer has space, so the returns of
+the next beam may arrive while the current beam runs. Returns may also arrive
+late. A bin is admitted, and its first sample issued, only when its return
+is in the buffer and a place in the 16-entry output queue is reserved for it.
+A group that touches two bins waits until both are admitted. Nothing after
+the sample issue stage ever waits, so ``out_ready`` low and late returns only
+delay the issue of further bins.
 
 The sustained rate, with returns early and ``out_ready`` high, is one group
 per cycle plus the conflict stalls of the terrain banks, which gives
@@ -342,7 +342,9 @@ Writes into a slot start only once no sample group in the tag compare or
 arbitration stage, replays included, holds a hit on that slot. A write takes
 the port only in a cycle in which no gather is granted it. The tag is set,
 with the new tag, in the cycle after the one in which the ``TLAST`` beat is
-presented to its bank's port, and samples hit it from the next cycle on. No
+presented to its bank's port, and samples hit it from the next cycle on.
+While no gather is granted a read-write port, a valid tile's ``TLAST`` beat
+is presented to its bank's port at most eight cycles after it is accepted. No
 beat is written in the cycle in which its slot is chosen. A
 tile whose ``TLAST`` is not its 128th beat, or which has more than 128 beats,
 leaves its slot invalid and sets ``tile_error``; beats after the 128th are not
@@ -522,16 +524,20 @@ passes on every other pending write or read frame with its hop count
 decreased by one. Frames with another command or status pass untouched. A taken frame leaves
 with status done. A write is carried out in the core, and a read frame leaves
 with the register's value in bytes 3 to 6. A frame for this node leaves with
-status refused, and nothing else changed, when the core is in reset, the
-previous write has not yet been taken by the core, or the read value has not
-crossed back in time. A read that follows a write to this node is refused
-unless at least three idle ring cycles separate the two frames, since the
-write is still crossing. The read is started when byte 2 arrives, so a frame
-of fewer than seven bytes passes unchanged and is not acted on, except that a
-read cut short has read its register (reads have no side effects). While
-``ring_rst_n`` is low the node passes nothing, and framing restarts at the
-first valid byte after it ends. The full 16-bit address is decoded, so no
-register appears at a second address.
+status refused, and changes nothing else apart from ``ring_drop`` (see
+Resets), when the core is in reset, the previous write has not yet been taken
+by the core, or the read value has not crossed back in time. Write frames for
+this node can follow each other without idle cycles. A read that follows a
+write to this node may come back refused unless at least three idle ring
+cycles separate the two frames, since the write is still crossing. A read
+that comes back done reads the register after the write. A read that follows
+a read frame cut short may come back refused unless at least two idle ring
+cycles separate the two frames. The read is started when byte 2
+arrives, so a frame of fewer than seven bytes passes unchanged and is not
+acted on, except that a read cut short has read its register (reads have no
+side effects). While ``ring_rst_n`` is low the node passes nothing, and
+framing restarts at the first valid byte after it ends. The full 16-bit
+address is decoded, so no register appears at a second address.
 
 A counter cleared by a write still counts the events of the same cycle, and
 a sticky status event wins over a clearing write in the same cycle.
@@ -637,6 +643,9 @@ unmapped addresses do nothing.
      - undefined
      - pattern gains at offsets 2w (``[15:0]``) and 2w + 1 (``[31:16]``)
 
+Bits that the table does not name read as zero, and writes to them are
+ignored.
+
 ``hold`` is set by reset, so the tables can be loaded before the first beam.
 When ``hold`` is set the running beam finishes, and no further beam starts.
 ``idle`` is set when ``hold`` is in effect, no beam is running and no sample
@@ -681,10 +690,12 @@ way, less the two ``core_clk`` cycles of the core's own reset synchroniser.
 That is about 200 ns, and 300 ns leaves two ``ring_clk`` cycles of margin. A
 shorter reset can let a write be carried out twice.
 
-Reads count as transfers here: a read cut by either reset sets ``ring_drop``
-too. A read frame for this node comes back done, when nothing else refuses
-it, at any ``core_clk`` period up to 18.5 ns, and the bench runs the
-configuration case at that period.
+Reads count as transfers here: a read cut by a ring reset sets ``ring_drop``
+too. A read cut by a core reset leaves refused, and sets ``ring_drop`` if it
+was started before the reset reached the node, which is left to the timing. A
+read frame for this node comes back done, when nothing else refuses it, at
+any ``core_clk`` period up to 18.5 ns, and the bench runs the configuration
+case at that period.
 
 A transfer cut by a ring reset is either carried out, when it reached the
 core before the block, or dropped with ``ring_drop`` set, never carried out
@@ -693,7 +704,9 @@ of reset. When both resets overlap, the whole block returns to its reset
 state and ``ring_drop`` stays clear. After release, ports accept transfers
 from the fourth ``core_clk`` edge on (two edges of reset synchroniser and one
 to set the registered ready outputs), and the ring node takes frames from the
-third ``ring_clk`` edge on.
+third ``ring_clk`` edge on. Frames for this node that begin at least ten
+``ring_clk`` cycles after ``core_rst_n`` is released are not refused for the
+reset.
 
 The measured returns and the output carry no beam counter, so after
 ``core_rst_n`` the range processor, the terrain DMA and the weather processor
