@@ -86,12 +86,16 @@ module gcp_lane (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bs_write_q      <= 1'b0;
-      pattern_write_q <= 1'b0;
+      bs_write_q <= 1'b0;
     end else begin
-      bs_write_q      <= bs_write;
-      pattern_write_q <= pattern_write;
+      bs_write_q <= bs_write;
     end
+  end
+
+  // No reset: the pattern table's port controls must not change with an asynchronous reset, and
+  // a write answered before the reset still reaches the table.
+  always_ff @(posedge clk) begin
+    pattern_write_q <= pattern_write;
   end
 
   always_ff @(posedge clk) begin

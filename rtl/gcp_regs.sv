@@ -138,11 +138,16 @@ module gcp_regs #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bs_write <= 1'b0;
-      pattern_write <= 1'b0;
     end else begin
       bs_write <= config_write && backscatter_hit;
-      pattern_write <= config_write && pattern_hit;
     end
+  end
+
+  // A pattern write is answered on the ring before the tables take it, and the tables outlive a core
+  // reset, so its strobe has no reset: an answered write always completes. The reset clears
+  // write_valid, so the strobe is low from the second edge of a reset on.
+  always_ff @(posedge clk) begin
+    pattern_write <= config_write && pattern_hit;
   end
 
   always_ff @(posedge clk) begin
