@@ -66,8 +66,8 @@ $(GCP_BUILD)/synth.v: $(GCP_BUILD)/synth.stamp
 	$(call gcp_run,synth,env TMPDIR=/tmp GCP_NETLIST=$@ $(YOSYS) -c flow/synth.tcl)
 	@cat $(GCP_BUILD)/synth_cells.rpt
 
-# SRAM Liberty without the 0.04 ns pin limit
-$(GCP_BUILD)/lib/%_TT_1p8V_25C.lib: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/%_TT_1p8V_25C.lib flow/sram_lib.tcl
+# SRAM Liberty with the block's address and mask pin limit in place of 0.04 ns
+$(GCP_BUILD)/lib/%_TT_1p8V_25C.lib: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/%_TT_1p8V_25C.lib flow/sram_lib.tcl flow/gcp/setup.tcl
 	tclsh flow/sram_lib.tcl $< $@
 
 # SRAM LEF with a gate area on each input, for antenna repair

@@ -34,8 +34,8 @@ set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
 # Electrical limits
-# The flow reads the SRAM views without their 0.04 ns limit on address and
-# mask pins, which no cell meets at ss. This limit holds those pins instead.
+# SRAM address and mask pins keep a limit of their own, 0.10 ns, from the
+# Liberty copies that the flow and sign-off read in place of the views' 0.04 ns.
 set_max_transition 0.75 [current_design]
 
 # Port budgets against the mean clock arrival

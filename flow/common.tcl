@@ -25,6 +25,18 @@ proc set_wire_parasitics {} {
     set_routing_layers -signal $signal_layers -clock $clock_layers
 }
 
+# Extraction with the kit's rules at one RC corner (max or min)
+# The technology LEF has no cut resistance, so each via gets the kit's
+# figure per cut, in ohms. Without it the extractor takes vias as shorts.
+# The figures stay in the session, which writes no database after this.
+proc extract_rc {rules} {
+    foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+    define_process_corner -ext_model_index 0 $rules
+    extract_parasitics -ext_model_file $::pdk_root/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
+}
+
 # Elapsed time of the stage's steps, for the log
 set stage_start [clock seconds]
 proc step {name} {

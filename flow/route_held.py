@@ -510,6 +510,33 @@ def finish_session(args):
             else:
                 sys.exit(f"route_held: block property {name} of {args.base} has an unknown type")
         print(f"route_held: {copied} block properties from {args.base}")
+
+        # dont_touch
+        # A DEF does not carry it either, and without it the resizer of a
+        # later stage may size or remove the spare cells.
+        touched_cells = 0
+        for base_inst in base_block.getInsts():
+            if not base_inst.isDoNotTouch():
+                continue
+            inst = block.findInst(base_inst.getName())
+            if inst is None:
+                sys.exit(f"route_held: dont_touch cell {base_inst.getName()} of {args.base} is not in the final DEF")
+            inst.setDoNotTouch(True)
+            touched_cells += 1
+        # A net may have gone with the edits, such as a spare's tie net.
+        touched_nets = 0
+        gone_nets = 0
+        for base_net in base_block.getNets():
+            if not base_net.isDoNotTouch():
+                continue
+            net = block.findNet(base_net.getName())
+            if net is None:
+                gone_nets += 1
+                continue
+            net.setDoNotTouch(True)
+            touched_nets += 1
+        print(f"route_held: dont_touch on {touched_cells} cells and {touched_nets} nets from {args.base}, "
+              f"{gone_nets} of its dont_touch nets gone")
     odb.write_db(design.getDb(), args.out)
 
 

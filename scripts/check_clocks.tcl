@@ -80,8 +80,7 @@ if {$spef ne ""} {
     note "parasitics from $spef"
 } elseif {$routed} {
     file mkdir $work_dir
-    define_process_corner -ext_model_index 0 $rc_corner
-    extract_parasitics -ext_model_file $pdk_root/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rc_corner.calibre
+    extract_rc $rc_corner
     write_spef $work_dir/clocks_$corner.spef
     read_spef $work_dir/clocks_$corner.spef
     note "parasitics extracted from the routing ($rc_corner rules)"

@@ -18,22 +18,20 @@ sdc = ["constraints/gcp_shift.sdc"]
 # The kit's models print every access; these keep its timing and flag a write
 # and a read of one word in the same cycle.
 # The LEF copies give each input a gate area, so antenna repair sees the
-# macro pins (flow/sram_lef.tcl).
+# macro pins (flow/sram_lef.tcl). The Liberty copies hold the address and
+# mask pins to 0.10 ns in place of the views' 0.04 ns, which no cell meets at
+# ss (about 50 ps from a buf_16 at 9 fF beside the pin), see flow/sram_lib.tcl.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 lef = "build/gcp/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lib = { typical = "build/gcp/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib" }
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 lef = "build/gcp/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
-
-# The SRAM views allow 0.04 ns on address and mask pins, which no cell meets
-# at ss (about 50 ps from buf_16 at 9 fF). The SDC's 0.75 ns limit holds them.
-[[timing.macro_pin]]
-name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
-reason = "SRAM address and mask pins carry a 40 ps transition limit that no standard cell meets at the slow corner"
+lib = { typical = "build/gcp/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib" }
 
 # Scan
 [[inserted]]

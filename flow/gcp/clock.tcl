@@ -13,7 +13,7 @@ set_placement_padding -masters [list $tie_cell sky130_fd_sc_hd__and2_0] -left 1 
 
 # SRAM pins
 source flow/gcp/macro_buffers.tcl
-buffer_macro_pins $sram_masters sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_4 150
+buffer_macro_pins $sram_masters sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_4 150 sky130_fd_sc_hd__buf_8
 step sram_pin_buffers
 
 # Clock inputs

@@ -101,8 +101,7 @@ step write_db
 # drops the router's patches (1,561 met3 minimum-area markers at sign-off in
 # the first pass of run 11).
 foreach {corner rules} {ss max ff min} {
-    define_process_corner -ext_model_index 0 $rules
-    extract_parasitics -ext_model_file $pdk_root/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
+    extract_rc $rules
     write_spef $eco_dir/routed_$corner.spef
 }
 read_spef -corner ss $eco_dir/routed_ss.spef

@@ -13,7 +13,6 @@ set spef_dir [setting GCP_EXTRACT_DIR $build_dir]
 # The kit's rules at max for ss and min for ff, as the hand-off views use
 # them. They read the worst setup slack within 1 ps of sign-off's (run 08).
 foreach {corner rules} {ss max ff min} {
-    define_process_corner -ext_model_index 0 $rules
-    extract_parasitics -ext_model_file $pdk_root/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
+    extract_rc $rules
     write_spef $spef_dir/extract_$corner.spef
 }

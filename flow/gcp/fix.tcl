@@ -4,6 +4,7 @@ source flow/gcp/setup.tcl
 source flow/common.tcl
 source flow/reroute.tcl
 source flow/gcp/spare_wiring.tcl
+source flow/gcp/macro_buffers.tcl
 
 set round [setting GCP_FIX_ROUND 1]
 set round_dir [setting GCP_FIX_DIR $build_dir/fix/round$round]
@@ -161,10 +162,33 @@ proc capacitance_violators {} {
     }
     return $pins
 }
+# SRAM address and mask pins are held to sram_pin_slew by the Liberty copy,
+# and 90% of it is read here, since the SDC's limit covers the whole design.
+proc sram_pin_slews {} {
+    set slews {}
+    foreach master $::sram_masters {
+        foreach inst [get_cells -quiet -filter "ref_name == $master" *] {
+            foreach pin [get_pins -of_objects $inst] {
+                if {![regexp {^(addr|wmask)\d} [get_property $pin lib_pin_name]]} continue
+                dict set slews [get_full_name $pin] [get_property $pin slew_max]
+            }
+        }
+    }
+    if {[dict size $slews] == 0} { error "fix: no SRAM address or mask pin found" }
+    return $slews
+}
 unset_case_analysis [get_ports scan_en]
 set over_limit [slew_violators $slew_limit]
 set over_margin [slew_violators [expr {0.9 * $slew_limit}]]
 set_max_transition $slew_limit [current_design]
+set sram_slews [sram_pin_slews]
+set sram_worst 0.0
+dict for {pin slew} $sram_slews {
+    set sram_worst [expr {max($sram_worst, $slew)}]
+    if {$slew > $sram_pin_slew && $pin ni $over_limit} { lappend over_limit $pin }
+    if {$slew > 0.9 * $sram_pin_slew && $pin ni $over_margin} { lappend over_margin $pin }
+}
+puts [format "SRAM address and mask pins: %d, worst slew %.3f ns at ss (limit %.2f ns)" [dict size $sram_slews] $sram_worst $sram_pin_slew]
 # A clock net with a pin over 90% of the slew limit counts as a missed
 # limit, since sign-off's extraction reads a long clock net slower than the
 # round's own: run 17's clknet_4_12__leaf_core_clk_input_net22242 read
@@ -221,6 +245,7 @@ set setup_margin [setting GCP_FIX_SETUP_MARGIN 0.03]
 set status [open $round_dir/status w]
 puts $status "slew over the limit: [llength $over_limit] [lrange $over_limit 0 9]"
 puts $status "slew over 90%: [llength $over_margin]"
+puts $status [format "SRAM address and mask pins: worst slew %.3f ns" $sram_worst]
 puts $status "capacitance over the limit: [llength $capacitance] [lrange $capacitance 0 9]"
 puts $status "antenna nets: [llength $antennas] $antennas"
 puts $status "clock nets over 90%: [llength $clock_over] $clock_over"
@@ -294,6 +319,37 @@ dict for {net_name pins} $late_loads {
     set name [$inst getName]
     set driver_pin [get_pins "[string map {\\ {}} $name]/[[$driver getMTerm] getName]"]
     set driver_slew [get_property $driver_pin slew_max]
+
+    # An SRAM address or mask pin gets a buf_8 of its own beside it. Its
+    # driver takes the next drive once it is such a buffer already.
+    set sram_loads {}
+    foreach pin $pins {
+        if {[dict exists $sram_slews $pin]} { lappend sram_loads $pin }
+    }
+    foreach pin $sram_loads {
+        set iterm [$block findITerm [string map {\\ {}} $pin]]
+        set beside [expr {[llength [$net getITerms]] == 2 && [string match sky130_fd_sc_hd__buf_* [[$inst getMaster] getName]]}]
+        if {$beside} {
+            set master [spare_stronger_master [[$inst getMaster] getName]]
+            if {$master eq ""} { puts "slew: $name drives SRAM pin $pin and has no stronger cell"; continue }
+            puts "slew: $name [[$inst getMaster] getName] -> $master for SRAM pin $pin"
+            replace_cell $name $master
+            incr upsized
+        } else {
+            incr repeaters
+            puts [format "slew: SRAM pin buffer %d on %s for %s, pin slew %.3f ns" $repeaters $net_name $pin [dict get $sram_slews $pin]]
+            insert_buffer -load_pins [get_pins $pin] -buffer_cell sky130_fd_sc_hd__buf_8 -location [beside_pin $iterm 2.0] \
+                -buffer_name fix_sram_pin_${round}_$repeaters -net_name fix_sram_pin_net_${round}_$repeaters
+        }
+    }
+    if {[llength $sram_loads] > 0} {
+        set rest {}
+        foreach pin $pins {
+            if {$pin ni $sram_loads} { lappend rest $pin }
+        }
+        if {[llength $rest] == 0} continue
+        set pins $rest
+    }
     set loads {}
     foreach pin $pins {
         if {$pin ne [get_full_name $driver_pin]} { lappend loads $pin }

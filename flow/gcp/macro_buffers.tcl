@@ -5,7 +5,9 @@
 # the macro drives a few microns of wire. An input whose driver is far away
 # gets a buffer beside the pin as well. The long wire then ends on a standard
 # cell's gate, which the antenna rule allows with a diode, and only a short
-# wire reaches the macro's own gate.
+# wire reaches the macro's own gate. Every address and mask pin that
+# switches gets its own stronger buffer beside it, whatever the distance,
+# since those pins are held to sram_pin_slew.
 
 # Location just outside the macro edge that holds the pin
 proc beside_pin {iterm offset} {
@@ -38,9 +40,17 @@ proc driver_distance {net iterm} {
     return 0
 }
 
-proc buffer_macro_pins {masters output_cell input_cell input_reach} {
+proc driven_by_tie {net} {
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && [[$other getInst] getMaster] eq [[ord::get_db] findMaster $::tie_cell]} { return 1 }
+    }
+    return 0
+}
+
+proc buffer_macro_pins {masters output_cell input_cell input_reach address_cell} {
     set outputs 0
     set inputs 0
+    set addresses 0
     foreach inst [[ord::get_db_block] getInsts] {
         if {[[$inst getMaster] getName] ni $masters} continue
         set name [string map {\\ {}} [$inst getName]]
@@ -55,6 +65,12 @@ proc buffer_macro_pins {masters output_cell input_cell input_reach} {
                 insert_buffer -net [$net getName] -buffer_cell $output_cell \
                     -location [beside_pin $iterm 2.0] \
                     -buffer_name sram_output_$outputs -net_name sram_output_net_$outputs
+            } elseif {[regexp {^(addr|wmask)\d} $pin]} {
+                if {[driven_by_tie $net]} continue
+                incr addresses
+                insert_buffer -load_pins [get_pins "$name/$pin"] -buffer_cell $address_cell \
+                    -location [beside_pin $iterm 2.0] \
+                    -buffer_name sram_address_$addresses -net_name sram_address_net_$addresses
             } elseif {[driver_distance $net $iterm] > $input_reach} {
                 incr inputs
                 insert_buffer -load_pins [get_pins "$name/$pin"] -buffer_cell $input_cell \
@@ -63,5 +79,5 @@ proc buffer_macro_pins {masters output_cell input_cell input_reach} {
             }
         }
     }
-    puts "SRAM pin buffers: $outputs outputs, $inputs inputs"
+    puts "SRAM pin buffers: $outputs outputs, $inputs inputs, $addresses address and mask pins"
 }

@@ -51,6 +51,12 @@ foreach master $sram_masters {
     lappend sram_libs $build_dir/lib/${master}_TT_1p8V_25C.lib
 }
 
+# SRAM address and mask pins
+# The views limit them to 0.04 ns, which no cell meets at ss, and their
+# tables end there. They are held instead to what a buf_8 beside the pin
+# gives with room for its wire (the plan, SRAM pin transitions).
+set sram_pin_slew 0.10
+
 # Supplies
 set power_net  VPWR
 set ground_net VGND

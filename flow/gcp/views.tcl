@@ -29,14 +29,8 @@ read_db $database
 step read_db
 
 # Parasitics from the kit's rules
-# The technology LEF has no cut resistance, so each via gets the kit's
-# figure per cut, in ohms. Without it the extractor takes vias as shorts.
-foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
 set spef $views_dir/${design}_$corner.spef
-define_process_corner -ext_model_index 0 $rc_corner
-extract_parasitics -ext_model_file $pdk_root/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rc_corner.calibre
+extract_rc $rc_corner
 write_spef $spef
 read_spef $spef
 step extract_parasitics
