@@ -103,10 +103,10 @@ First review
      - SRAM address and mask pins allow 40 ps transitions, which no cell
        meets at ss.
      - minor
-     - A run-time Liberty copy without the limit, a max_transition in the
-       SDC and the pins listed as macro pins with the reason.
-     - repair_design at ss (runs 03 to 06); sign-off electrical check
-       (run 06)
+     - A run-time Liberty copy that holds the pins to 0.10 ns instead,
+       which a buf_8 beside each pin meets at ss (the plan, SRAM pin
+       transitions), read by the flow and by sign-off.
+     - sign-off's electrical check
 
 Second review
 -------------
@@ -730,10 +730,8 @@ sign-off's ``[frozen]`` rules before any work, are named N.
        stage sets it on its free spare gates before its own held-wire
        routing, which goes through DEF as well.
      - minor
-     - Open: the held-wire router is to copy the attribute from the
-       database that it starts from, from the next build on. It was not
-       changed in release 1.2, since the signed-off base and revision 1
-       were built with the router as it stands.
+     - The held-wire router copies dont_touch of cells and nets from the
+       database that it starts from.
      - ``make check-utilisation`` on the final base
    * - N10
      - Each antenna repair of the metal-only revision costs a whole routing
@@ -743,8 +741,60 @@ sign-off's ``[frozen]`` rules before any work, are named N.
        fourth, each attempt 40 to 65 minutes of the held-wire router, with
        no DRC violation after any of them.
      - major
-     - Partly done: a diode now goes beside each gate pin over the ratio
-       (the four nets of the second attempt were mended by it). Open: an
-       attempt that ends with antenna violations alone is to keep its
-       routing and route only the nets of the new diodes on top of it.
+     - A diode goes beside each gate pin over the ratio, and an attempt
+       that ends with antenna violations alone keeps its routing: the next
+       one wires the diodes on top of it and routes only their nets (the
+       plan, ECO layout and proof).
      - revision 1's routing attempts (``build/eco/eco.log``)
+
+Review of reset, SRAM pin and extraction faults
+-----------------------------------------------
+
+Release 1.2's base (run 18) and its RTL were read for state that a core
+reset can cut, for the SRAM pin waiver against its own reason, and for the
+flow's extractions against the hand-off SPEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - N11
+     - A ``PATTERN`` write is answered and then lost to a core reset, with
+       ``ring_drop`` clear. The ring answers the write two core cycles
+       before the pattern SRAMs take it, and the two strobe registers in
+       between (``pattern_write`` in ``gcp_regs`` and each lane's
+       ``pattern_write_q``) were cleared by the asynchronous reset. At
+       core_clk 12.8 ns a reset that fell under 1 ns before the SRAM edge,
+       with a ring_clk edge between the answer and the reset, left the old
+       word in every lane. A reset on the SRAM edge itself changed the
+       macro's select, write enable and address select asynchronously.
+     - major
+     - The table write's strobes have no reset (the plan, Clocks, resets and
+       modes), so an answered write always completes, in every lane.
+     - the own reset-write check (a ``PATTERN`` write cut by a core reset
+       at sub-cycle steps, at 12.8 ns and at slower core clocks)
+   * - N12
+     - The SRAM address and mask pins were held only to the design's
+       0.75 ns, fifteen times what the waiver's reason supports, so run
+       18's return-buffer address read 0.4654 ns, 11.6 times the range of
+       the macro's tables, and its setup and hold were signed off from
+       tables applied far outside it.
+     - major
+     - The pins are held to 0.10 ns (the plan, SRAM pin transitions), with
+       a buf_8 beside each pin from the clock stage and the repair rounds
+       aiming at 90% of it.
+     - sign-off's electrical check; the repair rounds' report
+   * - N13
+     - The repair rounds, revision 1's routed timing and the SRAM
+       clock-window check extracted without the vias' resistance, which the
+       hand-off SPEF has, so the check's 0.05 ns margins were optimistic by
+       the vias' share.
+     - minor
+     - One procedure sets the kit's cut resistances for every extraction of
+       the flow (the plan, Layout runs).
+     - the clock-window check and the repair rounds against sign-off

@@ -190,6 +190,14 @@ pending. The readback toggle has two stages at the ring end, because a read
 frame must have its data before its byte 3 leaves the node. Every crossing and asynchronous input is bounded by a
 ``set_max_delay`` of 12.8 ns.
 
+The ring answers a ``PATTERN`` write two core cycles before the pattern
+tables take it, and the tables outlive a core reset. So the table write's
+strobe, address and data, in ``gcp_regs`` and in each lane, have no reset: a
+reset that falls between the answer and the SRAM edge cannot cancel a write
+that was answered, and the tables' select, write enable and address never
+change with the reset. The strobe is low from the second edge of a reset on,
+because the reset clears the ring's request.
+
 Scan is full scan with four chains from ``scan_in[3:0]`` to
 ``scan_out[3:0]``, with ``scan_en`` as the shift enable. Every register is a
 scan flop. The clock gates take ``scan_en`` on their test enable and are in no
@@ -717,6 +725,28 @@ is 960 pF. Release 1.0.1 used 850 pF, from run 06's 21.4 mW. A cell's capacitanc
 area times the thin oxide's 8.3 fF per um2 (decap_12 56 fF, decap_8 34 fF,
 decap_6 23 fF, decap_4 12 fF, decap_3 7 fF).
 
+SRAM pin transitions
+~~~~~~~~~~~~~~~~~~~~
+
+The SRAM views limit the address and mask pins (``addr0``, ``addr1`` and
+``wmask0``) to 0.04 ns, and their delay, setup and hold tables cover input
+slews of 0.00125 to 0.04 ns only. No cell meets 0.04 ns at ss: a buf_16
+beside the pin, with 9 fF of pin and wire, gives about 0.05 ns. We hold these
+pins to 0.10 ns instead, which is what a buf_8 beside the pin gives with
+room for its wire. At ss, from a 0.4 ns input slew, a buf_8 gives 0.056 ns
+at 10 fF, 0.068 ns at 15 fF, 0.079 ns at 20 fF and 0.101 ns at 30 fF
+(OpenSTA on the ss Liberty alone). The pin takes 6.9 fF, so 0.10 ns leaves
+about 20 fF of wire, some 100 um. The tables are then read at most 2.5 times
+beyond their range, where run 18's base read its worst address pin at
+0.4654 ns, 11.6 times beyond it.
+
+The limit is written into the run-time Liberty copies of the SRAMs, which
+every stage and sign-off read, and the macros' other inputs keep the
+views' own limits. The clock stage puts a buf_8 beside every address and
+mask pin that switches, whatever the distance to its driver, and the
+repair rounds take such a pin over 90% of the limit as a miss (Layout
+runs).
+
 Layout runs
 ~~~~~~~~~~~
 
@@ -731,12 +761,20 @@ order, and two builds with the same DEF then routed differently (run 13).
 
 The last repairs work on the routed database with its own extraction, in
 rounds. A round extracts at ss and ff in a session of its own (the extractor
-drops the router's patches from the database in memory), then repairs:
+drops the router's patches from the database in memory), then repairs. Every
+extraction of the flow (these rounds, revision 1's stage, the SRAM clock
+windows and the hand-off views) uses the kit's rules with a resistance for
+each cut (mcon 9.3, via 4.5, via2 and via3 3.41, via4 0.38 ohm), which the
+technology LEF does not give, so that vias are not read as shorts. A round
+repairs:
 
 * a driver of a pin over 90% of the slew limit takes the next drive strength
   of its function, unless its own output is within the limit while a load is
   over it, or no stronger cell is left. Such a net is RC-limited, and gets a
   buf_8 halfway between the driver and the late loads;
+* an SRAM address or mask pin over 90% of its own limit (SRAM pin
+  transitions) gets a buf_8 of its own beside the pin, or, where a buffer
+  beside the pin drives it already, that buffer takes the next drive;
 * a clock net with a pin over 90% of the slew limit: sign-off's extraction
   reads a long clock net slower than the round's own (run 17:
   0.751 ns against 0.749 ns on a level-4 net of 0.50 pF behind a
@@ -1224,12 +1262,13 @@ pushed ever further from its nets: sign-off's ``[frozen]`` clock_tree keeps
 the tree's cells, places and sinks, and the judging round times the new
 wires. The grid is never routed again. (On run 16's second base, revision 1
 lost all fourteen used spares of one cluster to one violation, and then
-failed on a clock net with no spare near.) The router adds no diode either. A net left with an antenna
-violation gets the nearest free spare diode to each gate pin over the ratio
-(read from the router's antenna report), and the nets are routed again, at
-most six attempts in all. (Up to run 18's first revision 1 the diode went by
-the net's driver, and net15859 stayed over the ratio at place15859/A, met3
-side area 736 against 400, with a diode 48 um from its driver.) A round of the base's repair stage then only
+failed on a clock net with no spare near.) The router adds no diode either. An attempt whose
+only faults are antenna violations is kept: the next attempt starts from its
+routed database, joins the nearest free spare diode to each gate pin over
+the ratio (read from the router's antenna report), and routes only those
+nets and the diodes' tie nets, with every other net held, at most six
+attempts in all. A new assignment would route every patch net again and
+move the violations to other nets. A round of the base's repair stage then only
 judges, with no port-register padding, and fails the stage on any limit
 missed, a register more than 0.40 ns from its clock's mean among them. The
 sign-off configuration ``gcp_eco`` holds the result to the base under

@@ -113,7 +113,7 @@ $(ECO_BUILD)/final.odb: $(ECO_BUILD)/layout.stamp
 	    tail -30 $(ECO_BUILD)/eco_finish.log; exit 1; fi; \
 	echo "eco $$(( $$(date +%s) - start )) s" | tee $(ECO_BUILD)/eco.runtime
 	@grep "^ECO cells" $(ECO_BUILD)/eco_finish.log
-	@cat $(ECO_BUILD)/route/routed_nets.txt $(ECO_BUILD)/fix_nets.txt > $(ECO_BUILD)/touched_nets.txt
+	@cat $(ECO_BUILD)/routed_nets.txt $(ECO_BUILD)/fix_nets.txt > $(ECO_BUILD)/touched_nets.txt
 	$(MAKE) --no-print-directory compare-routes BASE_DB=$(GCP_BUILD)/final.odb NEW_DB=$@ \
 	    TOUCHED=$(ECO_BUILD)/touched_nets.txt REPORT=$(ECO_BUILD)/compare.rpt
 else

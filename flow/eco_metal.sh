@@ -5,8 +5,9 @@
 # attempts a clock wire on a used spare's pin access makes the router stop
 # and name that spare, which the next attempt leaves out (so does a clock or
 # supply net in the way of a violation beside a used spare); later attempts
-# route such a clock net again. An antenna violation gets a spare diode
-# beside each gate pin over the ratio in the next attempt.
+# route such a clock net again. An attempt whose only faults are antenna
+# violations is kept: the next one adds a spare diode beside each gate pin
+# over the ratio to its routing and routes only those nets.
 set -euo pipefail
 
 eco=${GCP_ECO_BUILD:-build/eco}
@@ -23,23 +24,28 @@ hold_clock_attempts=${GCP_ECO_HOLD_CLOCK_ATTEMPTS:-2}
 : > "$eco/excluded.txt"
 : > "$eco/diode_nets.txt"
 : > "$eco/diode_pins.txt"
+# The kept attempt's database, and the nets that the router routed for the
+# revision so far
+keep=""
+: > "$eco/routed_nets.txt"
 for attempt in $(seq 1 "$attempts"); do
     if ! env GCP_ECO_EXCLUDE="$eco/excluded.txt" GCP_ECO_DIODES="$eco/diode_nets.txt" GCP_ECO_DIODE_PINS="$eco/diode_pins.txt" \
-        "$openroad" -exit -no_init flow/gcp/eco_metal.tcl > "$eco/wire$attempt.log" 2>&1; then
+        GCP_ECO_KEEP="$keep" "$openroad" -exit -no_init flow/gcp/eco_metal.tcl > "$eco/wire$attempt.log" 2>&1; then
         tail -20 "$eco/wire$attempt.log"
         echo "eco attempt $attempt: wiring failed, see $eco/wire$attempt.log"
         exit 1
     fi
     grep -E "^ECO (spares|patched)" "$eco/wire$attempt.log"
-    rm -rf "$eco/route"
+    rm -rf "$eco/route" "$eco/routed.odb"
     hold_clocks=--hold-clocks
     if [ "$attempt" -gt "$hold_clock_attempts" ]; then hold_clocks=""; fi
     if "$python" flow/route_held.py --def "$eco/patched.def" --nets "$eco/nets.txt" --cells "$eco/cells.txt" \
         --out "$eco/routed.odb" --dir "$eco/route" --threads "${GCP_THREADS:-7}" --base "$build/final.odb" \
-        --drc-report "$eco/route_drc.rpt" --antenna-report "$eco/route_antennas.rpt" $hold_clocks --no-diodes \
+        --drc-report "$eco/route_drc.rpt" --antenna-report "$eco/route_antennas.rpt" $hold_clocks --no-diodes --keep-antennas \
         > "$eco/route$attempt.log" 2>&1; then
         grep "^held route" "$eco/route$attempt.log"
         cp "$eco/route$attempt.log" "$eco/route.log"
+        cat "$eco/route/routed_nets.txt" >> "$eco/routed_nets.txt"
         echo "eco: wired and routed in attempt $attempt"
         exit 0
     fi
@@ -48,8 +54,14 @@ for attempt in $(seq 1 "$attempts"); do
         cut -d' ' -f1 "$eco/route/clock_blocked.txt" >> "$eco/excluded.txt"
         echo "eco attempt $attempt: spares under clock wires left out: $(cut -d' ' -f1 "$eco/route/clock_blocked.txt" | tr '\n' ' ')"
         rm -f "$eco/route/clock_blocked.txt"
-    elif [ -s "$eco/route/antenna_nets.txt" ]; then
-        cat "$eco/route/antenna_nets.txt" >> "$eco/diode_nets.txt"
+    elif [ -s "$eco/route/antenna_nets.txt" ] && [ -s "$eco/routed.odb" ]; then
+        # The routing is kept, and the next attempt wires the diodes for this
+        # attempt's antenna nets alone.
+        cp "$eco/routed.odb" "$eco/kept.odb"
+        keep=$eco/kept.odb
+        cat "$eco/route/routed_nets.txt" >> "$eco/routed_nets.txt"
+        cp "$eco/route/antenna_nets.txt" "$eco/diode_nets.txt"
+        : > "$eco/diode_pins.txt"
         # The gate pins over the ratio, from the router's antenna report, so
         # that the diodes go beside them
         if ! awk '/^[ \t]*Net:/ { net = $2; pin = ""; next }
@@ -60,7 +72,7 @@ for attempt in $(seq 1 "$attempts"); do
             echo "eco attempt $attempt: no violated pin read from $eco/route_antennas.rpt"
             exit 1
         fi
-        echo "eco attempt $attempt: spare diodes for $(tr '\n' ' ' < "$eco/route/antenna_nets.txt")"
+        echo "eco attempt $attempt: routing kept, spare diodes for $(tr '\n' ' ' < "$eco/route/antenna_nets.txt")"
     else
         echo "eco attempt $attempt: routing failed, see $eco/route$attempt.log"
         exit 1

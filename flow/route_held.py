@@ -818,6 +818,10 @@ def route(args):
         summary = dict(line.split(None, 1) for line in handle.read().strip().split("\n"))
     violations = count_violations(drc_report)
     antennas = int(summary["antenna_violations"])
+    # With --keep-antennas a routing whose only faults are antenna violations
+    # is still written out, so that the next attempt adds diodes to it and
+    # routes only their nets.
+    kept = bool(antennas and args.no_diodes and args.keep_antennas and not violations)
     if antennas and args.no_diodes:
         with open(antenna_report) as handle:
             antenna_nets = sorted(set(re.findall(r"^\s*Net:\s*(\S+)", handle.read(), re.M)))
@@ -825,7 +829,7 @@ def route(args):
             raise RouteError(f"{antennas} antenna violations, but no net read from {antenna_report}")
         with open(os.path.join(work, "antenna_nets.txt"), "w") as handle:
             handle.write("".join(name + "\n" for name in antenna_nets))
-    if violations or antennas:
+    if (violations or antennas) and not kept:
         raise RouteError(f"{violations} DRC violations ({drc_report}), {antennas} antenna violations "
                          f"({antenna_report}) on the routed nets")
 
@@ -855,6 +859,9 @@ def route(args):
           f"{by_cause['in the way']} in the way of the router), "
           f"{len(nets) - len(supplies) - len(routed)} held, {diodes} diodes added, "
           f"{router_time:.0f} s in the router, {violations} violations ({time.time() - start:.0f} s in all)")
+    if kept:
+        raise RouteError(f"{antennas} antenna violations ({antenna_report}) on the routed nets, "
+                         f"and no other: the routing is kept in {args.out}")
 
 
 def main():
@@ -876,6 +883,8 @@ def main():
                         help="never route a clock net again: a clock wire on a changed cell's pin access fails the run")
     parser.add_argument("--no-diodes", action="store_true",
                         help="add no diode: antenna violations fail the run, their nets listed in antenna_nets.txt")
+    parser.add_argument("--keep-antennas", action="store_true",
+                        help="with --no-diodes, write the routed database when antenna violations are the only faults, and fail")
     parser.add_argument("--patches", help=argparse.SUPPRESS)
     parser.add_argument("--session", choices=["hold", "finish"], help=argparse.SUPPRESS)
     args = parser.parse_args()

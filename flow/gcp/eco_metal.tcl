@@ -6,7 +6,13 @@ source flow/gcp/spare_wiring.tcl
 package require json
 
 set eco_dir [setting GCP_ECO_BUILD build/eco]
-open_stage $build_dir/final.odb
+# GCP_ECO_KEEP names the routed database of an attempt whose only faults were
+# antenna violations. This attempt keeps its wiring and routing, adds spare
+# diodes to it alone and routes only their nets, since a new assignment
+# routes every patch net again and moves the violations to other nets (run
+# 18's revision 1: four nets over the ratio, then one, then two others).
+set keep_db [setting GCP_ECO_KEEP ""]
+open_stage [expr {$keep_db eq "" ? "$build_dir/final.odb" : $keep_db}]
 set ::clock_tree_built 1
 read_sdc $sdc(func)
 set block [ord::get_db_block]
@@ -35,6 +41,20 @@ foreach inst [$block getInsts] {
 step start
 
 set free [spare_inventory $excluded]
+if {$keep_db ne ""} {
+    # A diode that the kept attempt wired is no longer on its cluster's
+    # tie-low net.
+    set diodes {}
+    if {![dict exists $free sky130_fd_sc_hd__diode_2]} { error "no spare diode is left" }
+    foreach diode [dict get $free sky130_fd_sc_hd__diode_2] {
+        set net [[$diode findITerm DIODE] getNet]
+        if {$net ne "NULL" && [string match {spare_*_lo} [$net getName]]} { lappend diodes $diode }
+    }
+    dict set free sky130_fd_sc_hd__diode_2 $diodes
+    puts "ECO spares: kept routing of $keep_db, [llength $diodes] free spare diodes"
+    set assigned {}
+    set touched {}
+} else {
 lassign [wire_patch $patch free $eco_dir/spares_used.rpt] assigned touched
 estimate_parasitics -placement
 lassign [buffer_patch $assigned free $eco_dir/spares_used.rpt 1] buffers buffer_nets
@@ -52,6 +72,7 @@ foreach net $load_nets { dict set touched $net 1 }
 foreach buffer $::spare_load_buffers { dict set assigned load_[$buffer getName] $buffer }
 dict for {cell spare} $assigned {
     puts [format "ECO spare: %-18s -> %s" $cell [$spare getName]]
+}
 }
 step wiring
 
@@ -151,8 +172,15 @@ set used [lsort -unique [lmap inst [dict values $assigned] {$inst getName}]]
 set channel [open $eco_dir/cells.txt w]
 puts -nonewline $channel [join $used \n]
 close $channel
+# Every spare that the revision wires, the kept attempts' included
+set wired $used
+if {$keep_db ne ""} {
+    set channel [open $eco_dir/wired.txt]
+    set wired [lsort -unique [concat [split [string trim [read $channel]] \n] $used]]
+    close $channel
+}
 set channel [open $eco_dir/wired.txt w]
-puts -nonewline $channel [join $used \n]
+puts -nonewline $channel [join $wired \n]
 close $channel
 set channel [open $eco_dir/base_cells.txt w]
 dict for {name place} $base_cells {
@@ -161,5 +189,5 @@ dict for {name place} $base_cells {
 }
 close $channel
 write_def $eco_dir/patched.def
-puts "ECO patched database: [llength $used] spares wired, [dict size $touched] nets to route"
+puts "ECO patched database: [llength $used] spares wired, [dict size $touched] nets to route[expr {$keep_db eq "" ? "" : ", on the kept routing"}]"
 step patched_def
