@@ -7,7 +7,11 @@
 # cell's gate, which the antenna rule allows with a diode, and only a short
 # wire reaches the macro's own gate. Every address and mask pin that
 # switches gets its own stronger buffer beside it, whatever the distance,
-# since those pins are held to sram_pin_slew.
+# since those pins are held to sram_pin_slew. Where placement's repair has
+# already given the pin a buffer of its own, that buffer moves beside the
+# pin and takes the stronger cell, so the path gains no stage (a second
+# buffer costs about 0.2 ns at ss, on bank address paths that have little
+# to spare).
 
 # Location just outside the macro edge that holds the pin
 proc beside_pin {iterm offset} {
@@ -51,6 +55,8 @@ proc buffer_macro_pins {masters output_cell input_cell input_reach address_cell}
     set outputs 0
     set inputs 0
     set addresses 0
+    set moved 0
+    regexp {_([0-9]+)$} $address_cell -> address_drive
     foreach inst [[ord::get_db_block] getInsts] {
         if {[[$inst getMaster] getName] ni $masters} continue
         set name [string map {\\ {}} [$inst getName]]
@@ -68,6 +74,16 @@ proc buffer_macro_pins {masters output_cell input_cell input_reach address_cell}
             } elseif {[regexp {^(addr|wmask)\d} $pin]} {
                 if {[driven_by_tie $net]} continue
                 incr addresses
+                set driver [$net getFirstOutput]
+                if {[llength [$net getITerms]] == 2 && $driver ne "NULL"
+                    && [regexp {^sky130_fd_sc_hd__buf_([0-9]+)$} [[[$driver getInst] getMaster] getName] -> drive]} {
+                    set buffer [$driver getInst]
+                    lassign [beside_pin $iterm 2.0] x y
+                    $buffer setLocation [dbu $x] [dbu $y]
+                    if {$drive < $address_drive} { replace_cell [$buffer getName] $address_cell }
+                    incr moved
+                    continue
+                }
                 insert_buffer -load_pins [get_pins "$name/$pin"] -buffer_cell $address_cell \
                     -location [beside_pin $iterm 2.0] \
                     -buffer_name sram_address_$addresses -net_name sram_address_net_$addresses
@@ -79,5 +95,5 @@ proc buffer_macro_pins {masters output_cell input_cell input_reach address_cell}
             }
         }
     }
-    puts "SRAM pin buffers: $outputs outputs, $inputs inputs, $addresses address and mask pins"
+    puts "SRAM pin buffers: $outputs outputs, $inputs inputs, $addresses address and mask pins ($moved of them by moving their own buffer)"
 }
