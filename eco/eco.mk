@@ -27,7 +27,7 @@ eco-bench: eco-src
 
 # latency bound and stall reach on the patched RTL
 eco-own-checks: eco-src
-	cd $(ECO_COPY) && tests/latency_check && tests/stall_check
+	cd $(ECO_COPY) && tests/latency_check && tests/stall_check && tests/reset_write
 
 # the patch again from an edited copy in build/eco/src, against the base sources
 eco-diff:

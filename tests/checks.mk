@@ -1,8 +1,9 @@
-# Own checks of the latency bound, the stall's reach, unknown control outputs and the scan shift (Icarus, one thread each)
+# Own checks of the latency bound, the stall's reach, unknown control outputs, pattern writes across a core
+# reset and the scan shift (Icarus, one thread each)
 
-.PHONY: own-checks latency-check stall-check xcheck scan-shift
+.PHONY: own-checks latency-check stall-check xcheck reset-write scan-shift
 
-own-checks: latency-check stall-check xcheck
+own-checks: latency-check stall-check xcheck reset-write
 
 latency-check:
 	tests/latency_check
@@ -12,6 +13,9 @@ stall-check:
 
 xcheck:
 	tests/xcheck
+
+reset-write:
+	tests/reset_write
 
 # netlist of SCAN_DB (default build/gcp/final.odb) against its chain report
 scan-shift:
