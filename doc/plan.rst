@@ -743,9 +743,12 @@ beyond their range, where run 18's base read its worst address pin at
 The limit is written into the run-time Liberty copies of the SRAMs, which
 every stage and sign-off read, and the macros' other inputs keep the
 views' own limits. The clock stage puts a buf_8 beside every address and
-mask pin that switches, whatever the distance to its driver, and the
-repair rounds take such a pin over 90% of the limit as a miss (Layout
-runs).
+mask pin that switches, whatever the distance to its driver. Where
+placement's repair has already given the pin a buffer of its own, that
+buffer moves beside the pin and takes the buf_8 instead, since a second
+buffer costs about 0.2 ns at ss on the bank address paths, which are among
+the block's worst. The repair rounds take such a pin over 90% of the limit
+as a miss (Layout runs).
 
 Layout runs
 ~~~~~~~~~~~
