@@ -5,19 +5,19 @@ gcp,bench_conflict_stalls,0
 gcp,bench_fill_wait,2
 gcp,bench_lanes,4
 gcp,bench_replay_cycles,0
-gcp,cell_area_um2,628303
+gcp,cell_area_um2,634263
 gcp,core_area_um2,6.24409e+06
 gcp,die_area_um2,6.48918e+06
-gcp,excepted_endpoints,5746
+gcp,excepted_endpoints,5716
 gcp,exceptions,13
-gcp,hold_slack_ns,0.064731
+gcp,hold_slack_ns,0.070299
 gcp,max_delays_ns,12.8
 gcp,period_ns,12.8
-gcp,power_mw,84.6877
-gcp,setup_slack_ns,0.630326
-gcp,synth_cells,65233
-gcp,timed_endpoints,34361
-gcp,wire_length_um,3.25459e+06
+gcp,power_mw,84.0986
+gcp,setup_slack_ns,0.332603
+gcp,synth_cells,65258
+gcp,timed_endpoints,34342
+gcp,wire_length_um,3.27805e+06
 gcp_eco,beam_cycles_over_ideal,0
 gcp_eco,bench_beam_cycles,1024
 gcp_eco,bench_conflict_stalls,0
