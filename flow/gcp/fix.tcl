@@ -531,6 +531,17 @@ foreach net $antennas {
     if {$found eq "NULL"} { error "antenna net $net is not in the database" }
     dict set touched [$found getName] 1
 }
+# A cell that the resizer sized and then took back keeps its master and
+# place, but its nets lost their wires on the way, so such nets are found by
+# the missing wire and routed too.
+set unwired 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK} || [$net isSpecial] || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2 || [dict exists $touched [$net getName]]} continue
+    dict set touched [$net getName] 1
+    incr unwired
+}
+puts "fix nets that lost their wires to a size taken back: $unwired"
 puts "fix cells: [llength $changed] new or resized, $moved moved or resized in all, [dict size $touched] nets routed again ([llength $antennas] for antennas)"
 step legalisation
 
