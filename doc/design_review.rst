@@ -798,3 +798,18 @@ flow's extractions against the hand-off SPEF.
      - One procedure sets the kit's cut resistances for every extraction of
        the flow (the plan, Layout runs).
      - the clock-window check and the repair rounds against sign-off
+   * - N14
+     - The metal-only revision 1 misses setup. On run 19's base its
+       judging round read -1.452 ns at ss on bank 1's address from
+       ``c1_valid_reg``, with 32 pins over the slew limit and 2 over the
+       capacitance limit, all on spare outputs. The patch's paths end at
+       the banks' address pins through drive-1 spares (``mux4_1``,
+       ``a21boi_0``, ``or2_1``) on wires between spare clusters 22 and 37,
+       and the margin stage sized the base to only -1.088 ns on them at
+       global route, against its goal of +0.35 ns. Run 16's revision 1
+       missed by 0.496 ns the same way.
+     - major
+     - Revision 1 is a placement ECO, as in release 1.1, with its cells
+       sized and placed beside their loads (at most 150 added or moved).
+       The metal-only stage stays in the flow (``ECO_STYLE=metal``).
+     - revision 1's repair rounds and sign-off at ss

@@ -1203,11 +1203,25 @@ in revision 1, so their stall ranges in the patched cases are wider.
 ECO layout and proof
 ~~~~~~~~~~~~~~~~~~~~
 
-Revision 1 is a metal-only change of the base. It is made on the base
-layout's final database by wiring alone (``flow/gcp/eco_metal.tcl``, ``make
-eco-layout``): every cell keeps its master, place and orientation, fill
-included, and the patch is wired from the spare cells (Spare cells). The
-patch is worked out by the project's own engine (``eco/engine``) from three
+Revision 1 is a placement ECO of the base (``flow/gcp/eco.tcl``, ``make
+eco-layout``), made on the base layout's final database with macros, pins,
+grid, clock tree and every base cell's place left as they are. Each new cell
+starts at the old driver of the base net whose loads it takes over, or at
+the median of the pins that it connects to, and is legalised with every
+base cell locked. Setup repair sizes the new cells and the base's
+combinational cells on the patch's worst paths, and a resized base cell
+that no longer fits its place may move (listed under ``[frozen].except``).
+The changed nets are routed by the held-wire router, and the routed patch
+goes through the base's repair rounds with at most two editing rounds and a
+judging round. At most 150 cells may be added or moved.
+
+The metal-only stage (``ECO_STYLE=metal``, ``flow/gcp/eco_metal.tcl``) makes
+revision 1 by wiring alone instead: every cell keeps its master, place and
+orientation, fill included, and the patch is wired from the spare cells
+(Spare cells). On run 19's base it misses setup by 1.452 ns (design review,
+N14), so the sign-off configuration of revision 1 holds the placement ECO.
+The rest of this section describes the metal-only stage where the two
+differ. In both, the patch is worked out by the project's own engine (``eco/engine``) from three
 netlists: the base layout's, the resynthesised revision-1 RTL, and copies of
 both RTL versions with the arbiter's change points kept as named nets. The
 engine finds, for each kept base signal, the layout net that carries it (or

@@ -9,11 +9,12 @@ ECO_LAYOUT_IN := $(GCP_BUILD)/final.odb $(ECO_BASE_SPEF) \
                  flow/gcp/eco_finish.tcl flow/reroute.tcl flow/route_held.py $(wildcard flow/route_held_*.tcl) \
                  flow/fix_rounds.sh flow/gcp/extract.tcl flow/gcp/fix.tcl flow/gcp/eco_metal.tcl flow/gcp/spare_wiring.tcl flow/eco_metal.sh
 
-# Revision 1 is a metal-only change of the base: the patch is wired from the
-# base's spare cells, with no cell added, moved, resized or removed
-# (flow/gcp/eco_metal.tcl). ECO_STYLE=placement makes it a placement ECO
-# instead, with new cells legalised among the base's (flow/gcp/eco.tcl).
-ECO_STYLE := metal
+# Revision 1 is a placement ECO of the base, with new cells legalised among
+# the base's (flow/gcp/eco.tcl). ECO_STYLE=metal wires the patch from the
+# base's spare cells instead, with no cell added, moved, resized or removed
+# (flow/gcp/eco_metal.tcl), which does not meet setup on this base (design
+# review, N14); its sign-off would need the metal-only [frozen] table.
+ECO_STYLE := placement
 
 # The repair after the patch's routing: at most this many editing rounds,
 # each routed by the held-wire router, then a round that only judges and

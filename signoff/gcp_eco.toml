@@ -17,14 +17,19 @@ sdc = ["constraints/gcp_func.sdc"]
 name = "shift"
 sdc = ["constraints/gcp_shift.sdc"]
 
-# Revision 1 is a metal-only change of the base: the patch is wired from the
-# base's spare cells, so every cell keeps its master, place and orientation,
-# fill included, and the clock tree, pins and outline stay as they are.
+# Everything but the patch stays as the base layout has it: pins, outline,
+# macros, the clock tree and every base cell's place. The patch adds no
+# register, so the tree gets no new sink. Gates that the patch left without a
+# load are removed, and base cells on the patch's paths that the ECO stage
+# resized and had to move are listed under except as the stage wrote them.
+# Revision 1 is a placement ECO, as in release 1.1, since the metal-only
+# stage (ECO_STYLE=metal) does not meet setup on this base (design review,
+# N14).
 [frozen]
 start = "build/gcp/final.odb"
-keep = ["pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
+keep = ["pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["met5", "via4"]
-reason = "the ECO wires revision 1 from the base's spare cells and changes only contact-to-metal and metal masks; met5 and its vias carry only the power grid, which the patch does not touch"
+reason = "the ECO patches the routed base database; met5 and its vias carry only the power grid, which the patch does not touch; the cells under except are gates that lost every load to the patch and were removed, and base cells on the patch's paths that were resized for its timing and moved by legalisation"
 # begin: removed gates, written by scripts/eco_except.py from the ECO stage's removed.txt
 except = []
 # end: removed gates

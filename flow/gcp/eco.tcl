@@ -473,7 +473,10 @@ for {set round 0} {1} {incr round} {
         if {![dict exists $pinned_base [$inst getName]]} { lappend free $inst }
     }
     puts "ECO repair: round [expr {$round + 1}] frees [llength $free] base cells on the patch's paths"
-    patch_repair $free $patch_margin
+    # Sizing alone: with buffering the rounds strung 21 rebuffer cells in a
+    # row behind c1_valid_reg (4.6 ns at ss), and a buffer before a
+    # dont_touch antenna diode stops the round (RSZ-3006).
+    patch_repair $free $patch_margin 0
     patch_legalise
 }
 report_check_types -max_slew -max_capacitance -violators
