@@ -61,3 +61,13 @@ r18-fix,f52000b,repair stage (from run 17's routed database),4,0.631,0.000,0.064
 r18-signoff,f52000b,sign-off base (record run),4,0.630,0.000,0.065,0,0,628303,SIGNOFF PASS with 30 checks; electrical 0 pins over (worst 0.4654 ns at ss); port window 0.342 ns; clock slew 113.3 ps at tt; power 84.688 mW; own checks pass but the floorplan check on the final database (957 spare gates without dont_touch)
 r18-release,87fc80c,sign-off base (release run),4,0.630,0.000,0.065,0,0,628303,SIGNOFF PASS with 31 checks; record 21 of 21 figures compared
 r18-eco,3a5c907,revision 1 metal-only (second try; unfinished),4,,,,,0,,attempts 3 and 4 routed with 0 DRC and left 1 and 2 antenna nets (diodes beside the pins mended the 4 nets of attempt 2); attempt 5 (56 spares) stopped unfinished; no judging round or sign-off
+r19-groute-a,bab9940,global route (stopped),4,-0.151,-0.188,0.066,0,,,a second buffer on 69 SRAM address pins that placement's repair had buffered: bank 3 addr0[1] the worst path; run stopped
+r19-groute,631d5ea,global route,4,0.066,0.000,0.093,0,,,154 address and mask pins buffered (69 by moving their own buffer); worst c1_valid_reg to u_regs.beam_count[28]
+r19-margin,631d5ea,margin (trial of the metal-only patch),4,0.180,0.000,0.080,0,,,worst path through the wired patch -2.703 ns wired and -1.088 ns after sizing 244 base cells (goal +0.35)
+r19-route,631d5ea,detailed route,4,,,,0,0,,two antenna rounds (69 nets then 11 then none); 3454 s
+r19-fix,631d5ea,repair stage,4,0.333,0.000,0.069,0,0,,3 rounds clean; SRAM address and mask pins worst 0.076 ns (limit 0.10); window 0.321 ns; dont_touch on 1293 cells copied by the held-wire router
+r19-signoff,a3abf06,sign-off base (record run),4,0.333,0.000,0.070,0,0,634263,SIGNOFF PASS with 30 checks after the scan_out crossing entry named chain 3's new last register (first record run failed crossings); power 84.099 mW; clock slew 103.4 ps; IR 0.041%; own checks pass
+r19-eco-metal,631d5ea,revision 1 metal-only,4,-1.452,,0.066,0,0,,53 spares; attempt 3 routed with 5 antenna nets and was kept; attempt 4 wired 5 diodes on it and routed 24 nets clean; judging round failed on setup and 32 slew and 2 capacitance pins
+r19-release,a3abf06,sign-off base (release run),4,0.333,0.000,0.070,0,0,634263,signoff --release SIGNOFF PASS with 31 checks (record compared)
+r19-eco-p1,631d5ea,revision 1 placement ECO (first try),4,-0.237,,0.067,0,0,,sizing at placement estimates +0.125 ns; held route 412 nets clean with 12 diodes; repair round 1 setup -0.237 ns; its held routing stopped on a net whose wires a size taken back had removed
+r19-eco-p2,631d5ea,revision 1 placement ECO (second try),4,-0.273,,0.067,0,0,,the repair rounds route nets without wires too; round 2 setup -0.273 ns: 21 rebuffer cells in a row behind c1_valid_reg from the ECO's buffered rounds; stopped before the judging round
