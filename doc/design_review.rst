@@ -809,7 +809,10 @@ flow's extractions against the hand-off SPEF.
        global route, against its goal of +0.35 ns. Run 16's revision 1
        missed by 0.496 ns the same way.
      - major
-     - Revision 1 is a placement ECO, as in release 1.1, with its cells
-       sized and placed beside their loads (at most 150 added or moved).
-       The metal-only stage stays in the flow (``ECO_STYLE=metal``).
-     - revision 1's repair rounds and sign-off at ss
+     - Open. Revision 1 is a placement ECO again, as in release 1.1, with
+       its cells sized and placed beside their loads and its sizing rounds
+       unbuffered; on run 19's base it read -0.093 ns after routing and
+       -0.245 ns after its first repair round, which then found nothing
+       more to size. The metal-only stage stays in the flow
+       (``ECO_STYLE=metal``).
+     - revision 1's repair rounds; the pending list

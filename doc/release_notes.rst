@@ -4,40 +4,37 @@ Wattlebird-GCP release notes
 1.2 (in progress, not released)
 -------------------------------
 
-Release 1.2 designs spare cells into the base and makes revision 1 from
-them by wiring alone, so that revision 1's stepping changes only the
-contact-to-metal and metal masks. The head of main holds:
+Release 1.2 designs spare cells into the base, repairs a pattern-table
+write that a core reset could lose, and holds the SRAM address and mask
+pins to 0.10 ns. The head of main holds:
 
 - spare cells in clusters after global placement, by the rule of the plan
-  (Spare cells), checked by the floorplan check;
-- the engine's patch in the spare masters, with spare flip-flops proved
-  constant (the plan, ECO layout and proof);
-- a margin stage that sizes the base's cells on revision 1's paths with the
-  patch wired in a scratch session;
-- a metal-only ECO stage, with ``[frozen]`` holding ``base_layers`` and no
-  exception, and ``make mask-list`` for the stepping's masks;
-- the repair rounds' port-register window read as sign-off reads it;
-- drive-4 spares for the stall and grant class, with a move of a
-  correction to a stronger spare, and spare buffers or stronger base
-  drivers for base nets that the patch loads (run 17);
-- repair rounds that route antenna nets again and buffer a register pin
-  over the antenna ratio (run 17);
-- repair rounds that count a clock net over 90% of the slew limit as a
-  missed limit and give its farthest load a clkbuf_8 of its own on the
-  same level, and port-register pads that all go in (run 18);
-- spare diodes wired beside the gate pins over the antenna ratio in the
-  metal-only stage (run 18).
+  (Spare cells), checked by the floorplan check on the placed and the
+  final database;
+- the pattern-table write's strobes without reset, so that a ``PATTERN``
+  write that the ring has answered reaches every table across a core reset,
+  and the own check ``reset-write`` that sweeps the reset across the write
+  (design review, N11);
+- the SRAM address and mask pins held to 0.10 ns by the Liberty copies that
+  the flow and sign-off read, with a buf_8 beside each switching pin and
+  the repair rounds aiming at 90% of the limit (N12);
+- one procedure that sets the vias' resistance for every extraction of the
+  flow (N13);
+- repair rounds that read the port-register window as sign-off reads it,
+  split a clock net over 90% of the slew limit, route antenna nets again,
+  and route a net that lost its wires to a size taken back;
+- a held-wire router that keeps ``dont_touch`` (N9) and, for the metal-only
+  stage, keeps a routing whose only faults are antenna violations and
+  routes the spare diodes' nets on top of it (N10);
+- a margin stage that sizes the base's cells on the metal-only patch's
+  paths, and the metal-only stage itself (``ECO_STYLE=metal``);
+- revision 1 as a placement ECO, as in release 1.1, whose sizing rounds no
+  longer buffer (N14).
 
-Run 17's base (commit ``405fbc0``) failed only ``electrical`` in
-``signoff run --record``, on one core_clk tree net by at most 1.0 ps of
-slew (design review, N8). Run 18 is that base's routed database through
-the repair stage of commit ``f52000b``: its record run of ``signoff`` ends
-SIGNOFF PASS with 30 checks, and its figures are the committed
-``runs/signoff.csv``; its release run ends SIGNOFF PASS with 31 checks, the
-record compared (the run 18 record). Revision 1 on that base has not been
-judged: its routing attempts end with no DRC violation but move antenna
-violations from net to net (design review, N10). The targets of the release and
-their state (run 16, 17 and 18 records):
+Run 19 built both revisions from synthesis (the run 19 record). Its base
+ends ``signoff run --record`` and ``--release`` at SIGNOFF PASS with 30 and
+31 checks, and every own check passes. Revision 1 is not built: its placement ECO misses setup in the repair stage, after three different attempts in run 19, and the miss stands in the pending list. The targets of the
+release and their state:
 
 .. list-table::
    :header-rows: 1
@@ -45,31 +42,34 @@ their state (run 16, 17 and 18 records):
    * - figure
      - 1.1 (run 15)
      - 1.2 target
-     - 1.2 so far
-   * - revision 1's cells against its base
-     - 43 added, 4 diodes, 8 resized, 4 moved, 12 removed
-     - none added, moved, resized or removed
-     - none, by the stage's own check (run 16: 47 spares wired; run 17:
-       49 to 52; run 18: 49 to 56); sign-off's ``[frozen]`` not run
+     - run 19
    * - core_clk setup at ss
      - +0.523 / +0.272 ns
      - at least +0.15 ns
-     - base +0.630 ns (run 18, sign-off); revision 1 -0.496 ns after its
-       routing on run 16 (missed), not judged on runs 17 and 18; run 17's margin
-       stage read +0.344 ns through the wired patch on global routes
+     - base +0.333 ns (sign-off); revision 1 -0.245 ns in its repair stage (best -0.093 ns), missed
    * - port-register window at ss
      - 0.453 / 0.455 ns
      - at most 0.40 ns
-     - 0.342 ns in run 18's base (sign-off); run 16's revision 1 0.352 ns
-       (the repair rounds' reading)
+     - base 0.321 ns (sign-off); revision 1 not built
    * - total ``power_mw``
      - 83.999 / 84.005 mW
      - at most 85.0 mW
-     - base 84.688 mW (run 18, sign-off); revision 1 not measured
-   * - C3 read at ss after global routing
-     - +0.468 ns
-     - at least +0.2 ns, positive when routed
-     - +0.720 ns (run 16); not read on run 17
+     - base 84.099 mW (sign-off); revision 1 not built
+   * - worst SRAM address or mask pin slew at ss
+     - 0.503 ns worst of any pin (the pins held to 0.75 ns)
+     - at most 0.10 ns
+     - base 0.0761 ns (sign-off)
+   * - revision 1 as a metal-only change
+     - a placement ECO (47 cells)
+     - no cell added, moved, resized or removed
+     - missed: the metal-only stage's judging round read -1.452 ns (run 16:
+       -0.496 ns), so revision 1 is a placement ECO again
+
+Runs 16 to 18 built release 1.2's first bases. Run 18's base (run 17's
+routed database through the repair stage of commit ``f52000b``) ended its
+record and release runs at SIGNOFF PASS, with the SRAM address pins held to
+0.75 ns, and its metal-only revision 1 never reached a judging round (run 18
+record).
 
 1.1
 ---

@@ -1,5 +1,5 @@
 Run 19: pattern writes across a core reset, SRAM pin transitions and via resistance
-==================================================================================
+===================================================================================
 
 Run 19 builds both revisions again from synthesis, at commit ``631d5ea``
 for every stage of the base (the commits after it change documents and
@@ -155,3 +155,65 @@ banks 1 to 3 (-1.452 to -1.369 ns), through drive-1 spares on wires
 between clusters 22 and 37, as the margin stage foresaw. Revision 1's setup
 has now missed in two metal-only builds (run 16: -0.496 ns), so revision 1
 is made as a placement ECO again (design review, N14).
+
+Revision 1, placement ECO
+-------------------------
+
+Revision 1 was then made as a placement ECO of the same base, as in
+release 1.1 (``ECO_STYLE=placement``), in three tries:
+
+- First try: the ECO's sizing rounds read +0.125 ns through the patch at
+  placement estimates, the held-wire router routed 412 nets clean with 12
+  diodes, and the first repair round read -0.237 ns. Its own held routing
+  then stopped on ``_028034_``, which had three pins and no wiring: the
+  round's setup repair had resized 54 cells and kept 42, and a cell sized
+  and taken back kept its master and place while its nets lost their
+  wires. The repair rounds now route every net that has lost its wires
+  (commit ``bad8013``); the base's repair stage gave the same database
+  with that rule.
+- Second try: the first repair round again read -0.237 ns, and the second
+  -0.273 ns, on ``c1_valid_reg`` to ``u_regs.beam_count[14]``. That path
+  ran through 21 ``rebuffer`` cells in a row behind ``c1_valid_reg``
+  (about 4.6 ns at ss), which the ECO's buffered sizing rounds had strung,
+  and two of those rounds had stopped on RSZ-3006 (a buffer before a
+  ``dont_touch`` antenna diode). The try was stopped, and the ECO's rounds
+  now size alone (commit ``1c6a942``).
+- Third try: sizing alone read +0.129 ns at placement estimates, with 134
+  nets to route, and the first repair round read -0.093 ns on
+  ``c1_valid_reg`` to ``u_regs.beam_count[28]``.
+  The round resized cells and routed them, and the second round read
+  -0.245 ns with 7 pins over the slew limit, found nothing more to size,
+  and failed the stage::
+
+      fix round 1: 19 slew pins over the limit, 32 over 90% (0 clock nets), 0 capacitance pins, 0 antenna nets, setup -0.093 ns, hold 0.068 ns
+      fix: round 2 found nothing to change, with 7 slew pins, 0 capacitance pins, setup -0.24474467589757926 ns and hold 0.06817746560279173 ns
+
+The patch lies on the base's own worst paths, from ``c1_valid_reg``
+through the stall and issue logic to ``u_regs.beam_count`` and to the bank
+address pins, which have +0.333 ns in the base, against run 17's +0.581 ns
+(its global route read +0.384 ns where run 19's read +0.066 ns). With
+three different attempts missed in this run, and run 16's metal-only miss,
+revision 1's setup stands in the pending list with its best figure, and no
+sign-off of revision 1 ran. Revision 1's RTL passed its own checks (latency
+11, stall reach with 161 stall cycles of ``preempt``, reset-write) and, in
+CI, its bench, coverage and mutants.
+
+Figures
+-------
+
+======================================  ==============  ================  ===============================
+figure                                  target          run 18            run 19
+======================================  ==============  ================  ===============================
+base sign-off (record, release)         SIGNOFF PASS    PASS, PASS        PASS (30), PASS (31)
+base setup / hold at sign-off           >= 0            +0.630 / +0.065   +0.333 / +0.070 ns
+port-register window at ss              <= 0.40 ns      0.342 ns          0.321 ns
+worst SRAM address or mask pin at ss    <= 0.10 ns      0.4654 ns         0.0761 ns
+clock-pin slew at tt                    150 ps          113.3 ps          103.4 ps
+total ``power_mw``                      <= 85.0 mW      84.688 mW         84.099 mW
+floorplan check on the final base       pass            failed (N9)       pass
+revision 1 setup at ss                  >= 0            not measured      -0.245 ns (best -0.093 ns)
+======================================  ==============  ================  ===============================
+
+Not run: revision 1's sign-off, hand-off views and own layout checks
+(there is no revision 1 database), a release run of revision 1, and a
+``make signoff`` from a clean checkout.

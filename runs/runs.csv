@@ -71,3 +71,4 @@ r19-eco-metal,631d5ea,revision 1 metal-only,4,-1.452,,0.066,0,0,,53 spares; atte
 r19-release,a3abf06,sign-off base (release run),4,0.333,0.000,0.070,0,0,634263,signoff --release SIGNOFF PASS with 31 checks (record compared)
 r19-eco-p1,631d5ea,revision 1 placement ECO (first try),4,-0.237,,0.067,0,0,,sizing at placement estimates +0.125 ns; held route 412 nets clean with 12 diodes; repair round 1 setup -0.237 ns; its held routing stopped on a net whose wires a size taken back had removed
 r19-eco-p2,631d5ea,revision 1 placement ECO (second try),4,-0.273,,0.067,0,0,,the repair rounds route nets without wires too; round 2 setup -0.273 ns: 21 rebuffer cells in a row behind c1_valid_reg from the ECO's buffered rounds; stopped before the judging round
+r19-eco-p3,1c6a942,revision 1 placement ECO (third try),4,-0.245,,0.068,0,0,,sizing-only rounds +0.129 ns at placement estimates; 134 nets routed; repair round 1 -0.093 ns; round 2 -0.245 ns and nothing more to size: stage failed; revision 1 setup in the pending list

@@ -10,104 +10,88 @@ power subtracted. It is one flat block, `gcp`, on sky130_fd_sc_hd with nine SRAM
 revision 1, where a fill preempts a bank's gather once the fill buffer holds three of its four
 entries (the interface specification, Revision 1: fill preemption).
 
-![Routed base of release 1.2, run 18](doc/layout.png)
+![Routed base of release 1.2, run 19](doc/layout.png)
 
-The routed base of release 1.2 (run 18, signed off) on the frozen outline, 4.37 x 1.48 mm: the
-four terrain banks in the middle of both macro rows, a pattern table for each lane beside them, the
-return buffer at the north-east end, and met2 (blue), met3 (green) and met4 (orange) wiring over the
-cell rows, drawn by `flow/route_image.py` at 1,000 px from its GDS. Release 1.1's picture at [full
+The routed base of run 19 (signed off) on the frozen outline, 4.37 x 1.48 mm: the four terrain
+banks in the middle of both macro rows, a pattern table for each lane beside them, the return buffer
+at the north-east end, and met2 (blue), met3 (green) and met4 (orange) wiring over the cell rows,
+drawn by `flow/route_image.py` at 1,000 px from its GDS. Release 1.1's picture at [full
 size](doc/layout_route.png) and its [global-route usage](doc/congestion_route.png) (run 15) are in
 the run 15 record, Layout.
 
 ## Status
 
-Release 1.1 (commit `6832041`, tag `v1.1`) is the released state. Both revisions end `signoff run`
-at SIGNOFF PASS in their record and release runs, every own check passes, and `make signoff
-THREADS=12` from a clean clone of `6832041` passed and rebuilt both revisions' final databases,
-DEF, netlists and GDS with run 15's checksums. Release 1.0.1 (commit `45f4afc`, tag `v1.0.1`)
-stays buildable from its commit. Release 1.2, which designs spare cells into the base and makes
-revision 1 from them as a metal-only change of it, is in progress: its base (run 18) ends its
-record run of `signoff` at SIGNOFF PASS, and its revision 1 is not signed off. The first table's
-figures come from run 15 at `6832041`. The [release notes](doc/release_notes.rst) give each
-release's changes and figures, with release 1.0.1's beside 1.1's, and the [run 15
-record](runs/r15_clock_power.rst) gives the run.
+Release 1.1 (commit `6832041`, tag `v1.1`) is the released state, and its figures are in the
+[release notes](doc/release_notes.rst), 1.1. The head of main is release 1.2, which is not yet
+released. Run 19 built both revisions again from synthesis with three repairs: a `PATTERN` write
+that the ring has answered now reaches every table even when a core reset follows (design review,
+N11), the SRAM address and mask pins are held to 0.10 ns in place of the design's 0.75 ns (N12),
+and every extraction of the flow counts the vias' resistance (N13). Revision 1 is a placement ECO
+of the base again, as in release 1.1, since the metal-only stage misses setup on this base (N14).
+The table gives run 19's figures: the base's layout stages at commit `631d5ea` with the sign-off
+configuration of `a3abf06`, and revision 1's stage at `1c6a942`, which did not finish ([run 19
+record](runs/r19_reset_pins.rst)).
 
-| target | limit | base (revision 0) | revision 1 | run |
-|---|---|---|---|---|
-| core_clk setup at ss_100C_1v60, OCV 5%, uncertainty 0.4 ns, extracted | WNS >= 0 (release 1.1: +0.15 ns) | +0.523 ns | +0.272 ns | 15, `6832041` |
-| hold at ss, tt and ff, 50 ps, both modes | >= 0 | +0.387, +0.140, +0.065 ns | +0.387, +0.140, +0.065 ns | 15, `6832041` |
-| shift mode, 20 MHz, setup and hold at every corner | >= 0 | +6.770 and +0.065 ns | +6.769 and +0.065 ns | 15, `6832041` |
-| ring_clk 50 ns and the port budgets | met | met in both modes | met in both modes | 15, `6832041` |
-| port registers from the mean clock arrival | 0.5 ns | 0.453 ns at ss | 0.455 ns at ss | 15, `6832041` |
-| clock-pin slew at tt | 150 ps | 116.8 ps | 116.8 ps | 15, `6832041` |
-| slew and capacitance at every corner | 0.75 ns, views' limits | met, worst 0.503 ns at ss | met, worst 0.503 ns at ss | 15, `6832041` |
-| SRAM clock pins inside windows from their own paths (own check) | 0.05 ns margins | pass at ss and ff | pass at ss and ff | 15, `6832041` |
-| antenna, DRC, LVS | 0 | 0, 0, clean | 0, 0, clean | 15, `6832041` |
-| static IR drop per rail, SRAMs at 6 mW | 3% | 0.034% (estimate) | 0.034% (estimate) | 15, `6832041` |
-| SRAM pin-access violations, global-route overflow | 0 | 0 and 0 | 0 and 0 | 15, `6832041` |
-| die area, outline fixed at 46% at RTL freeze | 6,480,000 to 6,490,000 um2 | 6,489,180 um2 (45.9%) | outline unchanged | 15, `6832041` |
-| sample address to bin accumulator, no conflicts | 11 cycles | 11 | 11 | 15, `6832041` |
-| conflict stall at every lane front end | same cycle | all 751 stall cycles of `one_bank` | 161 of `preempt`, 751 of `one_bank` | 15, `6832041` |
-| ECO cells added or moved, on the base layout | 150 | | 47 | 15, `6832041` |
-| clock network power (release 1.1) | 12.3 mW, 12.527 mW (trial) and 15.885 mW (1.0.1 less 25%) | 11.550 mW | 11.551 mW | 15, `6832041` |
-| total power (release 1.1) | 116 mW | 83.999 mW | 84.005 mW | 15, `6832041` |
-| C3 read at ss (release 1.1) | +0.2 ns after global route, then positive | +0.468 ns, then +0.523 ns | +0.524 ns | 15, `6832041` |
-
-The last three rows are release 1.1's own targets, from the design review (Review of release 1.0.1
-for power). The IR figure rests on the SRAMs' typical-only views and ideal met5 sources, so it is
-an estimate.
-
-### Release 1.2 at the head of main
-
-The head of main builds release 1.2, whose base is signed off and whose revision 1 is not. Its base
-holds 988 spare cells in 31 clusters, placed by a rule from the data flow (the plan, Spare cells),
-with drive-4 gates for the stall and grant class, and revision 1 is wired from them with no cell
-added, moved, resized or removed (the plan, ECO layout and proof). A margin stage after global
-routing sizes the base's cells on revision 1's paths with the patch wired in a scratch session.
-Run 18 is run 17's routed base through the repair stage of commit `f52000b` (the [run 18
-record](runs/r18_clock_split.rst); runs 16 and 17 in their own records):
-
-| figure | target | run 17 | run 18 |
+| target | limit | base (revision 0) | revision 1 |
 |---|---|---|---|
-| base sign-off (`signoff run --record`) | SIGNOFF PASS | 29 passed, `electrical` failed: 11 pins of one clock tree net at 0.7501 to 0.7510 ns against 0.75 | SIGNOFF PASS, 30 checks |
-| base setup at ss (sign-off) | >= +0.15 ns | +0.581 ns | +0.630 ns |
-| base hold (sign-off) | >= 0 | +0.065 ns | +0.065 ns |
-| port-register window at ss | <= 0.40 ns | 0.347 ns | 0.342 ns |
-| total power_mw | <= 85.0 mW | 84.629 mW | 84.688 mW |
-| worst slew at ss, clock-pin slew at tt | 0.75 ns, 150 ps | 0.7510 ns (failed), 113 ps | 0.4654 ns, 113.3 ps |
-| worst path through revision 1's wired patch, margin stage, global routes | >= +0.35 ns | +0.344 ns | +0.344 ns (same stage) |
-| revision 1 cells added, moved, resized, removed | none | none; 49 to 52 spares wired | none by the stage's own check; 49 to 56 spares wired, routing unfinished |
-| revision 1 setup at ss | >= +0.15 ns | not measured | not yet measured |
+| core_clk setup at ss_100C_1v60, OCV 5%, uncertainty 0.4 ns, extracted | WNS >= 0 (release 1.2: +0.15 ns) | +0.333 ns | missed: -0.245 ns in the repair stage (best -0.093 ns) |
+| hold at ss, tt and ff, 50 ps, both modes | >= 0 | +0.407, +0.156, +0.070 ns | not built |
+| shift mode, 20 MHz, setup and hold at every corner | >= 0 | +6.601 and +0.070 ns | not built |
+| ring_clk 50 ns and the port budgets | met | met in both modes | not built |
+| port registers from the mean clock arrival | 0.5 ns (release 1.2: 0.40 ns) | 0.321 ns at ss | not built |
+| clock-pin slew at tt | 150 ps | 103.4 ps | not built |
+| slew and capacitance at every corner | 0.75 ns and the views' limits; the views' 0.04 ns on SRAM address and mask pins is waived and 0.10 ns holds there | met; worst address pin 0.0761 ns at ss | not built |
+| SRAM clock pins inside windows from their own paths (own check) | 0.05 ns margins | pass at ss and ff | not built |
+| antenna, DRC, LVS | 0 | 0, 0, clean | not built |
+| static IR drop per rail, SRAMs at 6 mW | 3% | 0.041% (estimate) | not built |
+| SRAM pin-access violations, global-route overflow | 0 | 0 and 0 | not built |
+| die area, outline fixed at 46% at RTL freeze | 6,480,000 to 6,490,000 um2 | 6,489,180 um2 (46.2%) | outline unchanged |
+| sample address to bin accumulator, no conflicts | 11 cycles | 11 | 11 |
+| conflict stall at every lane front end | same cycle | all 751 stall cycles of `one_bank` | 161 of `preempt`, 751 of `one_bank` (RTL) |
+| a `PATTERN` write cut by a core reset (own check) | in every table unless `ring_drop` is set | 0 lost at 3,839 reset positions, 12.8 to 16 ns | the same |
+| ECO cells added or moved, on the base layout | 150 | | not built |
+| total power (release 1.2) | 85.0 mW | 84.099 mW | not built |
 
-The first table's figures are still release 1.1's, which remains the released state.
+The IR figure rests on the SRAMs' typical-only views and ideal met5 sources, so it is an estimate.
+The release notes, 1.2, give the release's own targets and the runs before run 19.
 
 ## Closed and open
 
-Every target of the specification and of release 1.1 is met in both revisions, and the pending
-list is empty. These limits stay open (release notes, 1.1, Still open):
+The base of run 19 meets every target of the specification and ends its record and release runs of
+`signoff` at SIGNOFF PASS, with every own check passing. Revision 1's RTL passes the bench and its
+own checks, but its layout is not built: its repair stage misses setup, and the miss stands in the
+pending list. These stay open:
 
+- Revision 1: the placement ECO on run 19's base reads -0.093 ns at ss after routing and -0.245 ns
+  after its first repair round, which then finds nothing more to size, so the stage fails and no
+  sign-off of revision 1 runs. Three different attempts in run 19 missed (metal-only -1.452 ns,
+  placement with buffered sizing -0.273 ns, placement with sizing alone), as did run 16's metal-only
+  build (-0.496 ns). The patch lies on the base's own worst paths, from `c1_valid_reg` through the
+  stall and issue logic to `u_regs.beam_count` and the bank address pins (+0.333 ns in the base),
+  and adds 0.4 to 1.8 ns to them (design review, N14; run 19 record).
+- Revision 1 as a metal-only change of the base, release 1.2's aim: the stage stays in the flow
+  (`make eco-gds ECO_STYLE=metal` at this commit), and its setup has missed in both builds that
+  reached its judging round, by 0.496 ns (run 16) and 1.452 ns (run 19), through drive-1 spares on
+  long wires (design review, N14). The base still holds the spares and the margin stage.
+- The SRAM address and mask pins are held to 0.10 ns, so the macros' setup and hold tables, which end
+  at 0.04 ns, are still read up to 2.5 times beyond their range there (the plan, SRAM pin
+  transitions), and those paths' figures are estimates.
+- The reset-write check sweeps the reset in 0.4 ns steps, on one word, with the block idle, on RTL
+  only. Before the mend it found the loss at 12.8 ns in one of its four phases alone (2 of 1,792
+  positions) and never at 16 ns, and a window narrower than 0.4 ns can fall between its steps.
+- The sign-off configurations name the last register of scan chain 3 for the `scan_out` crossing,
+  and that register follows the stitching of each layout (run 19 record, Base sign-off).
 - `make model` fails on the fault run `fault_set_with_write`, which is listed as a miss.
 - Two mutants survive, and no legal input reaches them (run 04).
 - In the base a fill can wait without bound while gathers hold port 0 (finding M1). Revision 1 bounds it.
 - The bench's `fill_wait` is the longest wait at the fill port (2 cycles), as the bench sees only the ports.
 - The Murphi models do not reach a lane refused twice in one group (finding E1).
-- Revision 1 also reroutes 81 held nets on its changed cells' pin access, which the patch did not touch.
-- The placed database does not repeat exactly, as three cells are mirrored in place (cause not found).
-- The clock trial on run 14's placement got its power prediction (12.527 mW) only after run 15's sign-off.
 - The deselected-port count of `make power-split` only estimates on a gated pin (0.070 to 0.473 mW).
-- The insertion delay of core_clk is 0.235 ns longer at ss than in 1.0.1 (integration notes, Clocks).
 - The Liberty models cover functional mode only, and the hand-off SDCs need the netlist with its SPEF.
-- Release 1.2, base (run 18): the floorplan check on the final database fails on its 957 spare
-  gates, which lost dont_touch when the repair stage's held-wire router read the database back from
-  DEF (design review, N9). The attribute changes no mask; the router is to copy it from the next
-  build on.
-- Release 1.2, revision 1 metal-only: not yet judged or signed off on run 18's base. Its routing
-  attempts end with no DRC violation but move antenna violations from net to net, each attempt 40
-  to 65 minutes (design review, N10); the fifth was unfinished (run 18 record, Revision 1, second
-  try). Run 16's revision 1 missed setup at -0.496 ns; the target has one measured miss, so it is
-  not in the pending list.
-- Release 1.2: the base's `signoff run --release` passes (run 18); no `make signoff`, release run of
-  revision 1 or clean-checkout run has passed, and there is no tag v1.2.
+- The placed database did not repeat exactly in release 1.1's builds, as three cells were mirrored
+  in place (cause not found); run 19 was built once.
+- Release 1.2: no `make signoff` from a clean checkout has run at this head, and there is no tag
+  v1.2.
 
 ## Layout of the repository
 
@@ -118,7 +102,7 @@ list is empty. These limits stay open (release notes, 1.1, Still open):
 | tb/ | the self-checking top-level bench and the SRAM simulation models |
 | model/ | the bit-exact Python reference model, the case generator, and the Murphi protocol models |
 | tests/cases/ | bench inputs and expected results, generated by model/gen_cases.py |
-| tests/ | the project's own checks (latency, stall reach, four-state reset, scan shift) |
+| tests/ | the project's own checks (latency, stall reach, four-state reset, pattern writes across a core reset, scan shift) |
 | constraints/ | SDC for the modes `func` and `shift` |
 | flow/, flow.mk | the Tcl flow on Yosys, OpenROAD and KLayout: synthesis, floorplan, grid, placement with scan, clock tree, global and detailed routing, fill, GDS and hand-off views, and revision 1's layout stage |
 | eco/ | revision 1: the patch of the RTL, bench, model and cases, and the engine that proves and computes the layout patch |
