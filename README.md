@@ -70,7 +70,9 @@ pending list. These stay open:
   stall and issue logic to `u_regs.beam_count` and the bank address pins (+0.333 ns in the base),
   and adds 0.4 to 1.8 ns to them (design review, N14; run 19 record).
 - Revision 1 as a metal-only change of the base, release 1.2's aim: the stage stays in the flow
-  (`make eco-gds ECO_STYLE=metal` at this commit), and its setup has missed in both builds that
+  (`make eco-gds ECO_STYLE=metal`, last run on run 19's base at commit `631d5ea`, with its
+  metal-only sign-off configuration in `signoff/gcp_eco.toml` of commit `a3abf06`), outside CI and
+  `make signoff`, and its setup has missed in both builds that
   reached its judging round, by 0.496 ns (run 16) and 1.452 ns (run 19), through drive-1 spares on
   long wires (design review, N14). The base still holds the spares and the margin stage.
 - The SRAM address and mask pins are held to 0.10 ns, so the macros' setup and hold tables, which end
