@@ -119,6 +119,14 @@ module gcp_regs #(
   logic [31:0] stall_count;
   logic [31:0] beam_count;
 
+  // beam_start comes late, behind the bank arbitration's stall, so we add the one ahead of it and
+  // let beam_start only select. keep stops synthesis from folding it back into the carry chain.
+  logic [31:0] beam_base;
+  (* keep *) logic [31:0] beam_next;
+
+  assign beam_base = beam_clear ? 32'd0 : beam_count;
+  assign beam_next = beam_base + 32'd1;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       miss_count <= 32'd0;
@@ -127,7 +135,7 @@ module gcp_regs #(
     end else begin
       miss_count <= (miss_clear ? 32'd0 : miss_count) + {29'd0, miss_add};
       stall_count <= (stall_clear ? 32'd0 : stall_count) + {31'd0, stall_add};
-      beam_count <= (beam_clear ? 32'd0 : beam_count) + {31'd0, beam_start};
+      beam_count <= beam_start ? beam_next : beam_base;
     end
   end
 
