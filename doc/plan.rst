@@ -120,7 +120,11 @@ the issue stage in the same cycle, through the enables of their clock gates.
 Served lanes keep their data in a hold register, and a group leaves C3 only
 when every lane that hit has its data, so the back ends see a bubble and
 never stall. The front ends of all lanes sit with the arbiter in the channel
-between the banks, so the stall travels a few hundred microns.
+between the banks, so the stall travels a few hundred microns. The stall
+also ends at ``BEAM_COUNT`` through ``beam_start``. The counter's increment
+is therefore worked out ahead of it, and ``beam_start`` only selects between
+the count and the count plus one, so it never runs through the 32-bit carry
+chain.
 
 Both SRAM reads are half-cycle reads: the address is captured on a rising
 edge and the data is valid 3 ns after the next falling edge. C3 therefore has

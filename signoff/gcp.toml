@@ -102,7 +102,7 @@ reason = "command, address and data of a transfer are held on ring_clk from laun
 
 [[crossing]]
 scheme = "other"
-from = ["ring_out_valid_reg"]
+from = ["u_ring.u_ring_reset.synced_reg"]
 to = ["scan_out"]
 reason = "the last register of scan chain 3 (the scan report, build/gcp/scan_chains.rpt) drives scan_out[3], which carries data only in scan shift, where both clocks come from one source and the shift SDC times the port against ring_clk; in functional operation the port is not read"
 

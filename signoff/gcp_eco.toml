@@ -31,7 +31,9 @@ keep = ["pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["met5", "via4"]
 reason = "the ECO patches the routed base database; met5 and its vias carry only the power grid, which the patch does not touch; the cells under except are gates that lost every load to the patch and were removed, and base cells on the patch's paths that were resized for its timing and moved by legalisation"
 # begin: removed gates, written by scripts/eco_except.py from the ECO stage's removed.txt
-except = []
+except = [
+    '_102104_',
+]
 # end: removed gates
 
 # At most 150 cells added or moved by the patch
@@ -126,7 +128,7 @@ reason = "command, address and data of a transfer are held on ring_clk from laun
 
 [[crossing]]
 scheme = "other"
-from = ["ring_out_valid_reg"]
+from = ["u_ring.u_ring_reset.synced_reg"]
 to = ["scan_out"]
 reason = "the last register of scan chain 3 (the scan report, build/gcp/scan_chains.rpt) drives scan_out[3], which carries data only in scan shift, where both clocks come from one source and the shift SDC times the port against ring_clk; in functional operation the port is not read"
 

@@ -33,10 +33,9 @@ foreach inst [$block getInsts] {
 # Extraction of the base layout
 # The patch is sized on the base's extracted parasitics for every net that it
 # leaves alone, and on placement estimates for the nets that it adds or
-# changes (patch_parasitics). Placement estimates alone read the path from
-# beam_count through the stall logic 0.9 ns better than sign-off (1.63 and
-# 0.76 ns of slack on run 08), and a patch sized on them came out at -0.73 ns
-# once routed and extracted (first pass of run 11). The base's extraction is
+# changes (patch_parasitics). Placement estimates alone read the stall paths
+# up to 0.9 ns better than the extraction, so a patch sized on them alone
+# misses setup once routed. The base's extraction is
 # the one that the routed-database repair stage wrote after its database (the
 # kit's rules at max for ss and min for ff, as the hand-off views use them);
 # extracting here would drop the base's router patches from this database.

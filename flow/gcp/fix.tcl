@@ -95,12 +95,40 @@ set pad [setting GCP_FIX_PAD 1]
 if {!$pad} { set pad_threshold 0.40 }
 set padded 0
 set early 0
+set late 0
+set unpadded {}
 set window 0.0
 dict for {clock registers} $arrivals {
     puts [format "port registers of %s: %d, mean arrival of its registers %.3f ns at ss" $clock [dict size $registers] $mean($clock)]
     dict for {name arrival} $registers {
         set offset [expr {$mean($clock) - $arrival}]
         set window [expr {max($window, abs($offset))}]
+
+        # A pad that the legaliser put tens of microns from its register
+        # adds up to 0.45 ns on its wire, so its register can end up late
+        # (run 20: queue_read_pointer[1] 0.50 ns after the mean behind two
+        # pads). A late register loses the pad in front of its clock pin.
+        if {$offset < -$pad_threshold} {
+            incr late
+            set iterm [sta::sta_to_db_pin [get_pins $name]]
+            set pad_net [$iterm getNet]
+            set driver NULL
+            foreach other [$pad_net getITerms] {
+                if {[$other isOutputSignal]} { set driver [$other getInst] }
+            }
+            if {!$pad || $driver eq "NULL" || ![string match port_clock_pad_* [$driver getName]]} {
+                puts [format "port register %s %.3f ns late: no pad to take out" $name [expr {-$offset}]]
+                continue
+            }
+            set feed [[$driver findITerm A] getNet]
+            puts [format "port register %s %.3f ns late: pad %s taken out" $name [expr {-$offset}] [$driver getName]]
+            $iterm disconnect
+            $iterm connect $feed
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $pad_net
+            dict set unpadded [$feed getName] 1
+            continue
+        }
         if {$offset <= $pad_threshold} continue
         incr early
         if {!$pad} {
@@ -124,8 +152,28 @@ dict for {clock registers} $arrivals {
         }
     }
 }
+# Pad slew
+# The clock-pin slew target is 150 ps at tt, and a clkbuf_1 pad on a long
+# wire read 0.264 ns at ss where sign-off read 156 ps at tt (run 20). A pad
+# from an earlier round over 0.20 ns at its output becomes a clkbuf_2.
+set pad_slew 0.20
+set slow_pads 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match port_clock_pad_* $name] || ![dict exists $start_cells $name]} continue
+    set slew [get_property [get_pins $name/X] slew_max]
+    if {$slew <= $pad_slew} continue
+    incr slow_pads
+    if {!$pad || [[$inst getMaster] getName] ne "sky130_fd_sc_hd__clkbuf_1"} {
+        puts [format "pad %s: slew %.3f ns at ss, not resized" $name $slew]
+        continue
+    }
+    puts [format "pad %s: slew %.3f ns at ss, clkbuf_1 -> clkbuf_2" $name $slew]
+    replace_cell $name sky130_fd_sc_hd__clkbuf_2
+}
+set port_misses [expr {$early + $late + $slow_pads}]
 puts [format "port-register window %.3f ns at ss" $window]
-puts "port registers padded: $padded, early: $early"
+puts "port registers padded: $padded, early: $early, late: $late, pads taken out: [dict size $unpadded], slow pads: $slow_pads"
 step port_registers
 
 # Electrical violations
@@ -260,7 +308,7 @@ proc round_result {round_dir result} {
     puts "fix round [file tail $round_dir]: $result"
 }
 set within [expr {[llength $over_limit] == 0 && [llength $clock_over] == 0 && [llength $capacitance] == 0 && [llength $antennas] == 0 && $setup >= 0 && $hold >= 0}]
-if {[llength $over_margin] == 0 && [llength $capacitance] == 0 && [llength $antennas] == 0 && $setup >= $setup_margin && $hold >= 0 && $early == 0} {
+if {[llength $over_margin] == 0 && [llength $capacitance] == 0 && [llength $antennas] == 0 && $setup >= $setup_margin && $hold >= 0 && $port_misses == 0} {
     round_result $round_dir clean
     exit 0
 }
@@ -271,20 +319,20 @@ if {[llength $over_margin] == 0 && [llength $capacitance] == 0 && [llength $ante
 # routing of every net (GCP_FIX_ROUTER=full), which moves slews and slack
 # again, and pins between 90% and 100% alone do not pay for one (run 13's
 # second round: 0 pins over the limit, 39 over 90%, setup +0.278 ns).
-if {[llength $over_limit] == 0 && [llength $clock_over] == 0 && [llength $capacitance] == 0 && [llength $antennas] == 0 && $setup >= $setup_margin && $hold >= 0 && $early == 0} {
+if {[llength $over_limit] == 0 && [llength $clock_over] == 0 && [llength $capacitance] == 0 && [llength $antennas] == 0 && $setup >= $setup_margin && $hold >= 0 && $port_misses == 0} {
     round_result $round_dir within
     exit 0
 }
 
 # The last round only judges.
 if {[setting GCP_FIX_LAST 0]} {
-    if {$within && $early == 0} {
+    if {$within && $port_misses == 0} {
         round_result $round_dir within
         exit 0
     }
     round_result $round_dir failed
     error "fix: limits missed after the last round: [llength $over_limit] slew pins ([lrange $over_limit 0 9]), [llength $clock_over] clock nets over 90% ($clock_over),\
-        [llength $capacitance] capacitance pins ([lrange $capacitance 0 9]), [llength $antennas] antenna nets, setup $setup ns, hold $hold ns, $early port registers early, $padded padded"
+        [llength $capacitance] capacitance pins ([lrange $capacitance 0 9]), [llength $antennas] antenna nets, setup $setup ns, hold $hold ns, $early port registers early, $late late, $slow_pads slow pads, $padded padded"
 }
 step violations
 
@@ -523,6 +571,9 @@ foreach inst [$block getInsts] {
     }
 }
 foreach net [dict keys $clock_split] {
+    dict set touched $net 1
+}
+foreach net [dict keys $unpadded] {
     dict set touched $net 1
 }
 foreach net $antennas {
