@@ -752,7 +752,8 @@ Review of reset, SRAM pin and extraction faults
 
 Release 1.2's base (run 18) and its RTL were read for state that a core
 reset can cut, for the SRAM pin waiver against its own reason, and for the
-flow's extractions against the hand-off SPEF.
+flow's extractions against the hand-off SPEF. N14 and N15 were found in
+the layout runs that followed (runs 19 and 20).
 
 .. list-table::
    :header-rows: 1
@@ -799,20 +800,31 @@ flow's extractions against the hand-off SPEF.
        the flow (the plan, Layout runs).
      - the clock-window check and the repair rounds against sign-off
    * - N14
-     - The metal-only revision 1 misses setup. On run 19's base its
-       judging round read -1.452 ns at ss on bank 1's address from
-       ``c1_valid_reg``, with 32 pins over the slew limit and 2 over the
-       capacitance limit, all on spare outputs. The patch's paths end at
-       the banks' address pins through drive-1 spares (``mux4_1``,
-       ``a21boi_0``, ``or2_1``) on wires between spare clusters 22 and 37,
-       and the margin stage sized the base to only -1.088 ns on them at
-       global route, against its goal of +0.35 ns. Run 16's revision 1
-       missed by 0.496 ns the same way.
+     - Revision 1 missed setup. The patch lengthens the stall, and the
+       stall reached ``u_regs.beam_count`` through ``beam_start``, which
+       entered the counter as its carry-in and ran through the 32-bit carry
+       chain (about 2.4 ns at ss). Run 19's placement ECO read -0.245 ns on
+       ``beam_count[28]`` after its first repair round and found nothing
+       more to size, and its metal-only builds read -1.452 ns (run 19) and
+       -0.496 ns (run 16) on the same paths through drive-1 spares.
      - major
-     - Open. Revision 1 is a placement ECO again, as in release 1.1, with
+     - The counter adds its increment ahead of ``beam_start``, which only
+       selects (the plan, Pipeline). Revision 1 is a placement ECO, with
        its cells sized and placed beside their loads and its sizing rounds
-       unbuffered; on run 19's base it read -0.093 ns after routing and
-       -0.245 ns after its first repair round, which then found nothing
-       more to size. The metal-only stage stays in the flow
-       (``ECO_STYLE=metal``).
-     - revision 1's repair rounds; the pending list
+       unbuffered. The metal-only stage stays in the flow
+       (``ECO_STYLE=metal``) and is not built.
+     - revision 1's repair rounds and sign-off (run 20)
+   * - N15
+     - The repair rounds padded early port registers with clkbuf_1 cells,
+       and where the cells are packed the legaliser put a pad 30 to 50 um
+       from its register. Such a pad added up to 0.45 ns on its wire, so
+       run 20's ``u_decide.queue_read_pointer[1]_reg`` ended 0.501 ns after
+       the mean behind two pads, and ``queue_read_pointer[2]_reg`` read
+       156 ps of clock slew at tt. The rounds counted only early registers,
+       so the stage ended clean and sign-off failed the port-register
+       window and the clock-pin slew.
+     - major
+     - A register more than 0.35 ns late loses the pad in front of its
+       clock pin, and a pad over 0.20 ns of slew at ss becomes a clkbuf_2
+       (the plan, Layout runs). Both count as misses in the judging round.
+     - the repair rounds' report; sign-off's clocks check (run 20)

@@ -796,7 +796,8 @@ The changed cells are legalised with every other cell locked, and the nets
 of new, resized or moved cells lose their wires. A round that finds nothing
 to repair ends the stage, and so does one that finds no limit missed (no
 pin over the slew or capacitance limit, no clock net over 90% of the slew
-limit, no antenna net, no port register to pad, setup at least 0.03 ns,
+limit, no antenna net, no port register to pad or unpad and no slow pad,
+setup at least 0.03 ns,
 hold at least 0), even with signal pins between 90% and 100% of the slew
 limit. After four
 rounds a last one only judges, and the stage fails with the pins and paths
@@ -840,9 +841,15 @@ pin, about 0.13 ns each at ss, to bring it to about 0.2 ns. The 0.35 ns keeps
 0.05 ns of the release's 0.40 ns goal for revision 1's drift (0.004 ns in
 1.1), the extraction and the pads' own routing. The early edge is the one
 to move, because the window's late side is the mean of all 6,500 registers,
-which no pad shifts. A revision that must keep the clock tree (the
-metal-only revision 1) runs the rounds without padding, and a register more
-than 0.40 ns early is then a miss like any other.
+which no pad shifts. A pad can still land tens of microns from its register
+where the cells are packed, and then adds up to 0.45 ns on its wire. So a
+register more than 0.35 ns late loses the pad in front of its clock pin, and
+a pad over 0.20 ns of slew at ss becomes a clkbuf_2. The 0.20 ns follows
+from the clock-pin slew target of 150 ps at tt, since a clkbuf_1 pad read
+0.264 ns at ss where sign-off read 156 ps at tt (run 20). A revision that
+must keep the clock tree (the metal-only revision 1) runs the rounds without
+padding, and a register more than 0.40 ns early or late, or a pad over
+0.20 ns, is then a miss like any other.
 
 
 Spare cells

@@ -72,3 +72,11 @@ r19-release,a3abf06,sign-off base (release run),4,0.333,0.000,0.070,0,0,634263,s
 r19-eco-p1,631d5ea,revision 1 placement ECO (first try),4,-0.237,,0.067,0,0,,sizing at placement estimates +0.125 ns; held route 412 nets clean with 12 diodes; repair round 1 setup -0.237 ns; its held routing stopped on a net whose wires a size taken back had removed
 r19-eco-p2,631d5ea,revision 1 placement ECO (second try),4,-0.273,,0.067,0,0,,the repair rounds route nets without wires too; round 2 setup -0.273 ns: 21 rebuffer cells in a row behind c1_valid_reg from the ECO's buffered rounds; stopped before the judging round
 r19-eco-p3,1c6a942,revision 1 placement ECO (third try),4,-0.245,,0.068,0,0,,sizing-only rounds +0.129 ns at placement estimates; 134 nets routed; repair round 1 -0.093 ns; round 2 -0.245 ns and nothing more to size: stage failed; revision 1 setup in the pending list
+r20-groute,de66c21,global route,4,0.107,0.000,0.098,0,,,beam counter adds its increment ahead of beam_start; beam_count no longer among the worst paths
+r20-margin,de66c21,margin (trial of the metal-only patch),4,0.446,0.000,0.045,0,,,worst path through the wired patch -1.952 ns wired and -0.455 ns after sizing 159 base cells (goal +0.35)
+r20-route,de66c21,detailed route,4,,,,0,0,,three antenna rounds (145 then 14 then 4 then none); 2967 s
+r20-fix-a,de66c21,repair stage (first),4,0.390,0.000,0.062,0,0,,2 rounds clean with 88 port-register pads; judging round read the window at 0.501 ns but counted only early registers; sign-off failed port_skew (queue_read_pointer[1] 0.501 ns) and clock slew 156.23 ps at tt
+r20-fix,78411b6,repair stage,4,0.390,0.000,0.062,0,0,,3 rounds clean: one pad taken out before a late register and four pads made clkbuf_2; window 0.279 ns
+r20-signoff,78411b6,sign-off base (record run),4,0.390,0.000,0.062,0,0,635239,SIGNOFF PASS with 30 checks; power 84.330 mW; clock slew 111.5 ps; window 0.279 ns; SRAM address pins worst 0.0748 ns
+r20-eco,78411b6,revision 1 placement ECO,4,0.182,0.000,0.062,0,0,635557,34 cells added and 1 removed; sizing +0.556 ns at placement estimates; 163 nets routed clean; repair stage within in its first round
+r20-eco-signoff,78411b6,sign-off revision 1 (record run),4,0.182,0.000,0.062,0,0,635557,SIGNOFF PASS with 31 checks; power 84.336 mW; worst path c1_valid_reg to the issue stage's clock-gate enable

@@ -37,44 +37,44 @@ set_max_transition 0.75 [current_design]
 # Port budgets against the mean clock arrival
 # Resolved at ff_n40C_1v95 on the final layout. Each clock's budgets count from
 # the register clock pin that the helper found at its mean arrival.
-# core_clk: gen_lane[2].u_lane.gain_b[15]_reg/CLK, mean arrival 1.668 ns before derating
-# ring_clk: u_ring.held_data[30]_reg/CLK, mean arrival 0.677 ns before derating
+# core_clk: gen_lane[3].u_lane.backscatter_table[48]_reg/CLK, mean arrival 1.679 ns before derating
+# ring_clk: u_ring.in_position[2]_reg/CLK, mean arrival 0.705 ns before derating
 
 # Measured returns (north)
-set_input_delay -clock core_clk -reference_pin [get_pins {gen_lane[2].u_lane.gain_b[15]_reg/CLK}] -max 5.1 [get_ports {ret_valid ret_data[*]}]
-set_input_delay -clock core_clk -reference_pin [get_pins {gen_lane[2].u_lane.gain_b[15]_reg/CLK}] -min 0.0 [get_ports {ret_valid ret_data[*]}]
-set_output_delay -clock core_clk -reference_pin [get_pins {gen_lane[2].u_lane.gain_b[15]_reg/CLK}] -max 5.1 [get_ports ret_ready]
-set_output_delay -clock core_clk -reference_pin [get_pins {gen_lane[2].u_lane.gain_b[15]_reg/CLK}] -min 0.0 [get_ports ret_ready]
+set_input_delay -clock core_clk -reference_pin [get_pins {gen_lane[3].u_lane.backscatter_table[48]_reg/CLK}] -max 5.1 [get_ports {ret_valid ret_data[*]}]
+set_input_delay -clock core_clk -reference_pin [get_pins {gen_lane[3].u_lane.backscatter_table[48]_reg/CLK}] -min 0.0 [get_ports {ret_valid ret_data[*]}]
+set_output_delay -clock core_clk -reference_pin [get_pins {gen_lane[3].u_lane.backscatter_table[48]_reg/CLK}] -max 5.1 [get_ports ret_ready]
+set_output_delay -clock core_clk -reference_pin [get_pins {gen_lane[3].u_lane.backscatter_table[48]_reg/CLK}] -min 0.0 [get_ports ret_ready]
 
 # Output (south)
-set_input_delay -clock core_clk -reference_pin [get_pins {gen_lane[2].u_lane.gain_b[15]_reg/CLK}] -max 5.8 [get_ports out_ready]
-set_input_delay -clock core_clk -reference_pin [get_pins {gen_lane[2].u_lane.gain_b[15]_reg/CLK}] -min 0.0 [get_ports out_ready]
-set_output_delay -clock core_clk -reference_pin [get_pins {gen_lane[2].u_lane.gain_b[15]_reg/CLK}] -max 5.8 [get_ports {out_valid out_data[*]}]
-set_output_delay -clock core_clk -reference_pin [get_pins {gen_lane[2].u_lane.gain_b[15]_reg/CLK}] -min 0.0 [get_ports {out_valid out_data[*]}]
+set_input_delay -clock core_clk -reference_pin [get_pins {gen_lane[3].u_lane.backscatter_table[48]_reg/CLK}] -max 5.8 [get_ports out_ready]
+set_input_delay -clock core_clk -reference_pin [get_pins {gen_lane[3].u_lane.backscatter_table[48]_reg/CLK}] -min 0.0 [get_ports out_ready]
+set_output_delay -clock core_clk -reference_pin [get_pins {gen_lane[3].u_lane.backscatter_table[48]_reg/CLK}] -max 5.8 [get_ports {out_valid out_data[*]}]
+set_output_delay -clock core_clk -reference_pin [get_pins {gen_lane[3].u_lane.backscatter_table[48]_reg/CLK}] -min 0.0 [get_ports {out_valid out_data[*]}]
 
 # Beam descriptor (west)
-set_input_delay -clock core_clk -reference_pin [get_pins {gen_lane[2].u_lane.gain_b[15]_reg/CLK}] -max 5.8 [get_ports {desc_valid desc_data[*]}]
-set_input_delay -clock core_clk -reference_pin [get_pins {gen_lane[2].u_lane.gain_b[15]_reg/CLK}] -min 0.0 [get_ports {desc_valid desc_data[*]}]
-set_output_delay -clock core_clk -reference_pin [get_pins {gen_lane[2].u_lane.gain_b[15]_reg/CLK}] -max 5.8 [get_ports desc_ready]
-set_output_delay -clock core_clk -reference_pin [get_pins {gen_lane[2].u_lane.gain_b[15]_reg/CLK}] -min 0.0 [get_ports desc_ready]
+set_input_delay -clock core_clk -reference_pin [get_pins {gen_lane[3].u_lane.backscatter_table[48]_reg/CLK}] -max 5.8 [get_ports {desc_valid desc_data[*]}]
+set_input_delay -clock core_clk -reference_pin [get_pins {gen_lane[3].u_lane.backscatter_table[48]_reg/CLK}] -min 0.0 [get_ports {desc_valid desc_data[*]}]
+set_output_delay -clock core_clk -reference_pin [get_pins {gen_lane[3].u_lane.backscatter_table[48]_reg/CLK}] -max 5.8 [get_ports desc_ready]
+set_output_delay -clock core_clk -reference_pin [get_pins {gen_lane[3].u_lane.backscatter_table[48]_reg/CLK}] -min 0.0 [get_ports desc_ready]
 
 # Tile fill (west, from the far end of the chip)
-set_input_delay -clock core_clk -reference_pin [get_pins {gen_lane[2].u_lane.gain_b[15]_reg/CLK}] -max 7.0 [get_ports {fill_tvalid fill_tdata[*] fill_tuser[*] fill_tlast}]
-set_input_delay -clock core_clk -reference_pin [get_pins {gen_lane[2].u_lane.gain_b[15]_reg/CLK}] -min 0.0 [get_ports {fill_tvalid fill_tdata[*] fill_tuser[*] fill_tlast}]
-set_output_delay -clock core_clk -reference_pin [get_pins {gen_lane[2].u_lane.gain_b[15]_reg/CLK}] -max 7.0 [get_ports fill_tready]
-set_output_delay -clock core_clk -reference_pin [get_pins {gen_lane[2].u_lane.gain_b[15]_reg/CLK}] -min 0.0 [get_ports fill_tready]
+set_input_delay -clock core_clk -reference_pin [get_pins {gen_lane[3].u_lane.backscatter_table[48]_reg/CLK}] -max 7.0 [get_ports {fill_tvalid fill_tdata[*] fill_tuser[*] fill_tlast}]
+set_input_delay -clock core_clk -reference_pin [get_pins {gen_lane[3].u_lane.backscatter_table[48]_reg/CLK}] -min 0.0 [get_ports {fill_tvalid fill_tdata[*] fill_tuser[*] fill_tlast}]
+set_output_delay -clock core_clk -reference_pin [get_pins {gen_lane[3].u_lane.backscatter_table[48]_reg/CLK}] -max 7.0 [get_ports fill_tready]
+set_output_delay -clock core_clk -reference_pin [get_pins {gen_lane[3].u_lane.backscatter_table[48]_reg/CLK}] -min 0.0 [get_ports fill_tready]
 
 # Register ring (east)
-set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring.held_data[30]_reg/CLK}] -max 20.0 [get_ports {ring_in_valid ring_in_data[*]}]
-set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring.held_data[30]_reg/CLK}] -min 0.0 [get_ports {ring_in_valid ring_in_data[*]}]
-set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring.held_data[30]_reg/CLK}] -max 20.0 [get_ports {ring_out_valid ring_out_data[*]}]
-set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring.held_data[30]_reg/CLK}] -min 0.0 [get_ports {ring_out_valid ring_out_data[*]}]
+set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring.in_position[2]_reg/CLK}] -max 20.0 [get_ports {ring_in_valid ring_in_data[*]}]
+set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring.in_position[2]_reg/CLK}] -min 0.0 [get_ports {ring_in_valid ring_in_data[*]}]
+set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring.in_position[2]_reg/CLK}] -max 20.0 [get_ports {ring_out_valid ring_out_data[*]}]
+set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring.in_position[2]_reg/CLK}] -min 0.0 [get_ports {ring_out_valid ring_out_data[*]}]
 
 # Scan chains (east), idle in this mode
-set_input_delay -clock core_clk -reference_pin [get_pins {gen_lane[2].u_lane.gain_b[15]_reg/CLK}] -max 5.1 [get_ports {scan_en scan_mode scan_in[*]}]
-set_input_delay -clock core_clk -reference_pin [get_pins {gen_lane[2].u_lane.gain_b[15]_reg/CLK}] -min 0.0 [get_ports {scan_en scan_mode scan_in[*]}]
-set_output_delay -clock core_clk -reference_pin [get_pins {gen_lane[2].u_lane.gain_b[15]_reg/CLK}] -max 5.1 [get_ports {scan_out[*]}]
-set_output_delay -clock core_clk -reference_pin [get_pins {gen_lane[2].u_lane.gain_b[15]_reg/CLK}] -min 0.0 [get_ports {scan_out[*]}]
+set_input_delay -clock core_clk -reference_pin [get_pins {gen_lane[3].u_lane.backscatter_table[48]_reg/CLK}] -max 5.1 [get_ports {scan_en scan_mode scan_in[*]}]
+set_input_delay -clock core_clk -reference_pin [get_pins {gen_lane[3].u_lane.backscatter_table[48]_reg/CLK}] -min 0.0 [get_ports {scan_en scan_mode scan_in[*]}]
+set_output_delay -clock core_clk -reference_pin [get_pins {gen_lane[3].u_lane.backscatter_table[48]_reg/CLK}] -max 5.1 [get_ports {scan_out[*]}]
+set_output_delay -clock core_clk -reference_pin [get_pins {gen_lane[3].u_lane.backscatter_table[48]_reg/CLK}] -min 0.0 [get_ports {scan_out[*]}]
 
 # Clock crossings
 # core_clk and ring_clk are asynchronous. Every crossing passes a synchroniser,

@@ -40,31 +40,31 @@ set_max_transition 0.75 [current_design]
 # Port budgets against the mean clock arrival
 # Resolved at ss_100C_1v60 on the final layout. Each clock's budgets count from
 # the register clock pin that the helper found at its mean arrival.
-# core_clk: gen_lane[0].u_lane.gen_gate[9].u_gate.enable_reg/CLK, mean arrival 4.516 ns before derating
-# ring_clk: u_ring.held_data[30]_reg/CLK, mean arrival 1.790 ns before derating
+# core_clk: gen_lane[2].u_lane.backscatter_table[467]_reg/CLK, mean arrival 4.554 ns before derating
+# ring_clk: u_ring.held_command[0]_reg/CLK, mean arrival 1.863 ns before derating
 
 # Scan chains (east)
-set_input_delay -clock core_clk -reference_pin [get_pins {gen_lane[0].u_lane.gen_gate[9].u_gate.enable_reg/CLK}] -max 20.0 [get_ports {scan_in[*]}]
-set_input_delay -clock core_clk -reference_pin [get_pins {gen_lane[0].u_lane.gen_gate[9].u_gate.enable_reg/CLK}] -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay -clock core_clk -reference_pin [get_pins {gen_lane[0].u_lane.gen_gate[9].u_gate.enable_reg/CLK}] -max 20.0 [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
-set_output_delay -clock core_clk -reference_pin [get_pins {gen_lane[0].u_lane.gen_gate[9].u_gate.enable_reg/CLK}] -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
+set_input_delay -clock core_clk -reference_pin [get_pins {gen_lane[2].u_lane.backscatter_table[467]_reg/CLK}] -max 20.0 [get_ports {scan_in[*]}]
+set_input_delay -clock core_clk -reference_pin [get_pins {gen_lane[2].u_lane.backscatter_table[467]_reg/CLK}] -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay -clock core_clk -reference_pin [get_pins {gen_lane[2].u_lane.backscatter_table[467]_reg/CLK}] -max 20.0 [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
+set_output_delay -clock core_clk -reference_pin [get_pins {gen_lane[2].u_lane.backscatter_table[467]_reg/CLK}] -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
 # Chain 3 ends on the ring_clk registers, so its output counts from ring_clk.
-set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring.held_data[30]_reg/CLK}] -max 20.0 [get_ports {scan_out[3]}]
-set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring.held_data[30]_reg/CLK}] -min 0.0 [get_ports {scan_out[3]}]
+set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring.held_command[0]_reg/CLK}] -max 20.0 [get_ports {scan_out[3]}]
+set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring.held_command[0]_reg/CLK}] -min 0.0 [get_ports {scan_out[3]}]
 
 # Functional ports on core_clk
 set core_inputs [get_ports {ret_valid ret_data[*] out_ready desc_valid desc_data[*] fill_tvalid fill_tdata[*] fill_tuser[*] fill_tlast}]
 set core_outputs [get_ports {ret_ready out_valid out_data[*] desc_ready fill_tready}]
-set_input_delay -clock core_clk -reference_pin [get_pins {gen_lane[0].u_lane.gen_gate[9].u_gate.enable_reg/CLK}] -max 20.0 $core_inputs
-set_input_delay -clock core_clk -reference_pin [get_pins {gen_lane[0].u_lane.gen_gate[9].u_gate.enable_reg/CLK}] -min 0.0 $core_inputs
-set_output_delay -clock core_clk -reference_pin [get_pins {gen_lane[0].u_lane.gen_gate[9].u_gate.enable_reg/CLK}] -max 20.0 $core_outputs
-set_output_delay -clock core_clk -reference_pin [get_pins {gen_lane[0].u_lane.gen_gate[9].u_gate.enable_reg/CLK}] -min 0.0 $core_outputs
+set_input_delay -clock core_clk -reference_pin [get_pins {gen_lane[2].u_lane.backscatter_table[467]_reg/CLK}] -max 20.0 $core_inputs
+set_input_delay -clock core_clk -reference_pin [get_pins {gen_lane[2].u_lane.backscatter_table[467]_reg/CLK}] -min 0.0 $core_inputs
+set_output_delay -clock core_clk -reference_pin [get_pins {gen_lane[2].u_lane.backscatter_table[467]_reg/CLK}] -max 20.0 $core_outputs
+set_output_delay -clock core_clk -reference_pin [get_pins {gen_lane[2].u_lane.backscatter_table[467]_reg/CLK}] -min 0.0 $core_outputs
 
 # Register ring (east)
-set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring.held_data[30]_reg/CLK}] -max 20.0 [get_ports {ring_in_valid ring_in_data[*]}]
-set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring.held_data[30]_reg/CLK}] -min 0.0 [get_ports {ring_in_valid ring_in_data[*]}]
-set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring.held_data[30]_reg/CLK}] -max 20.0 [get_ports {ring_out_valid ring_out_data[*]}]
-set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring.held_data[30]_reg/CLK}] -min 0.0 [get_ports {ring_out_valid ring_out_data[*]}]
+set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring.held_command[0]_reg/CLK}] -max 20.0 [get_ports {ring_in_valid ring_in_data[*]}]
+set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring.held_command[0]_reg/CLK}] -min 0.0 [get_ports {ring_in_valid ring_in_data[*]}]
+set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring.held_command[0]_reg/CLK}] -max 20.0 [get_ports {ring_out_valid ring_out_data[*]}]
+set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring.held_command[0]_reg/CLK}] -min 0.0 [get_ports {ring_out_valid ring_out_data[*]}]
 
 # Functional paths between the clocks
 # In shift every register takes its scan input, so a ring_clk register's

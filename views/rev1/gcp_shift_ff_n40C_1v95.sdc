@@ -33,38 +33,38 @@ set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
 # Electrical limits
-# The flow reads the SRAM views without their 0.04 ns limit on address and
-# mask pins, which no cell meets at ss. This limit holds those pins instead.
+# SRAM address and mask pins keep a limit of their own, 0.10 ns, from the
+# Liberty copies that the flow and sign-off read in place of the views' 0.04 ns.
 set_max_transition 0.75 [current_design]
 
 # Port budgets against the mean clock arrival
 # Resolved at ff_n40C_1v95 on the final layout. Each clock's budgets count from
 # the register clock pin that the helper found at its mean arrival.
-# core_clk: u_xbar.gen_hold[3].stored[12]_reg/CLK, mean arrival 1.690 ns before derating
-# ring_clk: ring_out_data[4]_reg/CLK, mean arrival 0.657 ns before derating
+# core_clk: u_seq.descriptor[9]_reg/CLK, mean arrival 1.679 ns before derating
+# ring_clk: u_ring.in_position[2]_reg/CLK, mean arrival 0.705 ns before derating
 
 # Scan chains (east)
-set_input_delay -clock core_clk -reference_pin [get_pins {u_xbar.gen_hold[3].stored[12]_reg/CLK}] -max 20.0 [get_ports {scan_in[*]}]
-set_input_delay -clock core_clk -reference_pin [get_pins {u_xbar.gen_hold[3].stored[12]_reg/CLK}] -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay -clock core_clk -reference_pin [get_pins {u_xbar.gen_hold[3].stored[12]_reg/CLK}] -max 20.0 [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
-set_output_delay -clock core_clk -reference_pin [get_pins {u_xbar.gen_hold[3].stored[12]_reg/CLK}] -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
+set_input_delay -clock core_clk -reference_pin [get_pins {u_seq.descriptor[9]_reg/CLK}] -max 20.0 [get_ports {scan_in[*]}]
+set_input_delay -clock core_clk -reference_pin [get_pins {u_seq.descriptor[9]_reg/CLK}] -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay -clock core_clk -reference_pin [get_pins {u_seq.descriptor[9]_reg/CLK}] -max 20.0 [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
+set_output_delay -clock core_clk -reference_pin [get_pins {u_seq.descriptor[9]_reg/CLK}] -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
 # Chain 3 ends on the ring_clk registers, so its output counts from ring_clk.
-set_output_delay -clock ring_clk -reference_pin [get_pins {ring_out_data[4]_reg/CLK}] -max 20.0 [get_ports {scan_out[3]}]
-set_output_delay -clock ring_clk -reference_pin [get_pins {ring_out_data[4]_reg/CLK}] -min 0.0 [get_ports {scan_out[3]}]
+set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring.in_position[2]_reg/CLK}] -max 20.0 [get_ports {scan_out[3]}]
+set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring.in_position[2]_reg/CLK}] -min 0.0 [get_ports {scan_out[3]}]
 
 # Functional ports on core_clk
 set core_inputs [get_ports {ret_valid ret_data[*] out_ready desc_valid desc_data[*] fill_tvalid fill_tdata[*] fill_tuser[*] fill_tlast}]
 set core_outputs [get_ports {ret_ready out_valid out_data[*] desc_ready fill_tready}]
-set_input_delay -clock core_clk -reference_pin [get_pins {u_xbar.gen_hold[3].stored[12]_reg/CLK}] -max 20.0 $core_inputs
-set_input_delay -clock core_clk -reference_pin [get_pins {u_xbar.gen_hold[3].stored[12]_reg/CLK}] -min 0.0 $core_inputs
-set_output_delay -clock core_clk -reference_pin [get_pins {u_xbar.gen_hold[3].stored[12]_reg/CLK}] -max 20.0 $core_outputs
-set_output_delay -clock core_clk -reference_pin [get_pins {u_xbar.gen_hold[3].stored[12]_reg/CLK}] -min 0.0 $core_outputs
+set_input_delay -clock core_clk -reference_pin [get_pins {u_seq.descriptor[9]_reg/CLK}] -max 20.0 $core_inputs
+set_input_delay -clock core_clk -reference_pin [get_pins {u_seq.descriptor[9]_reg/CLK}] -min 0.0 $core_inputs
+set_output_delay -clock core_clk -reference_pin [get_pins {u_seq.descriptor[9]_reg/CLK}] -max 20.0 $core_outputs
+set_output_delay -clock core_clk -reference_pin [get_pins {u_seq.descriptor[9]_reg/CLK}] -min 0.0 $core_outputs
 
 # Register ring (east)
-set_input_delay -clock ring_clk -reference_pin [get_pins {ring_out_data[4]_reg/CLK}] -max 20.0 [get_ports {ring_in_valid ring_in_data[*]}]
-set_input_delay -clock ring_clk -reference_pin [get_pins {ring_out_data[4]_reg/CLK}] -min 0.0 [get_ports {ring_in_valid ring_in_data[*]}]
-set_output_delay -clock ring_clk -reference_pin [get_pins {ring_out_data[4]_reg/CLK}] -max 20.0 [get_ports {ring_out_valid ring_out_data[*]}]
-set_output_delay -clock ring_clk -reference_pin [get_pins {ring_out_data[4]_reg/CLK}] -min 0.0 [get_ports {ring_out_valid ring_out_data[*]}]
+set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring.in_position[2]_reg/CLK}] -max 20.0 [get_ports {ring_in_valid ring_in_data[*]}]
+set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring.in_position[2]_reg/CLK}] -min 0.0 [get_ports {ring_in_valid ring_in_data[*]}]
+set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring.in_position[2]_reg/CLK}] -max 20.0 [get_ports {ring_out_valid ring_out_data[*]}]
+set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring.in_position[2]_reg/CLK}] -min 0.0 [get_ports {ring_out_valid ring_out_data[*]}]
 
 # Functional paths between the clocks
 # In shift every register takes its scan input, so a ring_clk register's
