@@ -28,13 +28,19 @@ pins to 0.10 ns. The head of main holds:
   routes the spare diodes' nets on top of it (N10);
 - a margin stage that sizes the base's cells on the metal-only patch's
   paths, and the metal-only stage itself (``ECO_STYLE=metal``);
+- a beam counter that adds its increment ahead of ``beam_start``, which
+  only selects, so that the stall no longer runs through its carry chain
+  (N14);
+- repair rounds that also take a pad out in front of a late port register
+  and make a slow pad a clkbuf_2 (N15);
 - revision 1 as a placement ECO, as in release 1.1, whose sizing rounds no
-  longer buffer (N14).
+  longer buffer.
 
-Run 19 built both revisions from synthesis (the run 19 record). Its base
-ends ``signoff run --record`` and ``--release`` at SIGNOFF PASS with 30 and
-31 checks, and every own check passes. Revision 1 is not built: its placement ECO misses setup in the repair stage, after three different attempts in run 19, and the miss stands in the pending list. The targets of the
-release and their state:
+Run 20 built both revisions from synthesis (the run 20 record). Both end
+``signoff run --record`` at SIGNOFF PASS, with 30 checks for the base and
+31 for revision 1, and ``--release`` with 31 and 32 checks, and every own
+check passes. The pending list is empty. The targets
+of the release and their state:
 
 .. list-table::
    :header-rows: 1
@@ -42,30 +48,33 @@ release and their state:
    * - figure
      - 1.1 (run 15)
      - 1.2 target
-     - run 19
+     - run 20
    * - core_clk setup at ss
      - +0.523 / +0.272 ns
      - at least +0.15 ns
-     - base +0.333 ns (sign-off); revision 1 -0.245 ns in its repair stage (best -0.093 ns), missed
+     - +0.390 / +0.182 ns
    * - port-register window at ss
      - 0.453 / 0.455 ns
      - at most 0.40 ns
-     - base 0.321 ns (sign-off); revision 1 not built
+     - 0.279 / 0.279 ns
    * - total ``power_mw``
      - 83.999 / 84.005 mW
      - at most 85.0 mW
-     - base 84.099 mW (sign-off); revision 1 not built
+     - 84.330 / 84.336 mW
    * - worst SRAM address or mask pin slew at ss
      - 0.503 ns worst of any pin (the pins held to 0.75 ns)
      - at most 0.10 ns
-     - base 0.0761 ns (sign-off)
+     - 0.0748 / 0.0748 ns
    * - revision 1 as a metal-only change
      - a placement ECO (47 cells)
      - no cell added, moved, resized or removed
-     - missed: the metal-only stage's judging round read -1.452 ns (run 16:
-       -0.496 ns), so revision 1 is a placement ECO again
+     - missed: the metal-only stage's judging round read -1.452 ns on run
+       19's base (run 16: -0.496 ns), so revision 1 is a placement ECO
+       again (34 cells added, 1 removed)
 
-Runs 16 to 18 built release 1.2's first bases. Run 18's base (run 17's
+Run 19 built the base with the first three repairs and signed it off, but
+its revision 1 missed setup by 0.245 ns on the beam counter (run 19
+record). Runs 16 to 18 built release 1.2's first bases. Run 18's base (run 17's
 routed database through the repair stage of commit ``f52000b``) ended its
 record and release runs at SIGNOFF PASS, with the SRAM address pins held to
 0.75 ns, and its metal-only revision 1 never reached a judging round (run 18

@@ -5,8 +5,9 @@ Run 20 builds both revisions again from synthesis. The base's stages up to
 detailed routing ran at commit ``de66c21``, its repair stage and everything
 after it at ``78411b6``, and revision 1's stage at ``78411b6`` as well. The
 stage logs are under ``build/gcp`` and ``build/eco``, the sign-off logs in
-``build/signoff20b.log``, ``build/signoff20_eco.log`` and
-``build/signoff20_release.log``; none is committed.
+``build/signoff20b.log``, ``build/signoff20_eco.log``,
+``build/signoff20_release.log`` and ``build/signoff20_eco_release.log``;
+none is committed.
 
 Cause
 -----
@@ -103,13 +104,33 @@ round::
 Its worst path is now ``c1_valid_reg`` to the issue stage's clock-gate
 enable (+0.182 ns), and ``beam_count[28]`` has +1.137 ns.
 
+Own checks
+----------
+
+Every own check passed on both revisions (``build/own20.log`` and
+``build/eco_own20.log``): latency 11, stall reach (751 stall cycles of
+``one_bank``, and 161 of ``preempt`` in revision 1), four-state reset on
+the base, reset-write (0 words lost at 3,839 positions), scan shift through
+the four chains (1,677, 1,676, 1,676 and 1,676 registers), routing (no
+overflow), the SRAM clock windows at ss and ff, the floorplan check on the
+final base, the hand-off SDC checks, the ECO proof (35 spares proved) and
+the mask list (15 of 25 mask layers differ, as revision 1 adds cells).
+
+Release runs
+------------
+
+``signoff run --release`` then passed for both, with the record compared::
+
+    SIGNOFF PASS gcp: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS gcp_eco: 32 passed; not applicable: levels, faults
+
 Figures
 -------
 
 ======================================  ==============  ================  =================  =================
 figure                                  target          run 19 base       run 20 base        run 20 rev. 1
 ======================================  ==============  ================  =================  =================
-sign-off (record run)                   SIGNOFF PASS    PASS (30)         PASS (30)          PASS (31)
+sign-off (record, release)              SIGNOFF PASS    PASS (30, 31)     PASS (30, 31)      PASS (31, 32)
 setup at ss / hold at ff                >= 0            +0.333 / +0.070   +0.390 / +0.062    +0.182 / +0.062
 setup at ss, release 1.2                >= +0.15 ns     +0.333            +0.390             +0.182
 port-register window at ss              <= 0.40 ns      0.321 ns          0.279 ns           0.279 ns

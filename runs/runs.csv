@@ -80,3 +80,5 @@ r20-fix,78411b6,repair stage,4,0.390,0.000,0.062,0,0,,3 rounds clean: one pad ta
 r20-signoff,78411b6,sign-off base (record run),4,0.390,0.000,0.062,0,0,635239,SIGNOFF PASS with 30 checks; power 84.330 mW; clock slew 111.5 ps; window 0.279 ns; SRAM address pins worst 0.0748 ns
 r20-eco,78411b6,revision 1 placement ECO,4,0.182,0.000,0.062,0,0,635557,34 cells added and 1 removed; sizing +0.556 ns at placement estimates; 163 nets routed clean; repair stage within in its first round
 r20-eco-signoff,78411b6,sign-off revision 1 (record run),4,0.182,0.000,0.062,0,0,635557,SIGNOFF PASS with 31 checks; power 84.336 mW; worst path c1_valid_reg to the issue stage's clock-gate enable
+r20-release,78411b6,sign-off base (release run),4,0.390,0.000,0.062,0,0,635239,signoff --release SIGNOFF PASS with 31 checks (record compared)
+r20-eco-release,78411b6,sign-off revision 1 (release run),4,0.182,0.000,0.062,0,0,635557,signoff --release SIGNOFF PASS with 32 checks (record compared)

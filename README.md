@@ -10,9 +10,9 @@ power subtracted. It is one flat block, `gcp`, on sky130_fd_sc_hd with nine SRAM
 revision 1, where a fill preempts a bank's gather once the fill buffer holds three of its four
 entries (the interface specification, Revision 1: fill preemption).
 
-![Routed base of release 1.2, run 19](doc/layout.png)
+![Routed base of release 1.2, run 20](doc/layout.png)
 
-The routed base of run 19 (signed off) on the frozen outline, 4.37 x 1.48 mm: the four terrain
+The routed base of run 20 (signed off) on the frozen outline, 4.37 x 1.48 mm: the four terrain
 banks in the middle of both macro rows, a pattern table for each lane beside them, the return buffer
 at the north-east end, and met2 (blue), met3 (green) and met4 (orange) wiring over the cell rows,
 drawn by `flow/route_image.py` at 1,000 px from its GDS. Release 1.1's picture at [full
@@ -23,58 +23,52 @@ the run 15 record, Layout.
 
 Release 1.1 (commit `6832041`, tag `v1.1`) is the released state, and its figures are in the
 [release notes](doc/release_notes.rst), 1.1. The head of main is release 1.2, which is not yet
-released. Run 19 built both revisions again from synthesis with three repairs: a `PATTERN` write
-that the ring has answered now reaches every table even when a core reset follows (design review,
-N11), the SRAM address and mask pins are held to 0.10 ns in place of the design's 0.75 ns (N12),
-and every extraction of the flow counts the vias' resistance (N13). Revision 1 is a placement ECO
-of the base again, as in release 1.1, since the metal-only stage misses setup on this base (N14).
-The table gives run 19's figures: the base's layout stages at commit `631d5ea` with the sign-off
-configuration of `a3abf06`, and revision 1's stage at `1c6a942`, which did not finish ([run 19
-record](runs/r19_reset_pins.rst)).
+released. Run 20 built both revisions from synthesis with three repairs: a `PATTERN` write that the
+ring has answered reaches every table even when a core reset follows (design review, N11), the SRAM
+address and mask pins are held to 0.10 ns in place of the design's 0.75 ns (N12), and every
+extraction of the flow counts the vias' resistance (N13). The beam counter now adds its increment
+ahead of the late `beam_start` (N14), and the repair rounds take a pad out in front of a late port
+register (N15). Revision 1 is a placement ECO of the base. The table gives run 20's figures from
+the record runs of `signoff`: the base's stages up to detailed routing at commit `de66c21`, its
+repair stage and the stages after it and revision 1's stage at `78411b6`, which is also the sign-off
+configuration ([run 20 record](runs/r20_beam_counter.rst)).
 
 | target | limit | base (revision 0) | revision 1 |
 |---|---|---|---|
-| core_clk setup at ss_100C_1v60, OCV 5%, uncertainty 0.4 ns, extracted | WNS >= 0 (release 1.2: +0.15 ns) | +0.333 ns | missed: -0.245 ns in the repair stage (best -0.093 ns) |
-| hold at ss, tt and ff, 50 ps, both modes | >= 0 | +0.407, +0.156, +0.070 ns | not built |
-| shift mode, 20 MHz, setup and hold at every corner | >= 0 | +6.601 and +0.070 ns | not built |
-| ring_clk 50 ns and the port budgets | met | met in both modes | not built |
-| port registers from the mean clock arrival | 0.5 ns (release 1.2: 0.40 ns) | 0.321 ns at ss | not built |
-| clock-pin slew at tt | 150 ps | 103.4 ps | not built |
-| slew and capacitance at every corner | 0.75 ns and the views' limits; the views' 0.04 ns on SRAM address and mask pins is waived and 0.10 ns holds there | met; worst address pin 0.0761 ns at ss | not built |
-| SRAM clock pins inside windows from their own paths (own check) | 0.05 ns margins | pass at ss and ff | not built |
-| antenna, DRC, LVS | 0 | 0, 0, clean | not built |
-| static IR drop per rail, SRAMs at 6 mW | 3% | 0.041% (estimate) | not built |
-| SRAM pin-access violations, global-route overflow | 0 | 0 and 0 | not built |
+| `signoff run`, record and release runs | SIGNOFF PASS | PASS, 30 and 31 checks | PASS, 31 and 32 checks |
+| core_clk setup at ss_100C_1v60, OCV 5%, uncertainty 0.4 ns, extracted | WNS >= 0 (release 1.2: +0.15 ns) | +0.390 ns | +0.182 ns |
+| hold at ss, tt and ff, 50 ps, both modes | >= 0 | +0.326, +0.128, +0.062 ns | +0.325, +0.128, +0.062 ns |
+| shift mode, 20 MHz, setup and hold at every corner | >= 0 | +6.575 and +0.062 ns | +6.575 and +0.062 ns |
+| ring_clk 50 ns and the port budgets | met | met in both modes | met in both modes |
+| port registers from the mean clock arrival | 0.5 ns (release 1.2: 0.40 ns) | 0.279 ns at ss | 0.279 ns at ss |
+| clock-pin slew at tt | 150 ps | 111.5 ps | 111.5 ps |
+| slew and capacitance at every corner | 0.75 ns and the views' limits; the views' 0.04 ns on SRAM address and mask pins is waived and 0.10 ns holds there | met; worst address pin 0.0748 ns at ss | met; worst address pin 0.0748 ns at ss |
+| SRAM clock pins inside windows from their own paths (own check) | 0.05 ns margins | pass at ss and ff | pass at ss and ff |
+| antenna, DRC, LVS | 0 | 0, 0, clean | 0, 0, clean |
+| static IR drop per rail, SRAMs at 6 mW | 3% | 0.041% (estimate) | 0.041% (estimate) |
+| SRAM pin-access violations, global-route overflow | 0 | 0 and 0 | 0 and 0 |
 | die area, outline fixed at 46% at RTL freeze | 6,480,000 to 6,490,000 um2 | 6,489,180 um2 (46.2%) | outline unchanged |
 | sample address to bin accumulator, no conflicts | 11 cycles | 11 | 11 |
-| conflict stall at every lane front end | same cycle | all 751 stall cycles of `one_bank` | 161 of `preempt`, 751 of `one_bank` (RTL) |
+| conflict stall at every lane front end | same cycle | all 751 stall cycles of `one_bank` | 161 of `preempt`, 751 of `one_bank` |
 | a `PATTERN` write cut by a core reset (own check) | in every table unless `ring_drop` is set | 0 lost at 3,839 reset positions, 12.8 to 16 ns | the same |
-| ECO cells added or moved, on the base layout | 150 | | not built |
-| total power (release 1.2) | 85.0 mW | 84.099 mW | not built |
+| ECO cells added or moved, on the base layout | 150 | | 34 added, 1 removed |
+| total power (release 1.2) | 85.0 mW | 84.330 mW | 84.336 mW |
 
-The IR figure rests on the SRAMs' typical-only views and ideal met5 sources, so it is an estimate.
-The release notes, 1.2, give the release's own targets and the runs before run 19.
+The IR figures rest on the SRAMs' typical-only views and ideal met5 sources, so they are estimates.
+The release notes, 1.2, give the release's own targets and the runs before run 20.
 
 ## Closed and open
 
-The base of run 19 meets every target of the specification and ends its record and release runs of
-`signoff` at SIGNOFF PASS, with every own check passing. Revision 1's RTL passes the bench and its
-own checks, but its layout is not built: its repair stage misses setup, and the miss stands in the
-pending list. These stay open:
+Both revisions of run 20 meet every target of the specification and end their record runs of
+`signoff` at SIGNOFF PASS, with 30 and 31 checks, and their release runs with 31 and 32, with every own
+check passing. The pending list is empty. These stay open:
 
-- Revision 1: the placement ECO on run 19's base reads -0.093 ns at ss after routing and -0.245 ns
-  after its first repair round, which then finds nothing more to size, so the stage fails and no
-  sign-off of revision 1 runs. Three different attempts in run 19 missed (metal-only -1.452 ns,
-  placement with buffered sizing -0.273 ns, placement with sizing alone), as did run 16's metal-only
-  build (-0.496 ns). The patch lies on the base's own worst paths, from `c1_valid_reg` through the
-  stall and issue logic to `u_regs.beam_count` and the bank address pins (+0.333 ns in the base),
-  and adds 0.4 to 1.8 ns to them (design review, N14; run 19 record).
 - Revision 1 as a metal-only change of the base, release 1.2's aim: the stage stays in the flow
   (`make eco-gds ECO_STYLE=metal`, last run on run 19's base at commit `631d5ea`, with its
   metal-only sign-off configuration in `signoff/gcp_eco.toml` of commit `a3abf06`), outside CI and
-  `make signoff`, and its setup has missed in both builds that
-  reached its judging round, by 0.496 ns (run 16) and 1.452 ns (run 19), through drive-1 spares on
-  long wires (design review, N14). The base still holds the spares and the margin stage.
+  `make signoff`. Its setup missed in both builds that reached its judging round, by 0.496 ns
+  (run 16) and 1.452 ns (run 19), through drive-1 spares on long wires (design review, N14). It was
+  not run on run 20's base, whose margin stage read -0.455 ns through the wired patch.
 - The SRAM address and mask pins are held to 0.10 ns, so the macros' setup and hold tables, which end
   at 0.04 ns, are still read up to 2.5 times beyond their range there (the plan, SRAM pin
   transitions), and those paths' figures are estimates.
@@ -82,7 +76,9 @@ pending list. These stay open:
   only. Before the mend it found the loss at 12.8 ns in one of its four phases alone (2 of 1,792
   positions) and never at 16 ns, and a window narrower than 0.4 ns can fall between its steps.
 - The sign-off configurations name the last register of scan chain 3 for the `scan_out` crossing,
-  and that register follows the stitching of each layout (run 19 record, Base sign-off).
+  and that register follows the stitching of each layout (run 20: `u_ring.u_ring_reset.synced_reg`).
+- The repair rounds' pads can still be legalised far from their registers where the cells are
+  packed. The rounds now catch a late register and a slow pad, but they do not place a pad.
 - `make model` fails on the fault run `fault_set_with_write`, which is listed as a miss.
 - Two mutants survive, and no legal input reaches them (run 04).
 - In the base a fill can wait without bound while gathers hold port 0 (finding M1). Revision 1 bounds it.
@@ -91,7 +87,7 @@ pending list. These stay open:
 - The deselected-port count of `make power-split` only estimates on a gated pin (0.070 to 0.473 mW).
 - The Liberty models cover functional mode only, and the hand-off SDCs need the netlist with its SPEF.
 - The placed database did not repeat exactly in release 1.1's builds, as three cells were mirrored
-  in place (cause not found); run 19 was built once.
+  in place (cause not found); run 20 was built once.
 - Release 1.2: no `make signoff` from a clean checkout has run at this head, and there is no tag
   v1.2.
 
