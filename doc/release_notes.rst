@@ -72,6 +72,10 @@ of the release and their state:
        19's base (run 16: -0.496 ns), so revision 1 is a placement ECO
        again (34 cells added, 1 removed)
 
+The test command of CI, ``make -j3 -O ci THREADS=4``, passed from a clean
+clone of commit ``d5f84e0`` with an empty home folder in 809 s. No
+``make signoff`` from a clean checkout has run for 1.2, and 1.2 has no tag.
+
 Run 19 built the base with the first three repairs and signed it off, but
 its revision 1 missed setup by 0.245 ns on the beam counter (run 19
 record). Runs 16 to 18 built release 1.2's first bases. Run 18's base (run 17's

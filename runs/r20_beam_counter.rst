@@ -143,5 +143,7 @@ ECO cells added or moved                150             --                --    
 ======================================  ==============  ================  =================  =================
 
 The IR figures rest on typical-only SRAM views, so they are estimates.
+CI's test command passed from a clean clone of ``d5f84e0`` with an empty
+home folder in 809 s.
 Not run in this run: the metal-only stage (``ECO_STYLE=metal``) and a
 ``make signoff`` from a clean checkout.
